@@ -1,0 +1,20 @@
+package osnr_pkg;
+
+  localparam int CHANNELS = 32;
+  localparam int LANES = 4;
+  localparam int CPL = CHANNELS / LANES;
+  localparam int SLOTS = 256 / CPL;
+  localparam int POS_W = $clog2(CPL);
+  localparam int SLOT_W = $clog2(SLOTS);
+  localparam int CH_W = 6;
+
+  // valid cycles in a complete block
+  localparam int BLOCK_CYCLES = 256 * CPL;
+  localparam int VCOUNT_W = $clog2(BLOCK_CYCLES + 1);
+
+  // block sums
+  localparam int SUMC_W = 20;
+  localparam int SUMP_W = 28;
+  localparam int SUMU_W = 30;
+
+endpackage
