@@ -1,0 +1,16 @@
+module osnr_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  // x2 drive for up to 40 flip-flop clock pins
+  ICGx2_ASAP7_75t_R u_icg (
+    .GCLK(gclk),
+    .ENA(enable),
+    .SE(test_enable),
+    .CLK(clk)
+  );
+
+endmodule
