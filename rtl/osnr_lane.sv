@@ -1,0 +1,169 @@
+module osnr_lane
+  import osnr_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    enable,
+  input  logic                    in_valid,
+  input  logic                    in_start,
+  input  logic        [9:0]       in_i,
+  input  logic        [9:0]       in_q,
+  input  logic        [1:0]       in_ref,
+  output logic                    pv_valid,
+  output logic                    pv_first,
+  output logic        [POS_W-1:0] pv_pos,
+  output logic signed [11:0]      pv_c,
+  output logic        [19:0]      pv_p,
+  output logic signed [21:0]      pv_u
+);
+
+  // pin registers
+  logic               pin_valid;
+  logic               pin_start;
+  logic signed [9:0]  pin_i;
+  logic signed [9:0]  pin_q;
+  logic        [1:0]  pin_ref;
+  logic               enable_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_valid <= 1'b0;
+      enable_q <= 1'b0;
+    end else begin
+      pin_valid <= in_valid;
+      enable_q <= enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_start <= in_start;
+    pin_i <= in_i;
+    pin_q <= in_q;
+    pin_ref <= in_ref;
+  end
+
+  // framing and rotation
+  logic             framed;
+  logic [POS_W-1:0] position;
+  logic             take;
+  logic [POS_W-1:0] position_now;
+
+  assign take = pin_valid && enable_q && (framed || pin_start);
+  assign position_now = pin_start ? '0 : position;
+
+  always_ff @(posedge clk) begin
+    if (rst || !enable_q) begin
+      framed <= 1'b0;
+    end else if (pin_valid && pin_start) begin
+      framed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      position <= '0;
+    end else if (take) begin
+      if (position_now == POS_W'(CPL - 1)) begin
+        position <= '0;
+      end else begin
+        position <= position_now + 1'b1;
+      end
+    end
+  end
+
+  // stage 1: signed sums and squares
+  logic signed [10:0] i_signed;
+  logic signed [10:0] q_signed;
+  logic signed [10:0] i_cross;
+  logic signed [10:0] q_cross;
+
+  assign i_signed = pin_ref[0] ? -11'(pin_i) : 11'(pin_i);
+  assign q_signed = pin_ref[1] ? -11'(pin_q) : 11'(pin_q);
+  assign q_cross = pin_ref[0] ? -11'(pin_q) : 11'(pin_q);
+  assign i_cross = pin_ref[1] ? -11'(pin_i) : 11'(pin_i);
+
+  logic               s1_valid;
+  logic               s1_first;
+  logic [POS_W-1:0]   s1_pos;
+  logic signed [11:0] s1_c;
+  logic signed [11:0] s1_t;
+  logic [18:0]        s1_isq;
+  logic [18:0]        s1_qsq;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_first <= pin_start;
+    s1_pos <= position_now;
+    s1_c <= 12'(i_signed) + 12'(q_signed);
+    s1_t <= 12'(q_cross) - 12'(i_cross);
+    s1_isq <= 19'(pin_i * pin_i);
+    s1_qsq <= 19'(pin_q * pin_q);
+  end
+
+  // stage 2: power and product with the previous t of the channel
+  logic signed [11:0] t_prev [CPL];
+  logic signed [11:0] t_prev_sel;
+
+  assign t_prev_sel = t_prev[s1_pos];
+
+  // t' restarts at zero whenever the lane is framed anew
+  always_ff @(posedge clk) begin
+    if (!framed) begin
+      for (int k = 0; k < CPL; k++) begin
+        t_prev[k] <= '0;
+      end
+    end else if (s1_valid) begin
+      t_prev[s1_pos] <= s1_t;
+    end
+  end
+
+  logic               s2_valid;
+  logic               s2_first;
+  logic [POS_W-1:0]   s2_pos;
+  logic signed [11:0] s2_c;
+  logic [19:0]        s2_p;
+  logic signed [21:0] s2_u;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_first <= s1_first;
+    s2_pos <= s1_pos;
+    s2_c <= s1_c;
+    s2_p <= 20'(s1_isq) + 20'(s1_qsq);
+    s2_u <= 22'(s1_t * t_prev_sel);
+  end
+
+  // register into the bank
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pv_valid <= 1'b0;
+    end else begin
+      pv_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pv_first <= s2_first;
+    pv_pos <= s2_pos;
+    pv_c <= s2_c;
+    pv_p <= s2_p;
+    pv_u <= s2_u;
+  end
+
+endmodule
