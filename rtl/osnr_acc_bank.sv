@@ -31,19 +31,23 @@ module osnr_acc_bank
   logic           enable_d1;
   logic           enable_d2;
   logic           enable_d3;
+  logic           enable_d4;
   logic [CPL-1:0] mask_d1;
   logic [CPL-1:0] mask_d2;
   logic [CPL-1:0] mask_d3;
+  logic [CPL-1:0] mask_d4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_d1 <= 1'b0;
       enable_d2 <= 1'b0;
       enable_d3 <= 1'b0;
+      enable_d4 <= 1'b0;
     end else begin
       enable_d1 <= enable;
       enable_d2 <= enable_d1;
       enable_d3 <= enable_d2;
+      enable_d4 <= enable_d3;
     end
   end
 
@@ -51,6 +55,7 @@ module osnr_acc_bank
     mask_d1 <= chan_mask;
     mask_d2 <= mask_d1;
     mask_d3 <= mask_d2;
+    mask_d4 <= mask_d3;
   end
 
   // framing
@@ -77,7 +82,7 @@ module osnr_acc_bank
   assign write_base = close_complete ? slot_base : est_base;
 
   always_ff @(posedge clk) begin
-    if (rst || !enable_d3) begin
+    if (rst || !enable_d4) begin
       block_open <= 1'b0;
     end else if (strobe) begin
       block_open <= 1'b1;
@@ -85,7 +90,7 @@ module osnr_acc_bank
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !enable_d3) begin
+    if (rst || !enable_d4) begin
       valid_count <= '0;
     end else if (strobe) begin
       valid_count <= VCOUNT_W'(1);
@@ -96,7 +101,7 @@ module osnr_acc_bank
 
   // the strobe pilot is position 0, so its own pending bit is never set
   always_ff @(posedge clk) begin
-    if (rst || !enable_d3) begin
+    if (rst || !enable_d4) begin
       pending <= '0;
     end else if (close_complete) begin
       pending <= {{(CPL - 1){1'b1}}, 1'b0};
@@ -107,9 +112,9 @@ module osnr_acc_bank
 
   always_ff @(posedge clk) begin
     if (strobe) begin
-      mask_held <= mask_d3;
+      mask_held <= mask_d4;
     end else begin
-      mask_held <= mask_held & mask_d3;
+      mask_held <= mask_held & mask_d4;
     end
   end
 
@@ -123,7 +128,7 @@ module osnr_acc_bank
     end else if (close_complete) begin
       est_slot <= slot;
       est_base <= slot_base;
-      est_ok <= mask_held & mask_d3;
+      est_ok <= mask_held & mask_d4;
       if (slot == SLOT_W'(SLOTS - 1)) begin
         slot <= '0;
         slot_base <= '0;
