@@ -1,0 +1,102 @@
+set check_failures {}
+set check_count 0
+
+proc check {item ok figure} {
+  global check_failures check_count
+  incr check_count
+  if {$ok} {
+    puts "  pass  $item: $figure"
+  } else {
+    puts "  FAIL  $item: $figure"
+    lappend check_failures $item
+  }
+}
+
+proc check_name {} {
+  return [file rootname [file tail [info script]]]
+}
+
+proc check_abort {message} {
+  set check_name [check_name]
+  puts "FAIL $check_name: $message"
+  exit 1
+}
+
+proc check_finish {summary} {
+  global check_failures check_count
+  set check_name [check_name]
+  if {$check_count == 0} {
+    check_abort "nothing was checked"
+  }
+  if {[llength $check_failures] > 0} {
+    puts "FAIL $check_name: [llength $check_failures] of $check_count items failed ([join $check_failures {, }]); $summary"
+    exit 1
+  }
+  puts "PASS $check_name: $check_count items; $summary"
+  exit 0
+}
+
+proc need_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    check_abort "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    check_abort "cannot read $path"
+  }
+  return $path
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDefUnits]}]
+}
+
+# layout views from the platform, plus any the flow adds in CHECK_LEFS
+proc read_layout {def} {
+  set lef_dir [need_env FLOW_HOME]/platforms/asap7/lef
+  set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
+  foreach vt {R L SL} {
+    lappend lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  lappend lefs $lef_dir/fakeram_256x64.lef $lef_dir/fakeram7_128x64.lef
+  if {[info exists ::env(CHECK_LEFS)]} {
+    lappend lefs {*}$::env(CHECK_LEFS)
+  }
+  foreach lef $lefs {
+    if {[catch {read_lef [need_file $lef]} message]} {
+      check_abort "cannot read $lef: $message"
+    }
+  }
+  if {[catch {read_def [need_file $def]} message]} {
+    check_abort "cannot read $def: $message"
+  }
+  set block [ord::get_db_block]
+  if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+    check_abort "$def holds no instances"
+  }
+  return $block
+}
+
+# last assignment of a make variable in the flow's settings files
+proc flow_setting {name} {
+  set value ""
+  set files [need_env FLOW_SETTINGS]
+  foreach path $files {
+    set channel [open [need_file $path]]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp "^\\s*(?:export\\s+)?$name\\s*\[:?+\]?=\\s*(\\S+)" $line -> found]} {
+        set value $found
+      }
+    }
+    close $channel
+  }
+  return $value
+}
+
+# physical-only cells that hold no logic
+proc is_physical_only {master_name} {
+  return [regexp {^(TAPCELL|FILLER|FILLERxp5|DECAP)} $master_name]
+}
