@@ -21,21 +21,21 @@ module osnr_chan_regs
   output logic [CHANNELS*16-1:0] factor_all
 );
 
-  // side bus pin registers
-  logic            side_valid;
-  logic [CH_W-1:0] side_channel;
-  logic [15:0]     side_value;
+  // side bus pin registers, with the channel decoded ahead of the register
+  logic [CHANNELS-1:0] side_select;
+  logic [15:0]         side_value;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      side_valid <= 1'b0;
-    end else begin
-      side_valid <= nef_valid;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (rst) begin
+        side_select[ch] <= 1'b0;
+      end else begin
+        side_select[ch] <= nef_valid & (nef_channel == CH_W'(ch));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    side_channel <= nef_channel;
     side_value <= nef_value;
   end
 
@@ -49,7 +49,7 @@ module osnr_chan_regs
     logic [15:0] factor;
     logic [23:0] result;
 
-    assign side_hit = side_valid & (side_channel == CH_W'(ch));
+    assign side_hit = side_select[ch];
     assign packet_hit = pkt_we & (pkt_ch == CH_W'(ch));
     assign result_hit = res_we & (res_ch == CH_W'(ch));
 
