@@ -151,7 +151,9 @@ unmapped or read-only register written   the write is ignored
 unmapped register read                   returns 0
 =======================================  =================================================================
 
-Back-to-back packets (an end word followed at once by a start word) need no gap.
+Back-to-back packets (an end word followed at once by a start word) need no
+gap. A gap on ``cfg_out_*`` is all zeros: data, start and end are 0 with
+valid. On ``cfg_in_*``, start, end and data are ignored while valid is low.
 
 Registers
 ---------
@@ -205,9 +207,12 @@ MEM_ADDR, MEM_DATA0, MEM_DATA1
   (word bits 6:0). When the memory grants the read, both data registers are
   loaded and ready is set. A write to MEM_ADDR while a read is pending replaces
   it. Block-end writes and the estimator come first at each memory, and a
-  request waits at most ``L + 4`` cycles, so a packet that reads the data
-  registers 16 cycles or more after the write to MEM_ADDR takes effect finds
-  ready set. A read of a word that the block-end writes or the estimator write
+  request waits at most ``L + 4`` cycles for its grant. With the request and
+  capture registers that makes ``L + 7`` cycles, so a packet whose data word
+  reads the data registers 20 cycles or more after the write to MEM_ADDR
+  takes effect finds ready set at every C in range. A MEM_ADDR write that
+  meets a grant already in flight drops that grant, so only the newest
+  request loads the data registers. A read of a word that the block-end writes or the estimator write
   in the same period returns either the old or the new word, and which is free.
 
 FACTOR[ch]
