@@ -1,0 +1,41 @@
+# electrical environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# pilot bus
+set_input_delay {*}$outside -max 394 [get_ports pilot_*]
+set_input_delay {*}$outside -min 0 [get_ports pilot_*]
+
+# side bus
+set_input_delay {*}$outside -max 443 [get_ports nef_*]
+set_input_delay {*}$outside -min 0 [get_ports nef_*]
+
+# packet stream
+set_input_delay {*}$outside -max 345 [get_ports cfg_in_*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_in_*]
+
+# the next instance samples cfg_in 345 ps after its clock, so an output must be
+# valid 984.615 - 345 = 640 ps after the clock here for abutted copies to compose
+set_output_delay {*}$outside -max 640 [get_ports cfg_out_*]
+set_output_delay {*}$outside -min 0 [get_ports cfg_out_*]
+
+# reset and straps
+# rst_n comes from the chip's reset register on the same clock and lands on one
+# pin register, so it gets the packet inputs' 35% budget
+set_input_delay {*}$outside -max 345 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# the straps are static while rst_n is high but are still timed, with the budget
+# of the packet header that they are compared with
+set_input_delay {*}$outside -max 345 [get_ports inst_id]
+set_input_delay {*}$outside -min 0 [get_ports inst_id]
+
+# scan
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
