@@ -1,0 +1,111 @@
+# synthesis with gatesyn, placement and routing with laypnr through the ORFS makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= openroad
+NUM_CORES ?= 8
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMPS := $(FLOW_DIR)/stamps
+DEF_DIR := $(FLOW_DIR)/def
+FLOW_CONFIG := flow/config.mk
+RESULTS := $(FLOW_DIR)/results/asap7/osnr_monitor/base
+NETLIST := $(SYNTH_DIR)/osnr_monitor.v
+RTL_LIST := rtl/files.f
+RTL_FILES = $(shell sed -e 's://.*::' $(RTL_LIST))
+
+# slow corner libraries for synthesis, LVT and RVT, the SRAM views last
+LIB_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIB_FILES := $(foreach vt,L R,\
+  $(LIB_NLDM)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
+  $(LIB_NLDM)/fakeram_256x64.lib $(LIB_NLDM)/fakeram7_128x64.lib
+
+# the platform's own bars, scan flip-flops (swapped in after the floorplan) and
+# every flip-flop that has no SDFHx1 twin
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL*
+
+# the folder of the port-budget helper that the constraints source
+SIGNOFF_SDC_DIR := $(shell sed -n 's:^source \(.*\)/sdc.tcl$$:\1:p' constraints/ports.sdc)
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+  WORK_HOME=$(abspath $(FLOW_DIR)) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+  DONT_USE_CELLS="$(PLATFORM_DONT_USE) DFFHQx4*"
+
+# a stage is redone when the sum over its inputs' contents changes
+define content_stamp
+$(STAMPS)/$(1).md5: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+LAYOUT_SDC := constraints/clocks.sdc constraints/ports.sdc constraints/layout.sdc
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl post_pdn.tcl floorplan_check.tcl upper_metal_rc.tcl write_def.tcl)
+PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl place_check.tcl)
+CTS_SCRIPTS := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl clock_report.tcl)
+$(eval $(call content_stamp,synth,$(RTL_LIST) $(RTL_FILES) $(LAYOUT_SDC) tools/synth.tcl tools/flow.mk))
+$(eval $(call content_stamp,floorplan,$(STAMPS)/synth.md5 $(NETLIST) $(LAYOUT_SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) tools/flow.mk))
+$(eval $(call content_stamp,place,$(STAMPS)/floorplan.md5 $(PLACE_SCRIPTS)))
+$(eval $(call content_stamp,cts,$(STAMPS)/place.md5 $(CTS_SCRIPTS)))
+$(eval $(call content_stamp,route,$(STAMPS)/cts.md5))
+$(eval $(call content_stamp,final,$(STAMPS)/route.md5))
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis; the netlist keeps its date when its content stays
+$(NETLIST): $(SYNTH_DIR)/synth.done
+	@true
+
+$(SYNTH_DIR)/synth.done: $(STAMPS)/synth.md5
+	@mkdir -p $(SYNTH_DIR)/new
+	SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC=constraints/layout.sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) NUM_CORES=$(NUM_CORES) \
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR)/new $(RTL_LIST) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-046" $(SYNTH_DIR)/synth.log
+	mv $(SYNTH_DIR)/new/osnr_monitor.registers.tsv $(SYNTH_DIR)/
+	if cmp -s $(SYNTH_DIR)/new/osnr_monitor.v $(NETLIST); then rm $(SYNTH_DIR)/new/osnr_monitor.v; else mv $(SYNTH_DIR)/new/osnr_monitor.v $(NETLIST); fi
+	touch $@
+
+# layout stages, each leaving its database and a DEF of it
+define write_def
+	ODB=$(abspath $(RESULTS)/$(1).odb) DEF=$(abspath $(DEF_DIR)/$(1).def) \
+	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/write_def.tcl > $(FLOW_DIR)/logs/$(1)_def.log 2>&1
+endef
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.md5
+	@mkdir -p $(RESULTS) $(DEF_DIR) $(FLOW_DIR)/logs
+	cp -p $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo 'source $(abspath constraints/layout.sdc)' > $(RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+	$(call write_def,2_floorplan)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.md5 | $(RESULTS)/2_floorplan.odb
+	$(FLOW_MAKE) do-place
+	$(call write_def,3_place)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.md5 | $(RESULTS)/3_place.odb
+	$(FLOW_MAKE) do-cts
+	$(call write_def,4_cts)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.md5 | $(RESULTS)/4_cts.odb
+	$(FLOW_MAKE) do-route
+	$(call write_def,5_route)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.md5 | $(RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-finish
+	$(call write_def,6_final)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(FLOW_MAKE) do-gds

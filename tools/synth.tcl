@@ -1,0 +1,39 @@
+set top osnr_monitor
+set out_dir [lindex $argv 0]
+set file_list [lindex $argv 1]
+
+set_thread_count $::env(NUM_CORES)
+
+# slow corner, LVT and RVT; the macros come last, since the first file sets the units
+foreach library $::env(SYNTH_LIB_FILES) {
+  read_liberty $library
+}
+
+# plain rising-edge flip-flops with QN only, so that every one of them can become
+# an SDFHx1 after the floorplan
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# the four lanes hold equal registers on purpose and equivalence names them
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# sources in the order of the file list, paths from the project root
+set sources {}
+foreach line [split [read [open $file_list]] "\n"] {
+  set line [string trim [regsub {//.*$} $line ""]]
+  if {$line ne ""} {
+    lappend sources $line
+  }
+}
+read_rtl -top $top {*}$sources
+link_design $top
+
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
+
+synthesize -effort high
+report_results
+report_cell_usage
+
+write_netlist $out_dir/$top.v
+write_register_record $out_dir/$top.registers.tsv
