@@ -1,7 +1,9 @@
 module osnr_acc_bank
   import osnr_pkg::*;
 #(
+  /* verilator lint_off UNUSEDPARAM */
   parameter int LANE = 0
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                     clk,
   input  logic                     rst,
