@@ -18,10 +18,11 @@ set_input_delay {*}$outside -min 0 [get_ports nef_*]
 set_input_delay {*}$outside -max 345 [get_ports cfg_in_*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_in_*]
 
-# the next instance samples cfg_in 345 ps after its clock, so an output must be
-# valid 984.615 - 345 = 640 ps after the clock here for abutted copies to compose
-set_output_delay {*}$outside -max 640 [get_ports cfg_out_*]
-set_output_delay {*}$outside -min 0 [get_ports cfg_out_*]
+# the next instance assumes cfg_in valid 345 ps after its clock, and its clock
+# may arrive up to 40 ps before or after ours, so an output is valid by
+# 984.615 - 345 + 40 = 680 ps before the next edge and holds for 40 ps after it
+set_output_delay {*}$outside -max 680 [get_ports cfg_out_*]
+set_output_delay {*}$outside -min -40 [get_ports cfg_out_*]
 
 # reset and straps
 # rst_n comes from the chip's reset register on the same clock and lands on one
