@@ -43,12 +43,12 @@ module osnr_estimator
   localparam logic [5:0] STEP_HIST_READ = 6'd0;
   localparam logic [5:0] STEP_SIGNAL_READ = 6'd1;
   localparam logic [5:0] STEP_NOISE_READ = 6'd2;
-  localparam logic [5:0] STEP_SMOOTH = 6'd5;
-  localparam logic [5:0] STEP_SIGNAL_WRITE = 6'd6;
-  localparam logic [5:0] STEP_NOISE_WRITE = 6'd7;
-  localparam logic [5:0] STEP_DIVIDE_LOAD = 6'd10;
-  localparam logic [5:0] STEP_DIVIDE_LAST = 6'd34;
-  localparam logic [5:0] STEP_RESULT = 6'd35;
+  localparam logic [5:0] STEP_SMOOTH = 6'd7;
+  localparam logic [5:0] STEP_SIGNAL_WRITE = 6'd8;
+  localparam logic [5:0] STEP_NOISE_WRITE = 6'd9;
+  localparam logic [5:0] STEP_DIVIDE_LOAD = 6'd12;
+  localparam logic [5:0] STEP_DIVIDE_LAST = 6'd36;
+  localparam logic [5:0] STEP_RESULT = 6'd37;
 
   localparam int CHANNEL_W = $clog2(CHANNELS);
   localparam int PASS_LIMIT = 16 + 56 * CHANNELS;
@@ -202,17 +202,33 @@ module osnr_estimator
   // the stages below run freely and settle from their held inputs within the steps allowed for them
 
   // square of the correlation sum
-  logic signed [29:0] square_low;
-  logic signed [29:0] square_high;
-  logic [36:0]        square;
+  logic [19:0] magnitude;
+  logic [36:0] square;
 
   always_ff @(posedge clk) begin
-    square_low <= 30'(block_c) * 30'($signed({1'b0, block_c[9:0]}));
-    square_high <= 30'(block_c) * 30'($signed(block_c[19:10]));
+    magnitude <= block_c[19] ? 20'(-block_c) : 20'(block_c);
   end
 
+  // every multiplier has two stages, rows of a few bits of one operand and then their sum
+  logic [24:0] square_rows [4];
+  logic [36:0] square_sum;
+
   always_ff @(posedge clk) begin
-    square <= 37'(square_low) + (37'(square_high) << 10);
+    for (int r = 0; r < 4; r++) begin
+      square_rows[r] <= 25'(magnitude) * 25'(magnitude[5*r +: 5]);
+    end
+  end
+
+  always_comb begin
+    square_sum = '0;
+    for (int r = 0; r < 4; r++) begin
+      square_sum = square_sum + (37'(square_rows[r]) << (5 * r));
+    end
+  end
+
+  // a history sum never exceeds 2^18 in magnitude, so its square fits in 37 bits
+  always_ff @(posedge clk) begin
+    square <= square_sum;
   end
 
   // block signal and linear noise
@@ -236,10 +252,19 @@ module osnr_estimator
   logic [23:0]         mean_signal;
   logic signed [25:0]  mean_noise;
 
+  logic signed [20:0]  signal_step;
+  logic signed [22:0]  noise_step;
+
   assign signal_delta = $signed({1'b0, signal_block}) - $signed({1'b0, state_signal});
   assign noise_delta = 27'(noise_block) - 27'(state_noise);
-  assign signal_smooth = 24'($signed({1'b0, state_signal}) + (signal_delta >>> 4));
-  assign noise_smooth = 26'(27'(state_noise) + (noise_delta >>> 4));
+
+  always_ff @(posedge clk) begin
+    signal_step <= 21'(signal_delta >>> 4);
+    noise_step <= 23'(noise_delta >>> 4);
+  end
+
+  assign signal_smooth = 24'($signed({1'b0, state_signal}) + 25'(signal_step));
+  assign noise_smooth = 26'(state_noise + 26'(noise_step));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -273,32 +298,48 @@ module osnr_estimator
     end
   end
 
-  // signal times factor
-  logic [31:0] scaled_low;
-  logic [31:0] scaled_high;
+  // signal times factor, then times bandwidth
   logic [39:0] scaled;
-
-  always_ff @(posedge clk) begin
-    scaled_low <= 32'(mean_signal) * 32'(factor[7:0]);
-    scaled_high <= 32'(mean_signal) * 32'(factor[15:8]);
-  end
-
-  always_ff @(posedge clk) begin
-    scaled <= 40'(scaled_low) + (40'(scaled_high) << 8);
-  end
-
-  // times bandwidth
-  logic [47:0] product_low;
-  logic [47:0] product_high;
   logic [55:0] product;
 
+  logic [27:0] scaled_rows [4];
+  logic [39:0] scaled_sum;
+
   always_ff @(posedge clk) begin
-    product_low <= 48'(scaled) * 48'(bandwidth[7:0]);
-    product_high <= 48'(scaled) * 48'(bandwidth[15:8]);
+    for (int r = 0; r < 4; r++) begin
+      scaled_rows[r] <= 28'(mean_signal) * 28'(factor[4*r +: 4]);
+    end
+  end
+
+  always_comb begin
+    scaled_sum = '0;
+    for (int r = 0; r < 4; r++) begin
+      scaled_sum = scaled_sum + (40'(scaled_rows[r]) << (4 * r));
+    end
   end
 
   always_ff @(posedge clk) begin
-    product <= 56'(product_low) + (56'(product_high) << 8);
+    scaled <= scaled_sum;
+  end
+
+  logic [43:0] product_rows [4];
+  logic [55:0] product_sum;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      product_rows[r] <= 44'(scaled) * 44'(bandwidth[4*r +: 4]);
+    end
+  end
+
+  always_comb begin
+    product_sum = '0;
+    for (int r = 0; r < 4; r++) begin
+      product_sum = product_sum + (56'(product_rows[r]) << (4 * r));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= product_sum;
   end
 
   // restoring division of floor(product / 2^14) by the noise, one quotient bit a step
