@@ -1,8 +1,8 @@
 # layouts from the flow, one DEF a stage
-FLOW_RESULTS ?= build/flow/results
-PLACED_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
-CTS_DEF ?= $(FLOW_RESULTS)/4_1_cts.def
-ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
+LAYOUT_DEFS ?= build/flow/def
+PLACED_DEF ?= $(LAYOUT_DEFS)/3_place.def
+CTS_DEF ?= $(LAYOUT_DEFS)/4_cts.def
+ROUTED_DEF ?= $(LAYOUT_DEFS)/6_final.def
 FLOW_SETTINGS ?= flow/config.mk
 
 CHECK_OUT ?= build/checks
@@ -20,3 +20,17 @@ check-floorplan: | $(CHECK_OUT)
 
 check-pins:
 	CHECK_DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) checks/pins.tcl
+
+# cell models for gate simulation: the platform ships RVT only, so LVT and SLVT are renamed copies
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS_RVT = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
+CELL_MODELS = $(CELL_MODELS_RVT) $(CHECK_OUT)/cells/asap7_lvt.v $(CHECK_OUT)/cells/asap7_slvt.v
+ICG_MODEL = $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(CHECK_OUT)/cells/asap7_lvt.v: $(CELL_MODELS_RVT)
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+$(CHECK_OUT)/cells/asap7_slvt.v: $(CELL_MODELS_RVT)
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $^ > $@

@@ -20,7 +20,8 @@ set core_y1 [um [$core yMax]]
 # outline
 set aspect [expr {$die_width / $die_height}]
 check outline [expr {abs($aspect - 2.0) <= 0.06}] \
-  [format "die %.2f x %.2f um, %.3f:1 (2:1 within 3%%)" $die_width $die_height $aspect]
+  [format "die %.2f x %.2f um, %.3f:1 (2:1 within 3%%); core %.3f:1" $die_width $die_height $aspect \
+    [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]]
 
 # utilisation
 set std_area 0.0
@@ -475,7 +476,7 @@ if {$chain_file ne ""} {
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 check "scan chains" [expr {[llength $chain_problems] == 0 && $chained == $scan_flops}] \
-  "[expr {[llength $chain_problems] ? "[join $chain_problems {; }]; " : ""}]$chained of $scan_flops flip-flops in 8 chains"
+  "[expr {[llength $chain_problems] ? "[join [lrange $chain_problems 0 2] {; }]; " : ""}]$chained of $scan_flops flip-flops in 8 chains"
 check "chain balance" [expr {$shortest > 0 && $longest - $shortest <= 1}] \
   "lengths [join $lengths { }] (within one flip-flop)"
 
