@@ -30,3 +30,15 @@ check-reset-rtl:
 
 check-reset-netlist: $(CELL_MODELS) $(NETLIST)
 	$(call reset_runs,netlist,$(RESET_NETLIST))
+
+# scan shift through every chain of the routed netlist
+SCAN_NETLIST ?= build/flow/results/asap7/osnr_monitor/base/6_final.v
+
+.PHONY: check-scan
+
+check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
+	mkdir -p $(CHECK_OUT)/scan
+	$(POPPY) sim --threads $(SIM_THREADS) -nospecify $(addprefix -v ,$(CELL_MODELS)) -f models/files.f $(SCAN_NETLIST) \
+	  tests/osnr_scan_tb.sv --top osnr_scan_tb --seed $(RESET_SEED) +seed=$(RESET_SEED) > $(CHECK_OUT)/scan/shift.log 2>&1; \
+	  status=$$?; grep -E "^(ERROR|PASS|FAIL|chain)" $(CHECK_OUT)/scan/shift.log | head -12; \
+	  test $$status -eq 0 && grep -q "^PASS" $(CHECK_OUT)/scan/shift.log
