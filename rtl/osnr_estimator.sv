@@ -50,7 +50,6 @@ module osnr_estimator
   localparam logic [5:0] STEP_DIVIDE_LAST = 6'd36;
   localparam logic [5:0] STEP_RESULT = 6'd37;
 
-  localparam int CHANNEL_W = $clog2(CHANNELS);
   localparam int PASS_LIMIT = 16 + 56 * CHANNELS;
 
   mode_t       mode;
@@ -66,6 +65,24 @@ module osnr_estimator
   assign in_channel = (mode == MODE_CHANNEL);
   assign last_channel = (channel == 6'(CHANNELS - 1));
   assign wait_done = (pending_any == 4'd0) && (wait_count == 4'd15);
+
+  // per-channel selects
+  logic [CHANNELS-1:0] channel_select;
+  logic [CHANNELS-1:0] written;
+  logic                channel_ok;
+  logic                channel_written;
+  logic [15:0]         channel_factor;
+
+  always_comb begin
+    channel_factor = '0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      channel_select[ch] = (channel == 6'(ch));
+      channel_factor = channel_factor | (factor_all[16*ch +: 16] & {16{channel_select[ch]}});
+    end
+  end
+
+  assign channel_ok = |(est_ok & channel_select);
+  assign channel_written = |(written & channel_select);
 
   // memory requests
   logic hist_granted;
@@ -113,7 +130,7 @@ module osnr_estimator
         end
         MODE_SCAN: begin
           step <= '0;
-          if (est_ok[channel[CHANNEL_W-1:0]]) begin
+          if (channel_ok) begin
             mode <= MODE_CHANNEL;
           end else if (last_channel) begin
             mode <= MODE_IDLE;
@@ -194,7 +211,7 @@ module osnr_estimator
 
   always_ff @(posedge clk) begin
     if (in_channel && (step == STEP_HIST_READ)) begin
-      factor <= factor_all[16 * channel +: 16];
+      factor <= channel_factor;
       bandwidth <= k_value;
     end
   end
@@ -244,14 +261,12 @@ module osnr_estimator
   end
 
   // smoothing, or a fresh load for a channel whose state is not written
-  logic [CHANNELS-1:0] written;
   logic signed [24:0]  signal_delta;
   logic signed [26:0]  noise_delta;
   logic [23:0]         signal_smooth;
   logic signed [25:0]  noise_smooth;
   logic [23:0]         mean_signal;
   logic signed [25:0]  mean_noise;
-
   logic signed [20:0]  signal_step;
   logic signed [22:0]  noise_step;
 
@@ -271,7 +286,7 @@ module osnr_estimator
       mean_signal <= '0;
       mean_noise <= '0;
     end else if (in_channel && (step == STEP_SMOOTH)) begin
-      if (written[channel[CHANNEL_W-1:0]]) begin
+      if (channel_written) begin
         mean_signal <= signal_smooth;
         mean_noise <= noise_smooth;
       end else begin
@@ -291,7 +306,7 @@ module osnr_estimator
       for (int ch = 0; ch < CHANNELS; ch++) begin
         if (!chan_mask[ch]) begin
           written[ch] <= 1'b0;
-        end else if (in_channel && (step == STEP_NOISE_WRITE) && st_gnt && (channel == 6'(ch))) begin
+        end else if (in_channel && (step == STEP_NOISE_WRITE) && st_gnt && channel_select[ch]) begin
           written[ch] <= 1'b1;
         end
       end
@@ -301,7 +316,6 @@ module osnr_estimator
   // signal times factor, then times bandwidth
   logic [39:0] scaled;
   logic [55:0] product;
-
   logic [27:0] scaled_rows [4];
   logic [39:0] scaled_sum;
 
