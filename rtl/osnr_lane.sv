@@ -75,24 +75,38 @@ module osnr_lane
     end
   end
 
-  // stage 1: signed sums and squares
+  // stage 1: signed sums, partial squares and the previous t of the channel
   logic signed [10:0] i_signed;
   logic signed [10:0] q_signed;
   logic signed [10:0] i_cross;
   logic signed [10:0] q_cross;
+  logic signed [4:0]  i_high;
+  logic        [4:0]  i_low;
+  logic signed [4:0]  q_high;
+  logic        [4:0]  q_low;
 
   assign i_signed = pin_ref[0] ? -11'(pin_i) : 11'(pin_i);
   assign q_signed = pin_ref[1] ? -11'(pin_q) : 11'(pin_q);
   assign q_cross = pin_ref[0] ? -11'(pin_q) : 11'(pin_q);
   assign i_cross = pin_ref[1] ? -11'(pin_i) : 11'(pin_i);
+  assign i_high = pin_i[9:5];
+  assign i_low = pin_i[4:0];
+  assign q_high = pin_q[9:5];
+  assign q_low = pin_q[4:0];
 
+  logic signed [11:0] t_prev [CPL];
   logic               s1_valid;
   logic               s1_first;
   logic [POS_W-1:0]   s1_pos;
   logic signed [11:0] s1_c;
   logic signed [11:0] s1_t;
-  logic [18:0]        s1_isq;
-  logic [18:0]        s1_qsq;
+  logic signed [11:0] s1_t_prev;
+  logic        [9:0]  s1_i_hh;
+  logic signed [10:0] s1_i_hl;
+  logic        [9:0]  s1_i_ll;
+  logic        [9:0]  s1_q_hh;
+  logic signed [10:0] s1_q_hl;
+  logic        [9:0]  s1_q_ll;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -107,15 +121,25 @@ module osnr_lane
     s1_pos <= position_now;
     s1_c <= 12'(i_signed) + 12'(q_signed);
     s1_t <= 12'(q_cross) - 12'(i_cross);
-    s1_isq <= 19'(pin_i * pin_i);
-    s1_qsq <= 19'(pin_q * pin_q);
+    s1_i_hh <= 10'(i_high * i_high);
+    s1_i_hl <= i_high * $signed({1'b0, i_low});
+    s1_i_ll <= i_low * i_low;
+    s1_q_hh <= 10'(q_high * q_high);
+    s1_q_hl <= q_high * $signed({1'b0, q_low});
+    s1_q_ll <= q_low * q_low;
   end
 
-  // stage 2: power and product with the previous t of the channel
-  logic signed [11:0] t_prev [CPL];
-  logic signed [11:0] t_prev_sel;
-
-  assign t_prev_sel = t_prev[s1_pos];
+  // the pilot in stage 1 writes its t at the same edge, so a channel that
+  // recurs at once after a strobe takes t from stage 1
+  always_ff @(posedge clk) begin
+    if (!framed) begin
+      s1_t_prev <= '0;
+    end else if (s1_valid && (s1_pos == position_now)) begin
+      s1_t_prev <= s1_t;
+    end else begin
+      s1_t_prev <= t_prev[position_now];
+    end
+  end
 
   // t' restarts at zero whenever the lane is framed anew
   always_ff @(posedge clk) begin
@@ -128,12 +152,18 @@ module osnr_lane
     end
   end
 
+  // stage 2: power and product with the previous t
   logic               s2_valid;
   logic               s2_first;
   logic [POS_W-1:0]   s2_pos;
   logic signed [11:0] s2_c;
   logic [19:0]        s2_p;
   logic signed [21:0] s2_u;
+  logic [19:0]        i_square;
+  logic [19:0]        q_square;
+
+  assign i_square = {s1_i_hh, 10'b0} + 20'($signed({s1_i_hl, 6'b0})) + 20'(s1_i_ll);
+  assign q_square = {s1_q_hh, 10'b0} + 20'($signed({s1_q_hl, 6'b0})) + 20'(s1_q_ll);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,8 +177,8 @@ module osnr_lane
     s2_first <= s1_first;
     s2_pos <= s1_pos;
     s2_c <= s1_c;
-    s2_p <= 20'(s1_isq) + 20'(s1_qsq);
-    s2_u <= 22'(s1_t * t_prev_sel);
+    s2_p <= i_square + q_square;
+    s2_u <= 22'(s1_t * s1_t_prev);
   end
 
   // register into the bank
