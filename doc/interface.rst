@@ -194,7 +194,9 @@ MASK0, MASK1
   A channel whose bit is 0 is not estimated and its record of written state is
   cleared, so its next estimate loads the state afresh. A channel's block is
   estimated only if its bit was 1 from the opening strobe to the closing
-  strobe. The same four-cycle window applies.
+  strobe. The same four-cycle window applies. A bit cleared while the
+  estimator works on that channel does not stop the estimate, but the record
+  is still cleared, so the next estimate loads afresh.
 
 STATUS
   Complete blocks counts blocks that were stored, dropped blocks counts blocks

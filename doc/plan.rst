@@ -154,11 +154,13 @@ and the bandwidth constant K (U4.12):
     OSNR = 2^24 - 1                               else if mN' <= 0
     OSNR = min(floor(A / (mN' 2^14)), 2^24 - 1)   otherwise
 
-The quotient is U12.12 and truncates. A shared left shift normalizes dividend
-and divisor before a 24-step radix-2 restoring division, as in *Estudio de
-divisores binarios en hardware*, section 2.1.3 (División con restauración).
-The shift is the same for both operands and the remainder is never rounded,
-so the quotient is the exact floor.
+The quotient is U12.12 and truncates. Because
+``floor(A / (mN' 2^14)) = floor(floor(A / 2^14) / mN')``, the low 14 bits of A
+are dropped first, and a 24-step radix-2 restoring division, as in *Estudio de
+divisores binarios en hardware*, section 2.1.3 (División con restauración),
+divides the remaining 42 bits by mN'. A dividend of ``2^38 mN'`` or more
+saturates before the division starts, so 24 quotient bits always suffice and
+the result is the exact floor.
 
 Every multiplier is pipelined in two stages. The schedule for one channel is
 at most 56 cycles. The estimator's pipeline holds in any cycle in which its
