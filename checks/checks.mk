@@ -9,7 +9,7 @@ CHECK_OUT ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 
-.PHONY: check-floorplan check-pins
+.PHONY: check-floorplan check-pins check-slvt check-layers
 
 $(CHECK_OUT):
 	mkdir -p $@
@@ -20,6 +20,12 @@ check-floorplan: | $(CHECK_OUT)
 
 check-pins:
 	CHECK_DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) checks/pins.tcl
+
+check-slvt:
+	CHECK_DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) checks/slvt_share.tcl
+
+check-layers:
+	CHECK_DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) checks/layers.tcl
 
 # cell models for gate simulation: the platform ships RVT only, so LVT and SLVT are renamed copies
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
