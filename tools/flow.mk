@@ -109,3 +109,23 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.md5 | $(RESULTS)/5_route.odb
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW_MAKE) do-gds
+
+# cells by unit, from a run that keeps the module borders but optimises over them
+UNIT_COUNT := $(SYNTH_DIR)/units.txt
+$(UNIT_COUNT): $(STAMPS)/synth.md5
+	@mkdir -p $(SYNTH_DIR)/units
+	SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC=constraints/layout.sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) NUM_CORES=$(NUM_CORES) \
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR)/units $(RTL_LIST) units > $(SYNTH_DIR)/units/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/units/synth.log; exit 1)
+	awk -f flow/scripts/unit_cells.awk $(SYNTH_DIR)/units/osnr_monitor.units.v > $@
+	cat $@
+
+# picture of the placed design, drawn by openroad from the DEF
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram7_128x64.lef
+doc/images/placed.png: $(RESULTS)/3_place.odb flow/scripts/picture.tcl
+	@mkdir -p $(dir $@)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(DEF_DIR)/3_place.def PICTURE_PNG=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads 4 flow/scripts/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1

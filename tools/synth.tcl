@@ -1,6 +1,7 @@
 set top osnr_monitor
 set out_dir [lindex $argv 0]
 set file_list [lindex $argv 1]
+set by_unit [expr {[lindex $argv 2] eq "units"}]
 
 set_thread_count $::env(NUM_CORES)
 
@@ -17,6 +18,11 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+
+# for counting by unit, logic is still optimised over the module borders
+if {$by_unit} {
+  set_keep_hierarchy -all -across
+}
 
 # sources in the order of the file list, paths from the project root
 set sources {}
@@ -35,5 +41,9 @@ synthesize -effort high
 report_results
 report_cell_usage
 
-write_netlist $out_dir/$top.v
-write_register_record $out_dir/$top.registers.tsv
+if {$by_unit} {
+  write_netlist -flat -paths $out_dir/$top.units.v
+} else {
+  write_netlist $out_dir/$top.v
+  write_register_record $out_dir/$top.registers.tsv
+}
