@@ -2,14 +2,20 @@
 include tools/flow.mk
 -include tools/sim.mk
 
-.PHONY: synth floorplan place cts route final gds views clean
+.PHONY: synth synth-units floorplan place picture cts route final gds views clean
 
 synth: $(NETLIST)
+
+# cells by unit against the plan
+synth-units: $(UNIT_COUNT)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # through global placement and detailed placement, as in CI
 place: $(RESULTS)/3_place.odb
+
+# the placed design's picture for the documents
+picture: doc/images/placed.png
 
 cts: $(RESULTS)/4_cts.odb
 
