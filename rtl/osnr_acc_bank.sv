@@ -30,35 +30,30 @@ module osnr_acc_bank
   localparam int GATE_SPLIT = SUM_W / 2;
 
   // enable and mask delayed to meet the pilots that the lane took with them
-  logic           enable_d1;
-  logic           enable_d2;
-  logic           enable_d3;
-  logic           enable_d4;
-  logic [CPL-1:0] mask_d1;
-  logic [CPL-1:0] mask_d2;
-  logic [CPL-1:0] mask_d3;
-  logic [CPL-1:0] mask_d4;
+  localparam int DELAY = LANE_DEPTH + 1;
+
+  logic [DELAY-1:0] enable_line;
+  logic [CPL-1:0]   mask_line [DELAY];
+  logic             enable_now;
+  logic [CPL-1:0]   mask_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      enable_d1 <= 1'b0;
-      enable_d2 <= 1'b0;
-      enable_d3 <= 1'b0;
-      enable_d4 <= 1'b0;
+      enable_line <= '0;
     end else begin
-      enable_d1 <= enable;
-      enable_d2 <= enable_d1;
-      enable_d3 <= enable_d2;
-      enable_d4 <= enable_d3;
+      enable_line <= {enable_line[DELAY-2:0], enable};
     end
   end
 
   always_ff @(posedge clk) begin
-    mask_d1 <= chan_mask;
-    mask_d2 <= mask_d1;
-    mask_d3 <= mask_d2;
-    mask_d4 <= mask_d3;
+    mask_line[0] <= chan_mask;
+    for (int k = 1; k < DELAY; k++) begin
+      mask_line[k] <= mask_line[k - 1];
+    end
   end
+
+  assign enable_now = enable_line[DELAY-1];
+  assign mask_now = mask_line[DELAY-1];
 
   // framing
   logic                block_open;
@@ -84,7 +79,7 @@ module osnr_acc_bank
   assign write_base = close_complete ? slot_base : est_base;
 
   always_ff @(posedge clk) begin
-    if (rst || !enable_d4) begin
+    if (rst || !enable_now) begin
       block_open <= 1'b0;
     end else if (strobe) begin
       block_open <= 1'b1;
@@ -92,7 +87,7 @@ module osnr_acc_bank
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !enable_d4) begin
+    if (rst || !enable_now) begin
       valid_count <= '0;
     end else if (strobe) begin
       valid_count <= VCOUNT_W'(1);
@@ -103,7 +98,7 @@ module osnr_acc_bank
 
   // the strobe pilot is position 0, so its own pending bit is never set
   always_ff @(posedge clk) begin
-    if (rst || !enable_d4) begin
+    if (rst || !enable_now) begin
       pending <= '0;
     end else if (close_complete) begin
       pending <= {{(CPL - 1){1'b1}}, 1'b0};
@@ -114,9 +109,9 @@ module osnr_acc_bank
 
   always_ff @(posedge clk) begin
     if (strobe) begin
-      mask_held <= mask_d4;
+      mask_held <= mask_now;
     end else begin
-      mask_held <= mask_held & mask_d4;
+      mask_held <= mask_held & mask_now;
     end
   end
 
@@ -130,7 +125,7 @@ module osnr_acc_bank
     end else if (close_complete) begin
       est_slot <= slot;
       est_base <= slot_base;
-      est_ok <= mask_held & mask_d4;
+      est_ok <= mask_held & mask_now;
       if (slot == SLOT_W'(SLOTS - 1)) begin
         slot <= '0;
         slot_base <= '0;

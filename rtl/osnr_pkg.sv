@@ -12,6 +12,9 @@ package osnr_pkg;
   localparam int BLOCK_CYCLES = 256 * CPL;
   localparam int VCOUNT_W = $clog2(BLOCK_CYCLES + 1);
 
+  // lane registers from the pilot's take to the bank
+  localparam int LANE_DEPTH = 4;
+
   // block sums
   localparam int SUMC_W = 20;
   localparam int SUMP_W = 28;
