@@ -398,7 +398,7 @@ proc scan_loads {net inversions} {
     }
   }
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[string match scan_out* [$bterm getName]]} {
       lappend reached [list port $bterm $inversions]
     }
   }
