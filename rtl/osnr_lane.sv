@@ -152,14 +152,13 @@ module osnr_lane
     end
   end
 
-  // stage 2: power and two halves of the product with the previous t
+  // stage 2: power and product with the previous t
   logic               s2_valid;
   logic               s2_first;
   logic [POS_W-1:0]   s2_pos;
   logic signed [11:0] s2_c;
   logic [19:0]        s2_p;
-  logic signed [17:0] s2_u_low;
-  logic signed [16:0] s2_u_high;
+  logic signed [21:0] s2_u;
   logic [19:0]        i_square;
   logic [19:0]        q_square;
 
@@ -179,32 +178,7 @@ module osnr_lane
     s2_pos <= s1_pos;
     s2_c <= s1_c;
     s2_p <= i_square + q_square;
-    s2_u_low <= s1_t * $signed({1'b0, s1_t_prev[5:0]});
-    s2_u_high <= s1_t * $signed(s1_t_prev[11:6]);
-  end
-
-  // stage 3: product halves summed
-  logic               s3_valid;
-  logic               s3_first;
-  logic [POS_W-1:0]   s3_pos;
-  logic signed [11:0] s3_c;
-  logic [19:0]        s3_p;
-  logic signed [21:0] s3_u;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s3_valid <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s3_first <= s2_first;
-    s3_pos <= s2_pos;
-    s3_c <= s2_c;
-    s3_p <= s2_p;
-    s3_u <= 22'($signed({s2_u_high, 6'b0})) + 22'(s2_u_low);
+    s2_u <= 22'(s1_t * s1_t_prev);
   end
 
   // register into the bank
@@ -212,16 +186,16 @@ module osnr_lane
     if (rst) begin
       pv_valid <= 1'b0;
     end else begin
-      pv_valid <= s3_valid;
+      pv_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    pv_first <= s3_first;
-    pv_pos <= s3_pos;
-    pv_c <= s3_c;
-    pv_p <= s3_p;
-    pv_u <= s3_u;
+    pv_first <= s2_first;
+    pv_pos <= s2_pos;
+    pv_c <= s2_c;
+    pv_p <= s2_p;
+    pv_u <= s2_u;
   end
 
 endmodule

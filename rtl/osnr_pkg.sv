@@ -13,7 +13,7 @@ package osnr_pkg;
   localparam int VCOUNT_W = $clog2(BLOCK_CYCLES + 1);
 
   // lane registers from the pilot's take to the bank
-  localparam int LANE_DEPTH = 4;
+  localparam int LANE_DEPTH = 3;
 
   // block sums
   localparam int SUMC_W = 20;
