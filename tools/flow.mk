@@ -129,3 +129,17 @@ doc/images/placed.png: $(RESULTS)/3_place.odb flow/scripts/picture.tcl
 	@mkdir -p $(dir $@)
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(DEF_DIR)/3_place.def PICTURE_PNG=$(abspath $@) \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads 4 flow/scripts/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# insertion delay and skew over every clock sink at the slow corner
+CLOCK_REPORT_LIBS = $(filter-out %_FF_%,$(wildcard $(LIB_NLDM)/asap7sc7p5t_*_[LRS]*VT_SS_*)) \
+  $(LIB_NLDM)/fakeram_256x64.lib $(LIB_NLDM)/fakeram7_128x64.lib
+CLOCK_INSERTION_LIMIT ?= 350
+CLOCK_SKEW_LIMIT ?= 80
+CLOCK_REPORT_STAGE ?= 4_cts
+$(FLOW_DIR)/clock_$(CLOCK_REPORT_STAGE).txt: $(RESULTS)/$(CLOCK_REPORT_STAGE).odb flow/scripts/clock_report.tcl
+	CLOCK_REPORT_LEFS="$(PICTURE_LEFS)" CLOCK_REPORT_LIBS="$(CLOCK_REPORT_LIBS)" \
+	CLOCK_REPORT_ODB=$< CLOCK_REPORT_SDC=constraints/layout.sdc \
+	CLOCK_REPORT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/clock_report.tcl > $@.log 2>&1 || (grep "clock report" $@.log; exit 1)
+	grep "clock report" $@.log | tee $@
