@@ -2,7 +2,7 @@
 include tools/flow.mk
 -include tools/sim.mk
 
-.PHONY: synth synth-units floorplan place picture cts route final gds views clean
+.PHONY: synth synth-units floorplan place picture cts clock-report route final gds views clean
 
 synth: $(NETLIST)
 
@@ -18,6 +18,9 @@ place: $(RESULTS)/3_place.odb
 picture: doc/images/placed.png
 
 cts: $(RESULTS)/4_cts.odb
+
+# insertion delay and skew over every clock sink, SRAM clock pins included
+clock-report: $(FLOW_DIR)/clock_$(CLOCK_REPORT_STAGE).txt
 
 route: $(RESULTS)/5_route.odb
 

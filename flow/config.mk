@@ -40,6 +40,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scripts/place_check.tcl
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SETTINGS_DIR)/scripts/clock_trunk.tcl
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_MAX_SKEW = 40
 export POST_CTS_TCL = $(FLOW_SETTINGS_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
