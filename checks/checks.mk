@@ -9,7 +9,7 @@ CHECK_OUT ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 
-.PHONY: check-floorplan check-pins check-slvt check-layers
+.PHONY: check-floorplan check-pins check-slvt check-layers check-clock-tree
 
 $(CHECK_OUT):
 	mkdir -p $@
@@ -26,6 +26,13 @@ check-slvt:
 
 check-layers:
 	CHECK_DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) checks/layers.tcl
+
+# the tree after clock tree synthesis, with placement parasitics unless CLOCK_SPEF names extracted ones
+FUNC_SDC ?= constraints/func.sdc
+CLOCK_SPEF ?=
+
+check-clock-tree:
+	CHECK_DEF=$(CTS_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CLOCK_SPEF) $(CHECK_OPENROAD) checks/clock_tree.tcl
 
 # cell models for gate simulation: the platform ships RVT only, so LVT and SLVT are renamed copies
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell

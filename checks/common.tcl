@@ -100,3 +100,21 @@ proc flow_setting {name} {
 proc is_physical_only {master_name} {
   return [regexp {^(TAPCELL|FILLER|FILLERxp5|DECAP)} $master_name]
 }
+
+# cell and SRAM timing views of one corner (SS, TT or FF), every threshold flavour
+proc read_corner_libs {corner} {
+  set lib_dir [need_env FLOW_HOME]/platforms/asap7/lib/NLDM
+  set stamps {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+  foreach vt {L R SL} {
+    foreach {group stamp} $stamps {
+      set path [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${stamp}.lib*]
+      if {[llength $path] != 1} {
+        check_abort "no $group ${vt}VT library for $corner"
+      }
+      read_liberty [lindex $path 0]
+    }
+  }
+  foreach macro {fakeram_256x64 fakeram7_128x64} {
+    read_liberty [need_file $lib_dir/$macro.lib]
+  }
+}

@@ -1,0 +1,130 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set insertion_limit 350.0
+set skew_limit 80.0
+
+read_corner_libs SS
+set block [read_layout [need_env CHECK_DEF]]
+if {[catch {source [need_file [need_env CHECK_SDC]]} message]} {
+  check_abort "cannot read $::env(CHECK_SDC): $message"
+}
+if {[llength [all_clocks]] == 0} {
+  check_abort "no clock in $::env(CHECK_SDC)"
+}
+
+# tree delays as built, without the constraints' on-chip derates
+unset_timing_derate
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef [need_file $::env(CHECK_SPEF)]
+  set parasitics "extracted parasitics"
+} else {
+  source [need_env FLOW_HOME]/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
+report_worst_slack -max > /dev/null
+
+# rising-edge arrival in ps, or "" where the clock does not arrive
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq "" || $vertex eq "NULL"} {
+    return ""
+  }
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# sinks: the clock pins of flip-flops and SRAMs, not of the clock gates
+set arrivals {}
+set sram_arrivals {}
+set missing {}
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock]} {
+    set pin_name clk
+  } elseif {[regexp {^(SDF|DFF|ASYNC_DFF)} $master_name]} {
+    set pin_name CLK
+    incr flop_count
+  } else {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+  if {[llength $pin] != 1} {
+    lappend missing "[$inst getName]/$pin_name"
+    continue
+  }
+  set arrival [clock_arrival $pin]
+  if {$arrival eq ""} {
+    lappend missing "[$inst getName]/$pin_name"
+    continue
+  }
+  dict set arrivals [get_full_name [$pin instance]] $arrival
+  if {[$master isBlock]} {
+    lappend sram_arrivals [format "%s %.1f" [$inst getName] $arrival]
+  }
+}
+set values [dict values $arrivals]
+if {[llength $values] == 0} {
+  check_abort "no clock sinks found"
+}
+set latest [tcl::mathfunc::max {*}$values]
+set earliest [tcl::mathfunc::min {*}$values]
+set latest_sink [lindex [lsort -real -stride 2 -index 1 -decreasing $arrivals] 0]
+set earliest_sink [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
+
+check "clocked sinks" [expr {[llength $missing] == 0}] \
+  "[dict size $arrivals] sinks clocked ($flop_count flip-flops, [llength $sram_arrivals] SRAMs), [llength $missing] without a clock[expr {[llength $missing] ? " ([join [lrange $missing 0 3] {, }])" : ""}]"
+check "insertion delay" [expr {$latest <= $insertion_limit}] \
+  [format "%.1f ps at %s (at most %.0f ps)" $latest $latest_sink $insertion_limit]
+check "skew" [expr {$latest - $earliest <= $skew_limit}] \
+  [format "%.1f ps, from %.1f ps at %s (at most %.0f ps)" [expr {$latest - $earliest}] $earliest $earliest_sink $skew_limit]
+puts "  SRAM clock pins: [join $sram_arrivals {, }] ps"
+
+# port registers: the registers that a port reaches, or that reach a port
+set port_registers {}
+set unregistered {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk" || [string match scan_* $name] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set port [get_ports $name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set pins [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+  }
+  set registers {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    lappend registers [get_full_name [$pin instance]]
+  }
+  if {[llength $registers] == 0} {
+    lappend unregistered $name
+  }
+  foreach register $registers {
+    if {[dict exists $arrivals $register]} {
+      dict set port_registers $register [dict get $arrivals $register]
+    }
+  }
+}
+if {[dict size $port_registers] > 0} {
+  set port_values [dict values $port_registers]
+  set port_mean [expr {[tcl::mathop::+ {*}$port_values] / [llength $port_values]}]
+  puts [format "  port registers: %d, arrivals %.1f to %.1f ps, spread %.1f ps, mean %.1f ps (reported, not judged)" \
+    [dict size $port_registers] [tcl::mathfunc::min {*}$port_values] [tcl::mathfunc::max {*}$port_values] \
+    [expr {[tcl::mathfunc::max {*}$port_values] - [tcl::mathfunc::min {*}$port_values]}] $port_mean]
+}
+if {[llength $unregistered] > 0} {
+  puts "  ports with no register: [join [lrange $unregistered 0 7] {, }]"
+}
+
+check_finish [format "SS, %s, insertion %.1f ps, skew %.1f ps" $parasitics $latest [expr {$latest - $earliest}]]
