@@ -143,3 +143,19 @@ $(FLOW_DIR)/clock_$(CLOCK_REPORT_STAGE).txt: $(RESULTS)/$(CLOCK_REPORT_STAGE).od
 	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/clock_report.tcl > $@.log 2>&1 || (grep "clock report" $@.log; exit 1)
 	grep "clock report" $@.log | tee $@
+
+# hand-off views: netlist, SDC and LEF once, SPEF and Liberty at each corner,
+# each corner in a session of its own
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_LEFS = $(PICTURE_LEFS)
+view_libs = $(filter-out %_FAKE.lib,$(wildcard $(LIB_NLDM)/asap7sc7p5t_*_[LRS]*VT_$(1)_*)) \
+  $(LIB_NLDM)/fakeram_256x64.lib $(LIB_NLDM)/fakeram7_128x64.lib
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/osnr_monitor_$(corner).lib)
+
+$(VIEW_DIR)/osnr_monitor_%.lib: $(RESULTS)/6_final.odb flow/scripts/views.tcl $(LAYOUT_SDC)
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(call view_libs,$*)" \
+	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=constraints/func.sdc \
+	VIEW_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/views_$*.log; exit 1)
