@@ -28,5 +28,8 @@ final: $(RESULTS)/6_final.odb
 
 gds: $(RESULTS)/6_final.gds
 
+# netlist, SDC, LEF, and SPEF and Liberty at SS, TT and FF
+views: $(VIEW_FILES)
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
