@@ -1,6 +1,6 @@
 package osnr_pkg;
 
-  localparam int CHANNELS = 32;
+  localparam int CHANNELS = 40;
   localparam int LANES = 4;
   localparam int CPL = CHANNELS / LANES;
   localparam int SLOTS = 256 / CPL;
