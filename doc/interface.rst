@@ -5,8 +5,7 @@ The OSNR monitor has one clock, a synchronous reset, two input buses on the
 south edge, a packet stream that enters on the west edge and leaves on the east
 edge, static ID straps and scan ports. Everything below is seen at the ports
 and is enough to verify the block from outside. ``C`` is the number of
-channels (``osnr_pkg::CHANNELS``, 32 as built unless doc/plan.rst says
-otherwise) and ``L = C / 4`` the channels per lane.
+channels (``osnr_pkg::CHANNELS``, 40 as built) and ``L = C / 4`` the channels per lane.
 
 Ports
 -----
@@ -257,6 +256,6 @@ Timing of results
 A complete block's history words are written in the first valid cycle for each
 channel after its closing strobe, or later when a further early strobe
 intervenes. The estimator starts 16 cycles after the last of these writes and
-finishes within ``16 + 56 C`` cycles of it. At C = 32 every OSNR register of a
-block is updated no later than 1,816 cycles after the closing strobe, when the
+finishes within ``16 + 56 C`` cycles of it. At C = 40 every OSNR register of a
+block is updated no later than 2,266 cycles after the closing strobe, when the
 pilots run without gaps. STATUS.busy is 1 during the pass.

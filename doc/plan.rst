@@ -23,20 +23,24 @@ Sizing
 The parameter ``CHANNELS`` (C) sets the size, and the other sizes follow.
 
 =================================  ==================  ==========
-Quantity                           Rule                At C = 32
+Quantity                           Rule                At C = 40
 =================================  ==================  ==========
-channels per lane (L)              C / 4               8
-cycles between pilots of a channel L                   8
+channels per lane (L)              C / 4               10
+cycles between pilots of a channel L                   10
 pilots per channel per block       fixed               256
-block (update period)              64 C cycles         2,048
-history slots                      floor(256 / L)      32
-history words used                 slots x L           256 of 256
-state words used                   2 C                 64 of 128
-clock gates                        4 C                 128
+block (update period)              64 C cycles         2,560
+history slots                      floor(256 / L)      25
+history words used                 slots x L           250 of 256
+state words used                   2 C                 80 of 128
+clock gates                        4 C                 160
 estimator budget per channel       56 cycles           56 of 64
 =================================  ==================  ==========
 
-C may be set from 24 to 40 in steps of four. A pass of the estimator takes at
+C may be set from 24 to 40 in steps of four. The block is built with
+C = 40. The first synthesis at C = 32 gave 24,707 cells and about 28,000
+placed instances, and each channel adds about 300 cells, so the top of the
+range is the one nearest the requirement's estimate of 50,000 cells. No logic
+is added to reach a size. A pass of the estimator takes at
 most ``16 + 56 C`` cycles, which is inside the ``64 C`` cycles of a block for
 every C in range, since ``8 C > 16``.
 
