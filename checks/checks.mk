@@ -36,7 +36,7 @@ check-clock-tree:
 
 # cell models for gate simulation: the platform ships RVT only, so LVT and SLVT are renamed copies
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CELL_MODELS_RVT = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
+CELL_MODELS_RVT = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_MODEL_DIR)/empty.v
 CELL_MODELS = $(CELL_MODELS_RVT) $(CHECK_OUT)/cells/asap7_lvt.v $(CHECK_OUT)/cells/asap7_slvt.v
 ICG_MODEL = $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 

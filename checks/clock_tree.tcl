@@ -28,7 +28,7 @@ report_worst_slack -max > /dev/null
 # rising-edge arrival in ps, or "" where the clock does not arrive
 proc clock_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
-  if {$vertex eq "" || $vertex eq "NULL"} {
+  if {$vertex eq "" || $vertex eq "NULL" || ![sta::is_clock $pin]} {
     return ""
   }
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]

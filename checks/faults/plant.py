@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+"""Deliberate test bug: plants one known fault in a built file, in place, so
+that the project's own checks can be seen to fail on it."""
+
+import re
+import sys
+
+
+def section(text, name):
+    start = text.index(f"\n{name} ")
+    end = text.index(f"\nEND {name}", start)
+    return start, end
+
+
+def move_pin(text, pin="cfg_out_data[5]", step=480):
+    start, end = section(text, "PINS")
+    body = text[start:end]
+    entry = body.index(f"- {pin} ")
+    match = re.compile(r"(\+ (?:PLACED|FIXED) \( (-?\d+) )(-?\d+)( \))").search(body, entry)
+    moved = f"{match.group(1)}{int(match.group(3)) + step}{match.group(4)}"
+    body = body[:match.start()] + moved + body[match.end():]
+    return text[:start] + body + text[end:]
+
+
+def flip_macro(text, lane=2):
+    pattern = re.compile(r"(- g_lane\\\[%d\\\]\.u_hist\.u_ram fakeram_256x64 \+ \w+ \( -?\d+ -?\d+ \) )(\w+)( ;)" % lane)
+    match = pattern.search(text)
+    flipped = "FN" if match.group(2) == "N" else "N"
+    return text[:match.start()] + match.group(1) + flipped + match.group(3) + text[match.end():]
+
+
+def swap_slvt(text):
+    start, end = section(text, "COMPONENTS")
+    body = re.sub(r"(- \S+ \w+?_ASAP7_75t_)(R|L)( )", r"\1SL\3", text[start:end])
+    return text[:start] + body + text[end:]
+
+
+def unclock_sram(text, lane=3):
+    start, end = section(text, "NETS")
+    body = text[start:end]
+    pin = r"\( g_lane\\\[%d\\\]\.u_hist\.u_ram clk \)" % lane
+    body, count = re.subn(pin, "", body, count=1)
+    if count != 1:
+        raise SystemExit("no clock pin of the SRAM found")
+    return text[:start] + body + text[end:]
+
+
+def signal_m7(text):
+    start, end = section(text, "NETS")
+    body = text[start:end]
+    routed = body.index("+ ROUTED M")
+    point = re.compile(r"\( (-?\d+) (-?\d+)").search(body, routed)
+    x, y = int(point.group(1)), int(point.group(2))
+    close = body.index(";", routed)
+    body = body[:close] + f"\n      NEW M7 ( {x} {y} ) ( {x} {y + 5000} ) " + body[close:]
+    return text[:start] + body + text[end:]
+
+
+def break_chain(text):
+    # the second flip-flop of a chain takes its own output as scan input
+    for match in re.finditer(r"SDFHx\d_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);", text, re.S):
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(2)))
+        if "SI" in pins and "QN" in pins and not pins["SI"].strip().startswith("scan_in"):
+            body = match.group(0)
+            body = body.replace(f".SI({pins['SI']})", f".SI({pins['QN']})", 1)
+            return text[:match.start()] + body + text[match.end():]
+    raise SystemExit("no scan flip-flop with a stitched scan input found")
+
+
+def slow_arc(text, pin="cfg_out_valid", add_ns=0.6):
+    # every delay value in the pin's timing groups grows by add_ns
+    head = re.compile(r"pin\s*\(\s*\"?%s\"?\s*\)\s*\{" % re.escape(pin)).search(text)
+    depth = 0
+    for position in range(head.end() - 1, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                break
+    block = text[head.start():position]
+
+    def shift(values):
+        number = r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+        return values.group(1) + re.sub(number, lambda value: f"{float(value.group(0)) + add_ns:.6f}", values.group(2))
+
+    block = re.sub(r"((?:cell_rise|cell_fall)\s*\(\s*\w+\s*\)\s*\{[^}]*?values\s*\(\s*)([^)]*)", shift, block)
+    return text[:head.start()] + block + text[position:]
+
+
+FAULTS = {
+    "move-pin": move_pin,
+    "flip-macro": flip_macro,
+    "swap-slvt": swap_slvt,
+    "unclock-sram": unclock_sram,
+    "signal-m7": signal_m7,
+    "break-chain": break_chain,
+    "slow-arc": slow_arc,
+}
+
+if __name__ == "__main__":
+    if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
+        raise SystemExit(f"usage: plant.py {{{'|'.join(FAULTS)}}} FILE")
+    path = sys.argv[2]
+    with open(path) as handle:
+        original = handle.read()
+    planted = FAULTS[sys.argv[1]](original)
+    if planted == original:
+        raise SystemExit(f"{sys.argv[1]}: nothing changed in {path}")
+    with open(path, "w") as handle:
+        handle.write(planted)
+    print(f"planted {sys.argv[1]} in {path}")
