@@ -1,0 +1,11 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,area_um2,note
+place_first,9cdacbe,place,-1.6,-1.6,,,,7953,first placement of the full RTL; ideal clocks
+cts_tap_only,542ab99,cts,5.9,0.0,8.2,,,,one tree from the tap; gated clock slew 274.8 ps at SS
+cts_gated_listed,542ab99,cts,,,,,,,gated nets built apart; registers 175.1 ps apart; latency to 386.3 ps
+cts_gate_x5,542ab99,cts,25.5,0.0,8.6,,,,gates swapped to ICGx5; gated clock slew 137.9 ps
+cts_gate_x8dc,542ab99,cts,,,,,,,gates swapped to ICGx8DC; gated clock slew 104.0 ps
+cts_two_pass,542ab99,cts,21.4,0.0,10.0,,,,leaf buffers behind the gates then the tap tree; insertion 224.4 to 242.9 ps; skew 18.5 ps
+flow_143ce68,143ce68,place,27.6,0.0,,,,7959,
+flow_143ce68,143ce68,cts,23.2,0.0,10.0,,,8096,insertion 225.9 to 247.8 ps; skew 21.9 ps over 7442 sinks
+flow_143ce68,143ce68,global_route,25.8,0.0,,2,,,
+flow_143ce68,143ce68,final,33.0,0.0,17.3,,0,8278,extracted at SS; hold at FF 6.6 ps
