@@ -11,10 +11,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M8 lies over every fourth M6 pair, VDD over a VDD strap and VSS two pairs
-# further over a VSS strap, so the stacked vias between them need only M7 pads
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.816 -pitch 21.6 -offset 0.241 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.6
+# M8 lies over every other M6 pair, VDD over a VDD strap and VSS over the
+# VSS strap of the next pair, so the stacked vias between them need only M7 pads
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.416 -pitch 10.8 -offset 0.241 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
