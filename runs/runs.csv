@@ -9,3 +9,4 @@ flow_143ce68,143ce68,place,27.6,0.0,,,,7959,
 flow_143ce68,143ce68,cts,23.2,0.0,10.0,,,8096,insertion 225.9 to 247.8 ps; skew 21.9 ps over 7442 sinks
 flow_143ce68,143ce68,global_route,25.8,0.0,,2,,,
 flow_143ce68,143ce68,final,33.0,0.0,17.3,,0,8278,extracted at SS; hold at FF 6.6 ps
+power_grid_density,143ce68,final,22.6,0.0,,,0,,M8 and M9 at 10.8 um; flow drop VDD 11.3 mV and VSS 10.0 mV
