@@ -10,3 +10,8 @@ flow_143ce68,143ce68,cts,23.2,0.0,10.0,,,8096,insertion 225.9 to 247.8 ps; skew 
 flow_143ce68,143ce68,global_route,25.8,0.0,,2,,,
 flow_143ce68,143ce68,final,33.0,0.0,17.3,,0,8278,extracted at SS; hold at FF 6.6 ps
 power_grid_density,143ce68,final,22.6,0.0,,,0,,M8 and M9 at 10.8 um; flow drop VDD 11.3 mV and VSS 10.0 mV
+flow_18a50ed,18a50ed,place,23.0,0.0,,,,8568,CHANNELS = 40; core 177.12 x 90.72 um
+flow_18a50ed,18a50ed,cts,19.9,0.0,10.0,,,8739,insertion 220.7 to 243.5 ps; skew 22.8 ps over 8582 sinks
+flow_18a50ed,18a50ed,global_route,,,,1,,,
+flow_18a50ed,18a50ed,final,24.8,0.0,11.5,,0,8934,extracted at SS; hold at FF -2.4 ps in the views session
+hold_margin_30,18a50ed,final,,,,,0,9606,HOLD_SLACK_MARGIN 30; hold at FF still -11.9 ps; not kept
