@@ -36,3 +36,12 @@ requirement's estimate of 50,000 cells, as the design review expected
 
 Not checked: the count at other channel counts. A synthesis at C = 40
 would show how close the upper end of the range comes to 50,000.
+
+At 40 channels
+--------------
+
+After the count, CHANNELS was set to 40 (commit 18a50ed). The same count
+then gave 27,365 cells and 8,577 registers: lanes 6,294, banks 8,636,
+estimator 7,101, channel registers 2,705, packet port 1,965, and 160 clock
+gates. The routed design of that commit holds 32,050 cells, taps, fill and
+decap left out, 1,439 (4.5%) of them SLVT.
