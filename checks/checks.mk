@@ -9,7 +9,7 @@ CHECK_OUT ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 
-.PHONY: check-floorplan check-pins check-slvt check-layers check-clock-tree
+.PHONY: check-floorplan check-pins check-slvt check-layers check-clock-tree check-liberty check-abutment
 
 $(CHECK_OUT):
 	mkdir -p $@
@@ -33,6 +33,23 @@ CLOCK_SPEF ?=
 
 check-clock-tree:
 	CHECK_DEF=$(CTS_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CLOCK_SPEF) $(CHECK_OPENROAD) checks/clock_tree.tcl
+
+# hand-off views: Liberty and SPEF at each corner, and the netlist
+VIEWS ?= build/views
+VIEW_NETLIST ?= $(VIEWS)/osnr_monitor.v
+
+check-liberty: | $(CHECK_OUT)
+	python3 checks/liberty_vs_layout.py --netlist $(VIEW_NETLIST) --work $(CHECK_OUT)/liberty \
+	  $(foreach corner,ss tt ff,--lib-$(corner) $(VIEWS)/osnr_monitor_$(shell echo $(corner) | tr a-z A-Z).lib \
+	  --spef-$(corner) $(VIEWS)/osnr_monitor_$(shell echo $(corner) | tr a-z A-Z).spef)
+
+check-abutment: | $(CHECK_OUT)
+	mkdir -p $(CHECK_OUT)/abutment
+	status=0; for corner in SS FF; do \
+	  CHECK_CORNER=$$corner CHECK_LIBERTY=$(VIEWS)/osnr_monitor_$$corner.lib CHECK_WORK=$(CHECK_OUT)/abutment \
+	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/abutment.tcl > $(CHECK_OUT)/abutment/$$corner.log 2>&1 || status=1; \
+	  grep -E "^(  pass|  FAIL|PASS|FAIL)" $(CHECK_OUT)/abutment/$$corner.log || { tail -5 $(CHECK_OUT)/abutment/$$corner.log; status=1; }; \
+	done; exit $$status
 
 # cell models for gate simulation: the platform ships RVT only, so LVT and SLVT are renamed copies
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
