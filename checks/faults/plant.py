@@ -67,8 +67,11 @@ def break_chain(text):
     raise SystemExit("no scan flip-flop with a stitched scan input found")
 
 
-def slow_arc(text, pin="cfg_out_valid", add_ns=0.6):
+def slow_arc(text, pin="cfg_out_valid", add_ns=0.9):
     # every delay value in the pin's timing groups grows by add_ns
+    unit = re.search(r"time_unit\s*:\s*\"?1(ps|ns)", text)
+    if unit and unit.group(1) == "ps":
+        add_ns *= 1000.0
     head = re.compile(r"pin\s*\(\s*\"?%s\"?\s*\)\s*\{" % re.escape(pin)).search(text)
     depth = 0
     for position in range(head.end() - 1, len(text)):
