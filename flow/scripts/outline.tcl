@@ -16,16 +16,16 @@ if {![info exists ::env(CORE_AREA)] || $::env(CORE_AREA) eq ""} {
   set area [expr {$area / pow([$block getDbUnitsPerMicron], 2)}]
 
   # rows of 0.27 um and M4 tracks of 0.048 um meet every 2.16 um, so the core's
-  # lower and upper edges sit on that grid and an SRAM flush with the upper edge
-  # has its pins on track
+  # edges sit on that grid and an SRAM flush with the upper edge has its pins
+  # on track; the die, margins included, has the aspect ratio
   set step 2.16
-  set core_area [expr {$area / $::env(FLOORPLAN_UTILIZATION)}]
-  set height [expr {sqrt($core_area / $::env(FLOORPLAN_ASPECT))}]
-  set height [expr {round($height / $step) * $step}]
-  set width [expr {$core_area / $height}]
-  set width [expr {round($width / $step) * $step}]
-
   set margin $step
+  set ratio $::env(FLOORPLAN_ASPECT)
+  set core_area [expr {$area / $::env(FLOORPLAN_UTILIZATION)}]
+  set linear [expr {2 * $margin * ($ratio - 1)}]
+  set height [expr {(sqrt($linear * $linear + 4 * $ratio * $core_area) - $linear) / (2 * $ratio)}]
+  set height [expr {round($height / $step) * $step}]
+  set width [expr {$ratio * ($height + 2 * $margin) - 2 * $margin}]
   set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
   set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
   puts [format "outline: cells and macros %.0f um2, core %.2f x %.2f um" $area $width $height]
