@@ -2,6 +2,12 @@
 include tools/flow.mk
 -include tools/sim.mk
 
+# the layout checks read the DEF of each stage
+PLACED_DEF := $(DEF_DIR)/3_place.def
+CTS_DEF := $(DEF_DIR)/4_cts.def
+ROUTED_DEF := $(DEF_DIR)/6_final.def
+-include checks/checks.mk
+
 .PHONY: synth synth-units floorplan place picture cts clock-report route final gds views clean
 
 synth: $(NETLIST)
