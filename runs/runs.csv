@@ -15,3 +15,5 @@ flow_18a50ed,18a50ed,cts,19.9,0.0,10.0,,,8739,insertion 220.7 to 243.5 ps; skew 
 flow_18a50ed,18a50ed,global_route,,,,1,,,
 flow_18a50ed,18a50ed,final,24.8,0.0,11.5,,0,8934,extracted at SS; hold at FF -2.4 ps in the views session
 hold_margin_30,18a50ed,final,,,,,0,9606,HOLD_SLACK_MARGIN 30; hold at FF still -11.9 ps; not kept
+flow_70e06cc,70e06cc,place,21.8,0.0,,,,,die 185.76 x 92.88 um at 2:1; utilisation 53.3%
+flow_70e06cc,70e06cc,cts,25.3,0.0,9.5,,,,insertion 228.3 to 243.9 ps; skew 15.6 ps over 8582 sinks
