@@ -9,7 +9,7 @@ CHECK_OUT ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 
-.PHONY: check-floorplan check-pins check-slvt check-layers check-clock-tree check-liberty check-abutment
+.PHONY: check-floorplan check-pins check-slvt check-layers check-clock-tree check-clock-tree-routed check-liberty check-abutment
 
 $(CHECK_OUT):
 	mkdir -p $@
@@ -33,6 +33,10 @@ CLOCK_SPEF ?=
 
 check-clock-tree:
 	CHECK_DEF=$(CTS_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CLOCK_SPEF) $(CHECK_OPENROAD) checks/clock_tree.tcl
+
+# the same on the routed layout with its extracted parasitics
+check-clock-tree-routed:
+	CHECK_DEF=$(ROUTED_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(VIEWS)/osnr_monitor_SS.spef $(CHECK_OPENROAD) checks/clock_tree.tcl
 
 # hand-off views: Liberty and SPEF at each corner, and the netlist
 VIEWS ?= build/views
