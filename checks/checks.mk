@@ -61,6 +61,9 @@ CELL_MODELS_RVT = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_
 CELL_MODELS = $(CELL_MODELS_RVT) $(CHECK_OUT)/cells/asap7_lvt.v $(CHECK_OUT)/cells/asap7_slvt.v
 ICG_MODEL = $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+.PHONY: cell-models
+cell-models: $(CELL_MODELS)
+
 $(CHECK_OUT)/cells/asap7_lvt.v: $(CELL_MODELS_RVT)
 	mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
