@@ -28,7 +28,7 @@ check-reset: check-reset-rtl check-reset-netlist
 check-reset-rtl:
 	$(call reset_runs,rtl,$(RESET_RTL))
 
-check-reset-netlist: $(CELL_MODELS) $(NETLIST)
+check-reset-netlist: cell-models $(NETLIST)
 	$(call reset_runs,netlist,$(RESET_NETLIST))
 
 # scan shift through every chain of the routed netlist
@@ -36,7 +36,7 @@ SCAN_NETLIST ?= build/flow/results/asap7/osnr_monitor/base/6_final.v
 
 .PHONY: check-scan
 
-check-scan: $(CELL_MODELS) $(SCAN_NETLIST)
+check-scan: cell-models $(SCAN_NETLIST)
 	mkdir -p $(CHECK_OUT)/scan
 	$(POPPY) sim --threads $(SIM_THREADS) -nospecify $(addprefix -v ,$(CELL_MODELS)) -f models/files.f $(SCAN_NETLIST) \
 	  tests/osnr_scan_tb.sv --top osnr_scan_tb --seed $(RESET_SEED) +seed=$(RESET_SEED) > $(CHECK_OUT)/scan/shift.log 2>&1; \
