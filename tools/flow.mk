@@ -69,12 +69,13 @@ $(NETLIST): $(SYNTH_DIR)/synth.done
 	@true
 
 $(SYNTH_DIR)/synth.done: $(STAMPS)/synth.md5
-	@mkdir -p $(SYNTH_DIR)/new
+	@rm -rf $(SYNTH_DIR)/new && mkdir -p $(SYNTH_DIR)/new
 	SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_SDC=constraints/layout.sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) NUM_CORES=$(NUM_CORES) \
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR)/new $(RTL_LIST) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046" $(SYNTH_DIR)/synth.log
 	mv $(SYNTH_DIR)/new/osnr_monitor.registers.tsv $(SYNTH_DIR)/
+	rm -rf $(SYNTH_DIR)/stages && mv $(SYNTH_DIR)/new/stages $(SYNTH_DIR)/stages
 	if cmp -s $(SYNTH_DIR)/new/osnr_monitor.v $(NETLIST); then rm $(SYNTH_DIR)/new/osnr_monitor.v; else mv $(SYNTH_DIR)/new/osnr_monitor.v $(NETLIST); fi
 	touch $@
 

@@ -37,7 +37,12 @@ link_design $top
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort high
+# the inner stages guide the equivalence check and leave the netlist as it is
+if {$by_unit} {
+  synthesize -effort high
+} else {
+  synthesize -effort high -stages $out_dir/stages
+}
 report_results
 report_cell_usage
 
