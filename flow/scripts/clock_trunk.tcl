@@ -29,12 +29,14 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# buffers and nets take different names, since a net named like an instance
+# loses its wires when a SPEF is read back
 set names {}
 set input $clock_net
 set index 0
 foreach stop $stops {
   lassign $stop x y
-  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$index]
+  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$index]
   set output [odb::dbNet_create $block [expr {$index == [llength $stops] - 1 ? "clock_tap" : "clock_trunk_$index"}]]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -54,7 +56,7 @@ foreach iterm $sinks {
 global_connect
 detailed_placement
 for {set index 0} {$index < [llength $stops]} {incr index} {
-  [$block findInst clock_trunk_$index] setPlacementStatus FIRM
+  [$block findInst clock_trunk_buffer_$index] setPlacementStatus FIRM
 }
 
 # the trunk keeps its cells and runs on M5 and M6 at double width and spacing
@@ -63,7 +65,7 @@ foreach name [concat [$clock_net getName] [lrange $names 0 end-1]] {
   assign_ndr -ndr clock_trunk -net $name
   set_net_routing -layers M5-M6 [get_nets $name]
 }
-set_dont_touch [get_cells clock_trunk_*]
+set_dont_touch [get_cells clock_trunk_buffer_*]
 set_dont_touch [get_nets [concat [$clock_net getName] [lrange $names 0 end-1]]]
 set_wire_rc -clock -layer M5
 
