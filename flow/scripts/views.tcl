@@ -14,10 +14,6 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# the model's arcs start at the pins, so the ports' driving cells are dropped
-# to keep their delay out of every arc
-set_input_transition 0 [all_inputs]
-
 extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
 write_spef $out/osnr_monitor_$corner.spef
 read_spef $out/osnr_monitor_$corner.spef
@@ -27,6 +23,14 @@ report_worst_slack -min -digits 1
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/osnr_monitor.lef
-  write_verilog $out/osnr_monitor.v
-  write_sdc $out/osnr_monitor.sdc
+  # taps, fill and decap carry no logic
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/osnr_monitor.v
 }
