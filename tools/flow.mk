@@ -131,6 +131,13 @@ doc/images/placed.png: $(RESULTS)/3_place.odb flow/scripts/picture.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(DEF_DIR)/3_place.def PICTURE_PNG=$(abspath $@) \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads 4 flow/scripts/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
+# picture of the routed design, from the final DEF
+picture: doc/images/routed.png
+doc/images/routed.png: $(RESULTS)/6_final.odb flow/scripts/routed_picture.tcl
+	@mkdir -p $(dir $@)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads 4 flow/scripts/routed_picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
+
 # insertion delay and skew over every clock sink at the slow corner
 CLOCK_REPORT_LIBS = $(filter-out %_FF_%,$(wildcard $(LIB_NLDM)/asap7sc7p5t_*_[LRS]*VT_SS_*)) \
   $(LIB_NLDM)/fakeram_256x64.lib $(LIB_NLDM)/fakeram7_128x64.lib
@@ -145,18 +152,37 @@ $(FLOW_DIR)/clock_$(CLOCK_REPORT_STAGE).txt: $(RESULTS)/$(CLOCK_REPORT_STAGE).od
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/clock_report.tcl > $@.log 2>&1 || (grep "clock report" $@.log; exit 1)
 	grep "clock report" $@.log | tee $@
 
-# hand-off views: netlist, SDC and LEF once, SPEF and Liberty at each corner,
-# each corner in a session of its own
+# hand-off views: netlist and LEF once, SPEF and Liberty at each corner, each
+# corner in a session of its own, and the SDC of each mode
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 VIEW_LEFS = $(PICTURE_LEFS)
-view_libs = $(filter-out %_FAKE.lib,$(wildcard $(LIB_NLDM)/asap7sc7p5t_*_[LRS]*VT_$(1)_*)) \
+view_libs = $(filter-out %_FAKE.lib %_250407.lib.gz,$(wildcard $(LIB_NLDM)/asap7sc7p5t_*_[LRS]*VT_$(1)_*)) \
   $(LIB_NLDM)/fakeram_256x64.lib $(LIB_NLDM)/fakeram7_128x64.lib
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/osnr_monitor_$(corner).lib)
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/osnr_monitor_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/osnr_monitor_$(mode).sdc)
 
-$(VIEW_DIR)/osnr_monitor_%.lib: $(RESULTS)/6_final.odb flow/scripts/views.tcl $(LAYOUT_SDC)
+# the timing models come from a copy of the constraints without the ports'
+# driving cell, whose delay would otherwise count into every arc
+VIEW_SDC_DIR := $(VIEW_DIR)/sdc
+$(VIEW_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEW_SDC_DIR)
+	for file in constraints/*.sdc; do sed '/^set_driving_cell/d' $$file > $(VIEW_SDC_DIR)/$$(basename $$file); done
+	! grep -l set_driving_cell $(VIEW_SDC_DIR)/*.sdc
+
+$(VIEW_DIR)/osnr_monitor_%.lib: $(RESULTS)/6_final.odb flow/scripts/views.tcl $(VIEW_SDC_DIR)/func.sdc
 	@mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(call view_libs,$*)" \
-	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=constraints/func.sdc \
+	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc \
 	VIEW_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/views_$*.log; exit 1)
+	grep "^worst slack" $(VIEW_DIR)/views_$*.log
+
+# each mode's constraints as read on the routed layout at SS, port budgets
+# resolved against the built tree
+$(VIEW_DIR)/osnr_monitor_%.sdc: $(RESULTS)/6_final.odb flow/scripts/view_sdc.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEW_DIR)
+	VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(call view_libs,SS)" VIEW_ODB=$(RESULTS)/6_final.odb \
+	VIEW_MODE_SDC=constraints/$*.sdc VIEW_SDC_OUT=$@ \
+	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/view_sdc.tcl > $(VIEW_DIR)/sdc_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/sdc_$*.log; exit 1)
