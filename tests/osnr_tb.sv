@@ -103,6 +103,8 @@ module osnr_tb;
   bit pkt_garbage = 0;
   bit nef_garbage = 1;
   bit rst_drive = 0;
+  int expect_complete = 0;
+  int expect_dropped = 0;
 
   function automatic void error(string msg);
     bench_errors++;
@@ -850,9 +852,6 @@ module osnr_tb;
     counts_expect();
   endtask
 
-  int expect_complete = 0;
-  int expect_dropped = 0;
-
   // the open block closes first, the last length is left open
   task automatic run_blocks(longint lengths[$]);
     int target;
@@ -959,8 +958,9 @@ module osnr_tb;
 
   task automatic reset_in_traffic(int low_cycles, int side_channel);
     bit busy;
-    // a long packet and side-bus words are in flight when the reset lands
-    read_regs(A_FACTOR, 100);
+    // a long packet, or header-only packets with both flags, and side-bus words are in flight
+    if (side_channel % 8 == 0) read_regs(A_FACTOR, 100);
+    else repeat (60) put(1, 1, 1, header(4'($urandom), 3'($urandom), $urandom_range(0, 9), $urandom));
     busy = model.pass_waiting || model.pass_running && edge_n < model.pass_end + 2;
     for (int k = 0; k < 40; k++) begin
       int ch;
@@ -988,16 +988,14 @@ module osnr_tb;
     flush();
     if (model.enable) error("enable survived the reset");
 
-    // words without a start after the reset are dropped
+    // a reset in mid-packet: the rest of that packet is dropped up to the next start
+    put(1, 1, 0, header(OWN_ID, 1, 12, A_FACTOR + 20));
+    for (int k = 0; k < 24; k++) put(1, 0, k == 23, 32'h0000_5000 + k);
+    read_regs(A_FACTOR + 18, 16);
+    cycles(6);
     rst_drive = 0;
     cycles(2);
     rst_drive = 1;
-    cycles(2);
-    put(1, 1, 0, header(OWN_ID, 1, 2, A_FACTOR + 30));
-    put(1, 0, 0, 32'h0000_5555);
-    put(1, 0, 0, 32'h0000_6666);
-    put(1, 0, 1, 32'h0000_7777);
-    read_regs(A_FACTOR + 28, 4);
     flush();
 
     // traffic starts again from the first slot
