@@ -33,12 +33,18 @@
       "tests/osnr_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=packets",
+      "+test=review",
+      "+test=framing",
+      "+test=reset",
+      "+test=conflicts",
+      "+test=extremes",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
