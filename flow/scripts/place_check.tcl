@@ -24,7 +24,7 @@ foreach line [split $text "\n"] {
 }
 
 # eight chains within one flip-flop of each other, each traced back from
-# scan_out through buffers to scan_in
+# scan_out through buffers and its scan_en gate to scan_in
 proc driver_through_buffers {net} {
   while {1} {
     set driver ""
@@ -33,10 +33,14 @@ proc driver_through_buffers {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq ""} {
       return [list $net $driver]
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match scan_out_gate_* [$inst getName]]} {
+      return [list $net $driver]
+    }
+    set net [[$inst findITerm A] getNet]
   }
 }
 

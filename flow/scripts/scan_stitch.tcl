@@ -3,6 +3,8 @@ set db [ord::get_db]
 set unit [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [$block findNet scan_en]
 
 proc centre_x {inst} {
   set box [$inst getBBox]
@@ -79,6 +81,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $output connect $previous
     }
   }
+
+  # the chain's end reaches scan_out through an AND with scan_en, so that the
+  # output stays 0 in operation as in the RTL
+  set tail [odb::dbNet_create $block scan_tail_$chain]
+  set gate [port_buffer $block $gate_master scan_out_gate_$chain $previous $tail "scan_out\[$chain\]"]
+  [$gate findITerm B] connect $scan_enable
+  set previous $tail
 
   # the RTL ties scan_out low, perhaps behind port buffers; the chain's end
   # takes the tie's place
