@@ -82,6 +82,7 @@ module osnr_tb;
   bit auto_check = 0;
   bit auto_history = 0;
   int checked_passes = 0;
+  int deadline_reads = 0;
 
   // packet and side-bus queues, one entry a cycle
   typedef struct {
@@ -145,6 +146,19 @@ module osnr_tb;
     pat_n[ch] = n;
     pat_ref0[ch] = ref0;
     pat_ref1[ch] = ref1;
+  endfunction
+
+  logic [15:0] pattern_table[64];
+
+  function automatic void load_patterns(int run);
+    foreach (pattern_table[k]) pattern_table[k] = '0;
+    $readmemh("tests/cases/patterns.hex", pattern_table);
+    for (int row = 0; row < 8; row++)
+      if (pattern_table[8 * row] == 16'(run))
+        set_pattern(int'(pattern_table[8 * row + 1]), int'($signed(pattern_table[8 * row + 2])),
+                    int'($signed(pattern_table[8 * row + 3])), int'($signed(pattern_table[8 * row + 4])),
+                    int'(pattern_table[8 * row + 5]), int'(pattern_table[8 * row + 6]),
+                    int'(pattern_table[8 * row + 7]));
   endfunction
 
   // amplitude 256 and noise for an SNR in dB per polarization component
@@ -262,6 +276,16 @@ module osnr_tb;
       if (auto_history)
         for (int l = 0; l < 4; l++)
           for (int k = 0; k < NPL; k++) check_word(l, model.pass_slot * NPL + k);
+    end
+    // the last channel of a pass, read at the first edge the specification promises it
+    if (auto_check && model.pass_running && edge_n == model.pass_end - 2 && model.pass_channels > 0 &&
+        pkt_q.size() == 0) begin
+      int last;
+      last = 0;
+      for (int ch = 0; ch < NCH; ch++)
+        if (model.pass_ok[ch]) last = ch;
+      read_regs(A_OSNR + last, 1);
+      deadline_reads++;
     end
     model.observe(edge_n, cfg_out_valid, cfg_out_start, cfg_out_end, cfg_out_data);
     if (model.reset_seen && edge_n > 8 && scan_out !== 8'd0) error("scan_out is not 0");
@@ -514,6 +538,7 @@ module osnr_tb;
         stored++;
       end
     if (stored != blocks) error($sformatf("%0d blocks reached history, %0d expected", stored, blocks));
+    if (deadline_reads < blocks / 2) error($sformatf("only %0d passes read at their deadline", deadline_reads));
     pilots = longint'(stored) * 256 * NCH;
     $display("workload: %0d blocks, %0d pilots over %0d cycles", stored, pilots, last_close - first_open);
     $display("FIGURE pilots_per_kcycle %0d", pilots * 1000 / (last_close - first_open));
@@ -753,8 +778,7 @@ module osnr_tb;
     set_snr(2, 16.0, 0.0);
     set_snr(3, 16.0, 3.0);
     sig_twin[3] = 2;
-    set_pattern(4, 300, 300, 301, 230, 0, 0);
-    set_pattern(5, -300, -300, -301, 230, 0, 0);
+    load_patterns(1);
     set_snr(6, 22.0, 0.0);
     set_snr(7, 22.0, 0.0);
     set_qpsk(8, 511.0, 0.0, 0.0);
@@ -1179,10 +1203,7 @@ module osnr_tb;
     random_channels(10.0, 40.0, 4.0);
     set_qpsk(0, 256.0, 0.0, 0.0);
     set_qpsk(1, 500.0, 0.0, 0.6);
-    set_pattern(2, 1, 1, 0, 1, 0, 0);
-    set_pattern(3, -512, -512, -512, 0, 3, 3);
-    set_pattern(4, -512, -512, -512, 0, 1, 2);
-    set_pattern(5, -512, -512, -512, 0, 1, 1);
+    load_patterns(2);
     set_qpsk(6, 0.0, 0.0, 0.0);
     set_qpsk(7, 500.0, 0.0, 4.0);
     set_qpsk(8, 16.0, 0.0, 30.0);
@@ -1319,6 +1340,7 @@ module osnr_tb;
     cycles(12);
     if (model.words_waiting() != 0) error($sformatf("%0d packet words never came out", model.words_waiting()));
     if (model.words_out > 0) $display("FIGURE passthrough_cycles %0d", model.max_latency);
+    if (auto_check) $display("%0d passes, %0d read at their deadline", model.passes, deadline_reads);
     $display("reads %0d exact, %0d either of two, %0d unchecked; %0d words out; %0d passes; %0d cycles",
              model.reads_exact, model.reads_loose, model.reads_unchecked, model.words_out, model.passes, edge_n);
     if (model.errors + bench_errors == 0) $display("BENCH PASS");
