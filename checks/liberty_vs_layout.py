@@ -89,20 +89,16 @@ def main():
         if set(layout) != set(model):
             fail(f"{corner}: ports differ: {sorted(set(layout) ^ set(model))[:5]}")
 
-        # a view holds one delay per output arc, timed at late conditions, so the
-        # early clock-to-output is reported beside the judged arcs, not judged
         differences = []
-        early_outputs = []
         for port, (direction, late, early) in sorted(layout.items()):
-            names = ("setup", "hold") if direction == "input" else ("clock to output", "clock to output, early")
+            names = ("setup", "hold") if direction == "input" else ("clock to output, late", "clock to output, early")
             for name, ours, theirs in zip(names, (late, early), model[port][1:]):
                 if ours == "none" and theirs == "none":
                     continue
                 if "none" in (ours, theirs):
-                    entry = (float("inf"), port, name, ours, theirs)
+                    differences.append((float("inf"), port, name, ours, theirs))
                 else:
-                    entry = (abs(float(ours) - float(theirs)), port, name, ours, theirs)
-                (early_outputs if name.endswith("early") else differences).append(entry)
+                    differences.append((abs(float(ours) - float(theirs)), port, name, ours, theirs))
         if not differences:
             fail(f"{corner}: no port arcs to compare")
         differences.sort(reverse=True)
@@ -114,10 +110,6 @@ def main():
               f"(layout slack {worst[3]}, view {worst[4]} ps)")
         for difference, port, name, ours, theirs in over[:8]:
             print(f"          {port} {name}: layout slack {ours} ps, view {theirs} ps")
-        if early_outputs:
-            early_worst = max(early_outputs)
-            print(f"        {corner}: early clock to output differs by up to {early_worst[0]:.2f} ps at {early_worst[1]} "
-                  f"(layout {early_worst[3]}, view {early_worst[4]} ps; reported, not judged)")
         failures += bool(over)
 
     if failures:
