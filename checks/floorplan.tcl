@@ -389,7 +389,8 @@ proc scan_loads {net inversions} {
     set master [$inst getMaster]
     if {[string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend reached [list flop $inst $inversions]
-    } elseif {[is_repeater $master]} {
+    } elseif {[is_repeater $master] || ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
+      # the chain's end passes an AND with scan_en on its way to scan_out
       set out [output_iterm $inst]
       if {$out ne "NULL" && [$out getNet] ne "NULL"} {
         set step [string match INV* [$master getName]]
