@@ -1004,8 +1004,8 @@ module osnr_tb;
     side(1, side_channel + 1, 16'h1111);
     side(1, side_channel + 2, 16'h2222);
     side(1, side_channel, 16'h0ABC);
-    put(1, 1, 0, header(OWN_ID, 1, 1, A_FACTOR + side_channel + 3));
-    put(1, 0, 1, 32'h0000_3333);
+    put(1, 1, 1, header(OWN_ID, 2, 1, A_FACTOR + side_channel + 3));
+    put(1, 1, 1, header(OWN_ID, 1, 1, A_FACTOR + side_channel + 3));
     put(1, 1, 0, header(OWN_ID, 2, 128, A_FACTOR));
     for (int k = 0; k < 128; k++) put(1, 0, k == 127, $urandom);
     read_regs(A_CTRL, 11);
@@ -1054,13 +1054,13 @@ module osnr_tb;
 
     // mid-block, with one cycle low
     cycles(700);
-    reset_in_traffic(1, 0);
+    reset_in_traffic(1, 4);
 
     // mid-pass
     wait_strobes(1);
     while (model.pass_waiting) cycle();
     cycles(400);
-    reset_in_traffic(3, 4);
+    reset_in_traffic(3, 0);
 
     // while history writes are pending
     wait_strobes(1);
