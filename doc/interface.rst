@@ -51,9 +51,9 @@ and later are accepted. The reset takes hold two edges after ``rst_n`` is
 first sampled low. Whatever the ports accepted before then is lost in the
 reset, except history words already written.
 
-While the internal reset is asserted every ``cfg_out_*`` output is 0, and
-it stays 0 until the first accepted packet word comes out three cycles after
-it was sampled. Packet words that were inside the stages when the reset was
+From the third edge after ``rst_n`` is first sampled low, every
+``cfg_out_*`` output is 0, and it stays 0 until the first accepted packet word
+comes out three cycles after it was sampled. Packet words that were inside the stages when the reset was
 asserted are lost. After reset no packet is open, so words up to the next
 word with ``cfg_in_start`` are discarded (see Packets below).
 
@@ -200,12 +200,16 @@ MASK0, MASK1
 STATUS
   Complete blocks counts blocks that were stored, dropped blocks counts blocks
   that a strobe closed incomplete. Both saturate. A block that the enable
-  closes is in neither count. Busy is 1 while the estimator works on a block.
+  closes is in neither count. A count changes within eight cycles of the
+  strobe that closes the block being sampled. Busy is 1 from the start of a
+  pass until its last result is written. A complete block whose history writes
+  are still pending when the enable is cleared stays counted, and the writes
+  that had not been made are dropped.
 
 MEM_ADDR, MEM_DATA0, MEM_DATA1
   A write to MEM_ADDR clears ready and requests one read of the chosen
   memory: 0 to 3 the history memory of lane 0 to 3, 4 to 7 the state memory
-  (word bits 6:0). When the memory grants the read, both data registers are
+  (word bits 6:0). Bits 10:0 read back as written. When the memory grants the read, both data registers are
   loaded and ready is set. A write to MEM_ADDR while a read is pending replaces
   it. Block-end writes and the estimator come first at each memory, and a
   request waits at most ``L + 4`` cycles for its grant. With the request and
