@@ -59,6 +59,39 @@ name = "cfg_out_*"
 modes = ["shift"]
 output_ns = [0.0, 0.345]
 
+# supply feed, assumed until the chip's bump map is known: an array of
+# bumps centred on the die, 25 um apart in x with VDD and VSS alternating, so
+# that each rail's bumps are 50 um apart in x and y; each is a 16 um pad that
+# lands on the M9 straps of its net within 8 um of its centre, taken as three
+# points on each such strap, at the pad's centre and 6 um to either side
+[power]
+sources.VDD = [
+  ["M9", 9.56, 15.44], ["M9", 9.56, 21.44], ["M9", 9.56, 27.44],
+  ["M9", 9.56, 65.44], ["M9", 9.56, 71.44], ["M9", 9.56, 77.44],
+  ["M9", 52.76, 15.44], ["M9", 52.76, 21.44], ["M9", 52.76, 27.44],
+  ["M9", 52.76, 65.44], ["M9", 52.76, 71.44], ["M9", 52.76, 77.44],
+  ["M9", 106.76, 15.44], ["M9", 106.76, 21.44], ["M9", 106.76, 27.44],
+  ["M9", 106.76, 65.44], ["M9", 106.76, 71.44], ["M9", 106.76, 77.44],
+  ["M9", 149.96, 15.44], ["M9", 149.96, 21.44], ["M9", 149.96, 27.44],
+  ["M9", 149.96, 65.44], ["M9", 149.96, 71.44], ["M9", 149.96, 77.44],
+  ["M9", 160.76, 15.44], ["M9", 160.76, 21.44], ["M9", 160.76, 27.44],
+  ["M9", 160.76, 65.44], ["M9", 160.76, 71.44], ["M9", 160.76, 77.44],
+]
+sources.VSS = [
+  ["M9", 25.76, 15.44], ["M9", 25.76, 21.44], ["M9", 25.76, 27.44],
+  ["M9", 25.76, 65.44], ["M9", 25.76, 71.44], ["M9", 25.76, 77.44],
+  ["M9", 36.56, 15.44], ["M9", 36.56, 21.44], ["M9", 36.56, 27.44],
+  ["M9", 36.56, 65.44], ["M9", 36.56, 71.44], ["M9", 36.56, 77.44],
+  ["M9", 79.76, 15.44], ["M9", 79.76, 21.44], ["M9", 79.76, 27.44],
+  ["M9", 79.76, 65.44], ["M9", 79.76, 71.44], ["M9", 79.76, 77.44],
+  ["M9", 122.96, 15.44], ["M9", 122.96, 21.44], ["M9", 122.96, 27.44],
+  ["M9", 122.96, 65.44], ["M9", 122.96, 71.44], ["M9", 122.96, 77.44],
+  ["M9", 133.76, 15.44], ["M9", 133.76, 21.44], ["M9", 133.76, 27.44],
+  ["M9", 133.76, 65.44], ["M9", 133.76, 71.44], ["M9", 133.76, 77.44],
+  ["M9", 176.96, 15.44], ["M9", 176.96, 21.44], ["M9", 176.96, 27.44],
+  ["M9", 176.96, 65.44], ["M9", 176.96, 71.44], ["M9", 176.96, 77.44],
+]
+
 # memories
 [[macro]]
 name = "fakeram_256x64"
