@@ -30,3 +30,61 @@ The misses stand. The next attempts are a hold repair in a session of the
 fast corner alone after global routing, and a delay cell between each
 ``scan_in`` port buffer and its chain's first flip-flop. Sign-off, which
 times every corner with extracted parasitics, was not run on this layout.
+
+Cause
+-----
+
+The same misses came back exactly when the routed layout of commit 2615115's
+parent was timed at FF with no wires annotated: the place-and-route tool's
+extraction reaches its timer only once the SPEF is written and read back,
+and a session that extracted and reported without that saw pin loads alone.
+With the wires annotated the same layout had no hold miss at FF.
+
+::
+
+    no wires annotated   worst hold -15.95 ps  g_lane[2].u_hist.u_ram/wd_in[15]
+                                   -12.36 ps  g_lane[1].u_lane.t_prev[4][3]$_SDFFE_PP0P_/SI
+                         total     -211.75 ps
+    extracted, own STA   worst hold  +6.8 ps
+    sign-off, FF         hold_slack_func_FF_ns 0.00742
+
+The SRAM inputs need their 50 ps of hold, and the flow's hold repair after
+global routing meets it with the extracted wires too (+19.1 ps at
+``wd_in[15]``). A hold repair of the fast corner alone was therefore not
+added.
+
+Sign-off's first full run found one real miss instead, at a chain head, in
+both modes and every corner:
+
+::
+
+    fail hold/func/FF: -0.004892 ns (at least 0), scan_in[3] to u_chan.side_select[32]$_SDFF_PP0_/SI
+    fail hold/func/SS: -0.000161 ns (at least 0), scan_in[3] to u_chan.side_select[32]$_SDFF_PP0_/SI
+
+The head sat behind the port buffer alone, which drove 10.0 fF of wire
+towards the centre of the die. The input delay counts from the register
+closest to the mean clock arrival (130.6 ps at FF), and the head was clocked
+at 150.6 ps. The hold repair before detailed routing saw that long wire as
+slower than the extraction did, so it added no buffer there.
+
+Fix
+---
+
+Two BUFx2 delay buffers now follow each ``scan_in`` port buffer, placed at
+the pin by the stitching script. Setup on these
+paths has over 2 ns to spare in shift and 400 ps in operation.
+
+=========================  ==========  ==========
+Sign-off, func and shift   Before      After
+=========================  ==========  ==========
+hold at FF                 -4.9 ps     +9.5 ps
+hold at TT                 -1.8 ps     +17.8 ps
+hold at SS                 -0.2 ps     +31.6 ps
+failing hold endpoints     1           0
+setup at SS                +33.7 ps    +31.4 ps
+=========================  ==========  ==========
+
+Before is the layout of commit 2615115, after the layout with the delay
+buffers. Both were placed and routed afresh, so other paths moved as well.
+The hold margin left at FF is small, and a hold repair on the extracted
+routed layout is still the better fix if later layouts miss again.

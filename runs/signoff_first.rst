@@ -1,0 +1,102 @@
+First sign-off runs
+===================
+
+Sign-off (``signoff run signoff/osnr_monitor.toml``) was run four times on
+the routed layout as the flow changed. The first run timed the layout only,
+the other three ran every check. Each took 10 to 12 minutes on 8 threads.
+
+Timing alone
+------------
+
+The layout of commit 6cdb006 met setup and hold in both modes at SS, TT and
+FF, but three nets had no parasitics:
+
+::
+
+    FAIL  parasitics   0 of 3 items passed
+            fail FF: 3 of 34194 loaded nets have no or partial parasitics (unrouted or open?): clock_trunk_0, clock_trunk_1, clock_trunk_2
+
+The trunk's buffers and the nets they drive had the same names, and the
+SPEF reader then looked for the wires' nodes on the instance (STA-1652, pin
+not found). The buffers were renamed ``clock_trunk_buffer_N`` (commit
+ef4299d), and the check passed in every later run.
+
+First full run
+--------------
+
+On commit ef4299d every layout check passed, with 0 router violations, 0
+DRC markers beyond the rules that stock blocks break, and LVS clean. Five
+checks failed:
+
+::
+
+    FAIL  design       fail files: 1 named files do not exist: tests/cases
+    FAIL  gatesim      fail final/test=workload: ... CHECK FAILED edge 9: scan_out is not 0
+    ERROR power        error run: the workload test=workload fails on the final netlist
+    ERROR ir           error run: the workload test=workload fails on the final netlist
+    ERROR record       error run: runs/signoff.csv has no row for osnr_monitor
+
+The RTL ties ``scan_out`` low and the testbench checks that it stays 0 in
+operation, but the routed netlist drove it from the last flip-flop of each
+chain. The stitching script now ends each chain in an AND with ``scan_en``
+ahead of the ``scan_out`` port buffer (commit 2615115), so the outputs are 0
+while ``scan_en`` is 0, as in the RTL, and carry the chain in shift. The
+test inputs folder was added with the testbench. The record was written
+with ``--record`` on the last run.
+
+Second full run
+---------------
+
+Gate simulation, power and the testbench passed. Two checks failed:
+
+::
+
+    fail hold/func/FF: -0.004892 ns (at least 0), scan_in[3] to u_chan.side_select[32]$_SDFF_PP0_/SI
+    fail drop/VSS: 2.5573 % (at most 2), 17.9 mV at g_lane[3].u_hist.u_ram (175.24, 69.504)
+
+The hold miss and its fix are in the record of hold at the fast corner.
+
+The supply analysis had been fed at every M9 strap, which shows little.
+The chip's bump map is not known, so the configuration now assumes bumps of
+each rail 50 um apart on 16 um pads, each feeding the M9 straps of its net
+under the pad. The first placement of that array put VDD at x = 18, 68, 118
+and 168 um and VSS between them, which left the east 43 um of the die
+without a VSS bump, next to the east history SRAM. The array centred on the
+die gives each rail four columns (VDD at 5.5, 55.5, 105.5 and 155.5 um, VSS
+25 um east of each). The drop depends on where the chip's bumps fall over
+the block, and the integration notes should give the pitch and alignment
+that this figure assumes.
+
+Third full run
+--------------
+
+Commit 92ec466 (layout of commit be055c6) signed off:
+
+::
+
+    SIGNOFF PASS osnr_monitor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===========================  ==========  ==========  ==========  ==========
+Figure                       Timing      First       Second      Third
+===========================  ==========  ==========  ==========  ==========
+setup, SS                    +36.8 ps    +36.8 ps    +33.7 ps    +31.4 ps
+hold, FF                     +7.4 ps     +5.1 ps     -4.9 ps     +9.5 ps
+hold, TT                     +14.3 ps    \           -1.8 ps     +17.8 ps
+hold, SS                     +22.0 ps    \           -0.2 ps     +31.6 ps
+IR drop, worst rail          \           not run     2.56 %      1.63 %
+power, TT                    \           not run     46.0 mW     45.9 mW
+clock latency, SS            204 ps      223 ps      221 ps      223 ps
+clock skew                   16.6 ps     16.6 ps     16.4 ps     18.3 ps
+router violations, DRC       \           0, 0        0, 0        0, 0
+cell area                    \           5,663 um2   5,642 um2   5,663 um2
+===========================  ==========  ==========  ==========  ==========
+
+Setup in shift has 2.6 ns to spare at SS. The power includes 32.3 mW for
+the SRAMs (their Liberty power and the specification's 4 mW and 2 mW), so it
+and the IR drop are estimates. The clock report over all 8,582 sinks, SRAM
+clock pins included, gave 228.5 to 247.6 ps of insertion and 19.1 ps of
+skew at SS on the final layout.
+
+Not settled by these runs: the DRC deck ran on 38 of the die's 190 windows,
+the LVS traces metal to pins and extracts no device, the SRAMs are black
+boxes in both, and the hold margin at FF is under 10 ps.
