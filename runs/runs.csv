@@ -18,6 +18,6 @@ hold_margin_30,18a50ed,final,,,,,0,9606,HOLD_SLACK_MARGIN 30; hold at FF still -
 flow_70e06cc,70e06cc,place,21.8,0.0,,,,,die 185.76 x 92.88 um at 2:1; utilisation 53.3%
 flow_70e06cc,70e06cc,cts,25.3,0.0,9.5,,,,insertion 228.3 to 243.9 ps; skew 15.6 ps over 8582 sinks
 signoff_timing,6cdb006,final,36.8,0.0,7.4,,0,,sign-off timing only; clock trunk nets without parasitics
-signoff_full_1,ef4299d,final,36.8,0.0,5.1,1,0,8833,sign-off; scan_out driven by the chains failed the testbench on the netlist
+signoff_full_1,ef4299d,final,36.8,0.0,5.1,,0,8833,sign-off; scan_out driven by the chains failed the testbench on the netlist
 signoff_full_2,2615115,final,33.7,0.0,-4.9,,0,8812,sign-off; hold miss at the head of chain 3; VSS drop 2.56% with the first bump sites
 signoff_full_3,92ec466,final,31.4,0.0,9.5,1,0,8833,SIGNOFF PASS; IR drop 1.63%; power 45.9 mW; insertion 228.5 to 247.6 ps; skew 19.1 ps

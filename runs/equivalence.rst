@@ -1,0 +1,29 @@
+Equivalence of the layout's netlists
+====================================
+
+``make equiv-place`` and ``make equiv-final`` prove the placed and the routed
+netlist equal to the RTL. The netlist is written from the database after
+scan swap and stitching, the scan outputs are removed from that copy and from
+the reference, and ``scan_en`` is held at 0. The reference's findings name
+three array reads past the end (``t_prev``, ``pending`` and ``sums``, whose
+index can reach 10 to 15 for 10 entries), so an unknown value of the
+reference may take any value in the netlist.
+
+Both passed on every layout of this series, the last on commit be055c6:
+
+::
+
+    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free (not paired one to one),
+    assuming inputs held at constants: scan_en=0; ... boxes, compared at their pins alone: 5;
+    instances dropped: 0 in the golden, 2144 in the candidate
+    equiv-place: exit 0 after 9 s
+    equiv-final: exit 0 after 9 s
+
+The dropped instances are the tap cells, which have no pins. The check was
+seen to fail once on a bad input: an AND2 swapped for an OR2 in the placed
+netlist gave exit 1 (not equivalent), with the first difference at
+``g_lane[3].u_hist.u_ram.addr_in[1]``.
+
+Not covered: shift mode, in which the chains are checked by the scan shift
+simulation, and the outputs ``scan_out``. Sign-off's own equiv and rtl checks
+compare the same netlist with ``scan_en`` at 0 too.
