@@ -34,8 +34,8 @@ times every corner with extracted parasitics, was not run on this layout.
 Cause
 -----
 
-The same misses came back exactly when the routed layout of commit 2615115's
-parent was timed at FF with no wires annotated: the place-and-route tool's
+The same misses came back exactly when the routed layout of commit 6cdb006
+was timed at FF with no wires annotated: the place-and-route tool's
 extraction reaches its timer only once the SPEF is written and read back,
 and a session that extracted and reported without that saw pin loads alone.
 With the wires annotated the same layout had no hold miss at FF.
