@@ -34,7 +34,7 @@ times every corner with extracted parasitics, was not run on this layout.
 Cause
 -----
 
-The same misses came back exactly when the routed layout of commit 6cdb006
+The same kind of misses, of the same size, came back when the routed layout of commit 6cdb006
 was timed at FF with no wires annotated: the place-and-route tool's
 extraction reaches its timer only once the SPEF is written and read back,
 and a session that extracted and reported without that saw pin loads alone.
