@@ -17,6 +17,9 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
 write_spef $out/osnr_monitor_$corner.spef
 read_spef $out/osnr_monitor_$corner.spef
+# the models carry nominal delays, since the chip applies its own derates to
+# every instance it times
+unset_timing_derate
 write_timing_model -library_name osnr_monitor_$corner $out/osnr_monitor_$corner.lib
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
