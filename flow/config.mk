@@ -22,6 +22,10 @@ export LAYOUT_SDC = $(SDC_FILE)
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT = 2
+# outline frozen with the RTL: the one that 52% and 2:1 gave for the netlist
+# of 40 channels
+export CORE_AREA = 2.16 2.16 183.6 90.72
+export DIE_AREA = 0 0 185.76 92.88
 export PRE_FLOORPLAN_TCL = $(FLOW_SETTINGS_DIR)/scripts/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SETTINGS_DIR)/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS_DIR)/scripts/scan_swap.tcl

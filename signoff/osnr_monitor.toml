@@ -107,3 +107,69 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement, and scan_out is tied low in the RTL"
+
+# outline frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 17253.4
+
+# own checks, each seen to fail on one planted fault
+[[fault]]
+name = "floorplan_flipped_history_sram"
+build = "python3 checks/faults/plant.py flip-macro build/flow/def/3_place.def"
+command = "make check-floorplan"
+says = "FAIL  macro orientation"
+
+[[fault]]
+name = "pins_moved_packet_output"
+build = "python3 checks/faults/plant.py move-pin build/flow/def/6_final.def"
+command = "make check-pins"
+says = "MISMATCH"
+
+[[fault]]
+name = "slvt_every_cell"
+build = "python3 checks/faults/plant.py swap-slvt build/flow/def/6_final.def"
+command = "make check-slvt"
+says = "FAIL  SLVT share"
+
+[[fault]]
+name = "layers_signal_on_m7"
+build = "python3 checks/faults/plant.py signal-m7 build/flow/def/6_final.def"
+command = "make check-layers"
+says = "FAIL  signal wiring"
+
+[[fault]]
+name = "clock_tree_unclocked_sram"
+build = "python3 checks/faults/plant.py unclock-sram build/flow/def/4_cts.def"
+command = "make check-clock-tree"
+says = "FAIL  clocked sinks"
+
+[[fault]]
+name = "liberty_slow_packet_arc"
+build = "python3 checks/faults/plant.py slow-arc build/views/osnr_monitor_SS.lib"
+command = "make check-liberty"
+says = "cfg_out_valid clock to output"
+
+[[fault]]
+name = "abutment_slow_packet_arc"
+build = "python3 checks/faults/plant.py slow-arc build/views/osnr_monitor_SS.lib"
+command = "make check-abutment"
+says = "FAIL  setup across the boundary"
+
+[[fault]]
+name = "scan_broken_chain"
+build = "python3 checks/faults/plant.py break-chain build/flow/results/asap7/osnr_monitor/base/6_final.v"
+command = "make check-scan"
+says = "broken"
+
+[[fault]]
+name = "reset_missing_on_result_gate"
+patch = "checks/faults/reset_gate.patch"
+command = "make check-reset-rtl"
+says = "after reset, 00000000 expected"
+
+[[fault]]
+name = "reset_missing_on_packet_valid"
+patch = "checks/faults/reset_output.patch"
+command = "make check-reset-rtl"
+says = "control outputs unknown"
