@@ -116,51 +116,59 @@ max = 17253.4
 # own checks, each seen to fail on one planted fault
 [[fault]]
 name = "floorplan_flipped_history_sram"
+needs = ["build/flow/def/3_place.def"]
 build = "python3 checks/faults/plant.py flip-macro build/flow/def/3_place.def"
 command = "make check-floorplan"
 says = "FAIL  macro orientation"
 
 [[fault]]
 name = "pins_moved_packet_output"
+needs = ["build/flow/def/6_final.def"]
 build = "python3 checks/faults/plant.py move-pin build/flow/def/6_final.def"
 command = "make check-pins"
 says = "MISMATCH"
 
 [[fault]]
 name = "slvt_every_cell"
+needs = ["build/flow/def/6_final.def"]
 build = "python3 checks/faults/plant.py swap-slvt build/flow/def/6_final.def"
 command = "make check-slvt"
 says = "FAIL  SLVT share"
 
 [[fault]]
 name = "layers_signal_on_m7"
+needs = ["build/flow/def/6_final.def"]
 build = "python3 checks/faults/plant.py signal-m7 build/flow/def/6_final.def"
 command = "make check-layers"
 says = "FAIL  signal wiring"
 
 [[fault]]
 name = "clock_tree_unclocked_sram"
+needs = ["build/flow/def/4_cts.def"]
 build = "python3 checks/faults/plant.py unclock-sram build/flow/def/4_cts.def"
 command = "make check-clock-tree"
 says = "FAIL  clocked sinks"
 
 [[fault]]
 name = "liberty_slow_packet_arc"
+needs = ["build/views/osnr_monitor.v", "build/views/osnr_monitor_SS.lib", "build/views/osnr_monitor_TT.lib", "build/views/osnr_monitor_FF.lib", "build/views/osnr_monitor_SS.spef", "build/views/osnr_monitor_TT.spef", "build/views/osnr_monitor_FF.spef"]
 build = "python3 checks/faults/plant.py slow-arc build/views/osnr_monitor_SS.lib"
 command = "make check-liberty"
 says = "cfg_out_valid clock to output"
 
 [[fault]]
 name = "abutment_slow_packet_arc"
+needs = ["build/views/osnr_monitor_SS.lib", "build/views/osnr_monitor_FF.lib"]
 build = "python3 checks/faults/plant.py slow-arc build/views/osnr_monitor_SS.lib"
 command = "make check-abutment"
 says = "FAIL  setup across the boundary"
 
 [[fault]]
 name = "scan_broken_chain"
+needs = ["build/flow/results/asap7/osnr_monitor/base/6_final.v"]
 build = "python3 checks/faults/plant.py break-chain build/flow/results/asap7/osnr_monitor/base/6_final.v"
 command = "make check-scan"
-says = "broken"
+says = "FAIL osnr_scan_tb"
 
 [[fault]]
 name = "reset_missing_on_result_gate"
