@@ -53,6 +53,19 @@ downstream of it. Packets pass through an instance in three cycles once its
 reset has ended, so the array's pass-through from instance 0 to the last
 output is twelve cycles.
 
+Supply
+------
+
+The block's VDD and VSS pins are its M9 straps. The chip's bump map was not
+known when the block was signed off, so the supply analysis assumes an array
+of bumps centred on the die, 25 µm apart in x with VDD and VSS alternating,
+so that each rail's bumps are 50 µm apart in x and y, each on a 16 µm pad
+that lands on the M9 straps of its net within 8 µm of its centre. The
+sign-off configuration's ``[power]`` sources are those landing points. The
+block's IR drop figure holds for that array only: bumps further apart, or
+offset from the straps, give more drop, and the chip team should rerun the
+analysis with its own bump map.
+
 Views
 -----
 

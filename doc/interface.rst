@@ -34,11 +34,14 @@ Port                      Dir   Width  Function
 ``cfg_out_end``           out   1      as ``cfg_in_end``
 ``scan_en``               in    1      scan shift enable, 0 in functional operation
 ``scan_in``               in    8      scan chain inputs
-``scan_out``              out   8      scan chain outputs, 0 in the RTL
+``scan_out``              out   8      scan chain outputs; 0 while ``scan_en`` is 0
 ========================  ====  =====  =========================================================
 
 Every input is sampled at the rising edge of ``clk`` and every output changes
-only after it. The straps ``inst_id`` must not change while ``rst_n`` is high.
+only after it. The RTL ties ``scan_out`` to 0. The chains are stitched in the
+layout, and there each chain's last flip-flop reaches its ``scan_out`` pin
+through an AND with ``scan_en``, so the pins stay 0 in functional operation
+and carry the chains in shift. The straps ``inst_id`` must not change while ``rst_n`` is high.
 
 Reset
 -----
