@@ -10,7 +10,11 @@ CTS_DEF := $(DEF_DIR)/4_cts.def
 ROUTED_DEF := $(DEF_DIR)/6_final.def
 -include checks/checks.mk
 
-.PHONY: synth synth-units floorplan place picture cts clock-report route final gds views clean
+.DEFAULT_GOAL := all
+.PHONY: all synth synth-units floorplan place picture cts clock-report route final gds views clean
+
+# every result from the committed files: the streamed layout and the views
+all: gds views
 
 synth: $(NETLIST)
 
@@ -49,7 +53,34 @@ SIGNOFF_CONFIG := signoff/osnr_monitor.toml
 SIGNOFF_THREADS ?= 8
 CI_STEPS := ci-function place equiv-place ci-early check-floorplan
 
-.PHONY: ci ci-function ci-early signoff
+.PHONY: ci ci-function ci-early signoff signoff-whole own-checks
+
+# the project's own checks of what sign-off does not measure, on the built layout
+OWN_CHECKS := check-floorplan check-pins check-slvt check-layers check-clock-tree-routed \
+  check-liberty check-abutment check-reset check-scan chain
+
+# sign-off of the layout rebuilt from the committed files: the whole sign-off
+# run, then every own check; each step's pass or failure is counted
+signoff:
+	@$(MAKE) --no-print-directory all || exit 1; \
+	passed=0; failed=0; \
+	for step in signoff-whole $(OWN_CHECKS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-whole: all
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_THREADS)
+
+own-checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own-checks: $$step FAILED"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(SIGNOFF_THREADS)
