@@ -100,3 +100,23 @@ skew at SS on the final layout.
 Not settled by these runs: the DRC deck ran on 38 of the die's 190 windows,
 the LVS traces metal to pins and extracts no device, the SRAMs are black
 boxes in both, and the hold margin at FF is under 10 ps.
+
+Fourth full run
+---------------
+
+After the outline was frozen and each planted fault was given the built
+files it needs, the layout was rebuilt by ``make`` from commit a8e42e2 and
+sign-off was run whole with ``--record`` (8 threads, 13.5 minutes). Every
+figure equals the third run's, and the planted faults of the own checks
+were all caught:
+
+::
+
+    PASS  faults       10 of 10 items passed, 199 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  coverage     3 of 3 items passed, 450 s
+    PASS  mutants      2 of 2 items passed, 603 s
+    SIGNOFF PASS osnr_monitor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The own checks (``make own-checks``) then passed 10 of 10 on the same
+build in 3.8 minutes.

@@ -1,0 +1,140 @@
+# Mokpo-OPM: pilot-aided OSNR monitor
+
+`osnr_monitor` estimates the optical signal-to-noise ratio of each of the 40
+channels of one carrier of a coherent receiver from its pilot symbols. Four
+lanes take one pilot each per cycle and add their moments into per-channel
+block sums, four history SRAMs hold the sums of each block, and a shared
+estimator forms signal and noise, smooths them in a state SRAM and divides
+the scaled signal by the noise. Configuration and read-out travel on a packet
+stream that passes through every instance. A four-carrier DSP abuts four
+instances from west to east. The block is hardened on ASAP7 at 1.015625 GHz
+(984.6 ps) at the SS corner, with five SRAM macros, and handed to chip
+integration with its views.
+
+<img src="doc/images/routed.png" alt="routed layout" width="520">
+
+The routed layout (185.76 x 92.88 um): the SRAM row on the north edge, the
+four lanes below it, the packet pins on the west and east edges.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/plan.rst` | the specification: sizes, units, arithmetic, memories, clocking, floorplan, budgets |
+| `doc/interface.rst` | ports, registers, packet format, reset timing, conflicts |
+| `doc/integration.rst` | array, boundary timing, reset, supply assumptions, views |
+| `doc/design_review.rst` | the review table: each finding, its fix and the test or run that covers it |
+| `tests/README.rst` | the testbenches and their runs |
+| `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each deciding run |
+| `tools/README.rst` | the design tools, their versions and which runs each step |
+
+## Results
+
+Figures of the routed layout built by `make` from commit a8e42e2, whose RTL,
+constraints and layout scripts are those of this release; the whole sign-off
+run (`make signoff-whole`, 8 threads, 13.5 minutes) gave **SIGNOFF PASS**,
+29 checks passed, 5 not applicable (nothing frozen, no rebuilt view, no
+antenna rules in the kit, no hardened macro, record written).
+
+| Item | Target (specification) | Measured |
+|---|---|---|
+| clock, SS | 984.6 ps | setup slack +31.4 ps func, +2.60 ns shift; TNS 0 |
+| setup slack, TT / FF | at least 0 | +128.3 / +171.2 ps |
+| hold slack, SS / TT / FF | at least 0 | +31.6 / +17.8 / +9.5 ps |
+| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 219.9 to 239.4 ps (`make check-clock-tree-routed`, extracted) |
+| clock skew, same | at most 80 ps | 19.6 ps (same); sign-off 18.3 ps over registers |
+| port registers' clock window | reported | 223.2 to 234.2 ps, spread 11.0 ps (same); sign-off port skew 7.0 ps |
+| IR drop | at most 2% | 1.63% (11.4 mV), assumed bumps, estimate |
+| power, TT | reported | 45.9 mW, of which SRAMs 32.3 mW (estimate) |
+| cells | about 50,000 placed | 27,360 synthesized, 31,683 placed |
+| `CHANNELS` | 24 to 40 | 40 |
+| die outline | 2:1, frozen with the RTL | 185.76 x 92.88 um = 17,253.4 um2 |
+| utilisation | 52% at the start | 53.3% placed, 55.4% routed |
+| SLVT share | at most 35% of cells | 4.7% |
+| routing layers | signals on M1 to M6, M7 pads only | highest signal layer M6 |
+| router violations, DRC, LVS | 0, 0, clean | 0, 0 judged, clean (see open items) |
+| pass-through | three cycles | 3 cycles, 12 across four instances |
+| pilots per kilocycle | at least 4,000 | 4,000 |
+| line and branch coverage | at least 90% | 100% lines, 99.5% branches |
+| mutants killed | all | 30 of 30, control 20 of 20 |
+| scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops |
+| abutment timing, four copies, 40 ps clock window | no miss | SS setup +538.5 / hold +248.2 ps, FF +743.8 / +100.3 ps |
+
+The sign-off figures are in `runs/signoff.csv` (written by the run's
+`--record`); report excerpts and the diagnosis of each run are in
+`runs/signoff_first.rst` and `runs/hold_fast_corner.rst`.
+
+## What is closed and what is open
+
+Closed, with the run that shows it:
+
+- RTL at full size (`CHANNELS` = 40), reference model and self-checking
+  bench of nine runs; bench, coverage and mutants in CI.
+- Constraints for both modes, synthesis, floorplan, pins, power grid to M9,
+  scan swap and stitching, clock tree with its SLVT trunk, routing on M1 to
+  M6, GDS and the hand-off views (netlist, LEF, SPEF and Liberty at SS, TT
+  and FF each written in its own session, SDC of each mode).
+- Whole sign-off: SIGNOFF PASS, with nothing pending (`signoff/pending`
+  does not exist).
+- The project's own checks of what sign-off does not measure: floorplan and
+  scan chains, packet pin offsets, SLVT share, routing layers, clock insertion
+  and skew over every sink, the Liberty views against the extracted layout,
+  four-instance abutment timing, the four-state reset check on RTL and
+  netlist, scan shift through every chain, the four-instance chain bench.
+  Each is seen to fail on a planted fault (sign-off's `faults` check, 10 of
+  10).
+- RTL freeze at commit 18a50ed with the outline as a goal (`runs/rtl_freeze.rst`).
+- Both design reviews (`doc/design_review.rst`, R1 to R10 and S1 to S5).
+
+Open, or known weak:
+
+- The SRAMs are black boxes: timing through them uses typical views only, and
+  their power is the Liberty's and the specification's figures, so power and
+  IR drop are estimates. The IR drop assumes a bump array (integration notes,
+  Supply), since the chip's bump map is not known.
+- The DRC deck ran on 38 of the die's 190 windows (a sampled draw), and
+  19,156 markers in rules that stock blocks break are not judged. The LVS
+  traces metal to pins and extracts no device. The flow's own LVS target
+  does not run on this machine.
+- Hold at FF has 9.5 ps to spare. Flat timing of a top was seen 4 to 6 ps
+  worse than a block alone on this kit, so the margin is thin.
+- 71 of 26,140 compare points of the RTL-to-netlist comparison rest on
+  random cycles, not a proof (lane pipeline registers).
+- One branch of the estimator (the step held while a history read is not
+  granted) is not reached from the ports; an assertion in the RTL covers the
+  rule (review finding R5), and it is checked in RTL simulation only.
+- The bench allows 16 cycles for STATUS to show a strobe, where the
+  interface says 8.
+- Two scripts report the clock tree (`flow/scripts/clock_report.tcl` in the
+  flow, `checks/clock_tree.tcl` as the own check). They duplicate each other
+  and read the tree from different parasitics, so their figures differ by a
+  few picoseconds; the table gives the own check's.
+
+## Running
+
+The test command is
+
+    make ci
+
+which `.ci/run` calls on a clean checkout after installing what it needs.
+It runs sign-off's function checks (lock, design, bench, coverage, mutants),
+synthesis and the flow through placement, the equivalence of the placed
+netlist with the RTL, sign-off's early run on the placed layout, and the
+floorplan check, and prints `ci: N passed, M failed`. It took about 3.5
+minutes in CI.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make` | every result from the committed files: GDS and the views |
+| `make signoff` | `make`, the whole sign-off run, then every own check; prints `signoff: N passed, M failed` |
+| `make signoff-whole` / `make own-checks` | either half of that |
+| `make bench`, `make bench-4state`, `make chain` | the testbenches |
+| `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | one stage; each is redone when its inputs' content changes |
+| `make check-...` | one own check (`checks/checks.mk`, `tools/checks.mk`) |
+| `make picture` | the placed layout's picture |
+
+Results go under `build/`. The machine must have the `signoff` command, the
+design tools listed in `tools/README.rst`, OpenROAD and Verilator; only
+SIGNOFF PASS from `signoff` counts as signed off.
