@@ -22,3 +22,4 @@ signoff_full_1,ef4299d,final,36.8,0.0,5.1,,0,8833,sign-off; scan_out driven by t
 signoff_full_2,2615115,final,33.7,0.0,-4.9,,0,8812,sign-off; hold miss at the head of chain 3; VSS drop 2.56% with the first bump sites
 signoff_full_3,92ec466,final,31.4,0.0,9.5,1,0,8833,SIGNOFF PASS; IR drop 1.63%; power 45.9 mW; insertion 228.5 to 247.6 ps; skew 19.1 ps
 signoff_full_4,a8e42e2,final,31.4,0.0,9.5,,0,8833,SIGNOFF PASS with the planted faults (10 of 10); every figure as in signoff_full_3; own checks 10 of 10
+signoff_release_1,a8e42e2,final,31.4,0.0,9.5,,0,8833,SIGNOFF PASS under the release bars; 30 passed; recorded figures unchanged

@@ -120,3 +120,12 @@ were all caught:
 
 The own checks (``make own-checks``) then passed 10 of 10 on the same
 build in 3.8 minutes.
+
+The same build was then judged under the release bars, where an open item
+fails and the recorded figures are compared (6 threads, 16 minutes):
+
+::
+
+    PASS  faults       10 of 10 items passed, 213 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS osnr_monitor: 30 passed; not applicable: frozen, antenna, rebuilt, levels

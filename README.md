@@ -34,7 +34,10 @@ Figures of the routed layout built by `make` from commit a8e42e2, whose RTL,
 constraints and layout scripts are those of this release; the whole sign-off
 run (`make signoff-whole`, 8 threads, 13.5 minutes) gave **SIGNOFF PASS**,
 29 checks passed, 5 not applicable (nothing frozen, no rebuilt view, no
-antenna rules in the kit, no hardened macro, record written).
+antenna rules in the kit, no hardened macro, record written). The same
+build under the release bars (`signoff run signoff/osnr_monitor.toml
+--release`, 6 threads, 16 minutes) gave **SIGNOFF PASS**, 30 passed, with
+the figures of `runs/signoff.csv` compared and unchanged.
 
 | Item | Target (specification) | Measured |
 |---|---|---|
