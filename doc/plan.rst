@@ -39,8 +39,17 @@ estimator budget per channel       56 cycles           56 of 64
 C may be set from 24 to 40 in steps of four. The block is built with
 C = 40. The first synthesis at C = 32 gave 24,707 cells and about 28,000
 placed instances, and each channel adds about 300 cells, so the top of the
-range is the one nearest the requirement's estimate of 50,000 cells. No logic
-is added to reach a size. A pass of the estimator takes at
+range is the one nearest the requirement's estimate of 50,000 cells.
+
+Measured at C = 40, the block has about 27,400 synthesized cells (27,360 in
+the netlist that sign-off counts, 27,365 with the SRAMs in the count by unit)
+and about 32,000 placed cells (31,683 in the fourth whole sign-off run, taps,
+fill and decap included there), against the requirement's estimate of
+50,000. The count by unit is in the run record of the synthesis count
+(section "At 40 channels"): lanes 6,294, banks 8,636, estimator 7,101,
+channel registers 2,705, packet port 1,965. The specification's cell ceiling
+is 64,000, twice the measured placed size. No logic is added to reach a
+size. A pass of the estimator takes at
 most ``16 + 56 C`` cycles, which is inside the ``64 C`` cycles of a block for
 every C in range, since ``8 C > 16``.
 

@@ -19,8 +19,9 @@ die outline             185.76 x 92.88 um (17,253.4 um2), core 2.16 to 183.6 um
 
 The outline is the one that 52% starting utilisation at 2:1 gave for the
 frozen netlist. ``flow/config.mk`` now states it as fixed coordinates, and
-the sign-off configuration holds it as a goal: ``die_area_um2`` at most
-17,253.4. A later change that grows the die fails sign-off.
+the specification's limits hold it as a goal: ``die_area_um2`` at most
+17,253.4, stated once, in the limits file that the sign-off configuration
+includes. A later change that grows the die fails sign-off.
 
 Why the RTL could be frozen
 ---------------------------

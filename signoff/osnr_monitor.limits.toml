@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 64000
 
 [limits]
 ir_drop_pct = 2
@@ -63,3 +63,8 @@ min = 4000
 [[goal]]
 figure = "bench_max_passthrough_cycles"
 max = 3
+
+# outline frozen with the RTL: 52% and 2:1 on the netlist of 40 channels
+[[goal]]
+figure = "die_area_um2"
+max = 17253.4

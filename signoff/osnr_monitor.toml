@@ -108,11 +108,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement, and scan_out is tied low in the RTL"
 
-# outline frozen with the RTL
-[[goal]]
-figure = "die_area_um2"
-max = 17253.4
-
 # own checks, each seen to fail on one planted fault
 [[fault]]
 name = "floorplan_flipped_history_sram"
