@@ -186,3 +186,10 @@ $(VIEW_DIR)/osnr_monitor_%.sdc: $(RESULTS)/6_final.odb flow/scripts/view_sdc.tcl
 	VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(call view_libs,SS)" VIEW_ODB=$(RESULTS)/6_final.odb \
 	VIEW_MODE_SDC=constraints/$*.sdc VIEW_SDC_OUT=$@ \
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/view_sdc.tcl > $(VIEW_DIR)/sdc_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/sdc_$*.log; exit 1)
+
+# the design tools, and the open tools and sign-off command that the targets call
+.PHONY: tools-present
+tools-present:
+	@for command in gatesyn laypnr poppy eqcheck signoff openroad sta verilator yosys; do \
+	  command -v $$command >/dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
+	done; echo "tools: all present"
