@@ -31,8 +31,11 @@ picture: doc/images/placed.png
 
 cts: $(RESULTS)/4_cts.odb
 
-# insertion delay and skew over every clock sink, SRAM clock pins included
-clock-report: $(FLOW_DIR)/clock_$(CLOCK_REPORT_STAGE).txt
+# insertion delay and skew over every clock sink, SRAM clock pins included:
+# the flow through the clock tree, then the clock tree check on its DEF
+# (checks/clock_tree.tcl; the README's figures are check-clock-tree-routed's)
+clock-report: cts
+	@$(MAKE) --no-print-directory check-clock-tree
 
 route: $(RESULTS)/5_route.odb
 

@@ -27,14 +27,15 @@ check-slvt:
 check-layers:
 	CHECK_DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) checks/layers.tcl
 
-# the tree after clock tree synthesis, with placement parasitics unless CLOCK_SPEF names extracted ones
+# the clock tree (checks/clock_tree.tcl, also behind make clock-report) after
+# clock tree synthesis, with placement parasitics unless CLOCK_SPEF names extracted ones
 FUNC_SDC ?= constraints/func.sdc
 CLOCK_SPEF ?=
 
 check-clock-tree:
 	CHECK_DEF=$(CTS_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CLOCK_SPEF) $(CHECK_OPENROAD) checks/clock_tree.tcl
 
-# the same on the routed layout with its extracted parasitics
+# the same on the routed layout with its extracted SS parasitics: the README's figures
 check-clock-tree-routed:
 	CHECK_DEF=$(ROUTED_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(VIEWS)/osnr_monitor_SS.spef $(CHECK_OPENROAD) checks/clock_tree.tcl
 

@@ -1,5 +1,14 @@
+# The project's one clock tree script: insertion delay and skew at the slow
+# corner over every clock sink, the flip-flops' and the SRAMs' clock pins (the
+# clock gates are no sinks), and the clock window of the port registers.
+#   make check-clock-tree         CTS DEF, placement parasitics (or CLOCK_SPEF)
+#   make check-clock-tree-routed  routed DEF with the extracted SS SPEF of the
+#                                 views; the figures the README gives
+#   make clock-report             the flow through CTS, then check-clock-tree
+# It runs in openroad on a DEF, since laypnr's databases cannot be read there.
 source [file join [file dirname [info script]] common.tcl]
 
+# the specification's limits
 set insertion_limit 350.0
 set skew_limit 80.0
 
@@ -15,15 +24,33 @@ if {[llength [all_clocks]] == 0} {
 # tree delays as built, without the constraints' on-chip derates
 unset_timing_derate
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef [need_file $::env(CHECK_SPEF)]
-  set parasitics "extracted parasitics"
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef ne ""} {
+  read_spef [need_file $spef]
+  set parasitics "extracted parasitics of [file tail $spef]"
 } else {
   source [need_env FLOW_HOME]/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
   set parasitics "placement parasitics"
 }
 report_worst_slack -max > /dev/null
+
+# with extracted parasitics, every net of the tree must be annotated, or its
+# wires count as nothing (a net named like an instance once lost its wires)
+if {$spef ne ""} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set unannotated {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && [sta::is_clock $pin]} {
+      lappend unannotated $name
+    }
+  }
+}
 
 # rising-edge arrival in ps, or "" where the clock does not arrive
 proc clock_arrival {pin} {
@@ -66,7 +93,7 @@ foreach inst [$block getInsts] {
   }
   dict set arrivals [get_full_name [$pin instance]] $arrival
   if {[$master isBlock]} {
-    lappend sram_arrivals [format "%s %.1f" [$inst getName] $arrival]
+    lappend sram_arrivals [format "%s %.1f" [get_full_name [$pin instance]] $arrival]
   }
 }
 set values [dict values $arrivals]
@@ -84,6 +111,10 @@ check "insertion delay" [expr {$latest <= $insertion_limit}] \
   [format "%.1f ps at %s (at most %.0f ps)" $latest $latest_sink $insertion_limit]
 check "skew" [expr {$latest - $earliest <= $skew_limit}] \
   [format "%.1f ps, from %.1f ps at %s (at most %.0f ps)" [expr {$latest - $earliest}] $earliest $earliest_sink $skew_limit]
+if {$spef ne ""} {
+  check "clock net parasitics" [expr {[llength $unannotated] == 0}] \
+    "[llength $unannotated] clock net drivers without parasitics in [file tail $spef][expr {[llength $unannotated] ? " ([join [lrange $unannotated 0 3] {, }])" : ""}]"
+}
 puts "  SRAM clock pins: [join $sram_arrivals {, }] ps"
 
 # port registers: the registers that a port reaches, or that reach a port
@@ -127,4 +158,5 @@ if {[llength $unregistered] > 0} {
   puts "  ports with no register: [join [lrange $unregistered 0 7] {, }]"
 }
 
-check_finish [format "SS, %s, insertion %.1f ps, skew %.1f ps" $parasitics $latest [expr {$latest - $earliest}]]
+check_finish [format "SS, %s, %s, insertion %.1f to %.1f ps, skew %.1f ps" \
+  [file tail $::env(CHECK_DEF)] $parasitics $earliest $latest [expr {$latest - $earliest}]]
