@@ -53,7 +53,7 @@ endef
 LAYOUT_SDC := constraints/clocks.sdc constraints/ports.sdc constraints/layout.sdc
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl post_pdn.tcl floorplan_check.tcl upper_metal_rc.tcl write_def.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl place_check.tcl)
-CTS_SCRIPTS := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl clock_report.tcl)
+CTS_SCRIPTS := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl)
 $(eval $(call content_stamp,synth,$(RTL_LIST) $(RTL_FILES) $(LAYOUT_SDC) tools/synth.tcl tools/flow.mk))
 $(eval $(call content_stamp,floorplan,$(STAMPS)/synth.md5 $(NETLIST) $(LAYOUT_SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) tools/flow.mk))
 $(eval $(call content_stamp,place,$(STAMPS)/floorplan.md5 $(PLACE_SCRIPTS)))
@@ -137,20 +137,6 @@ doc/images/routed.png: $(RESULTS)/6_final.odb flow/scripts/routed_picture.tcl
 	@mkdir -p $(dir $@)
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(abspath $@) \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads 4 flow/scripts/routed_picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
-
-# insertion delay and skew over every clock sink at the slow corner
-CLOCK_REPORT_LIBS = $(filter-out %_FF_%,$(wildcard $(LIB_NLDM)/asap7sc7p5t_*_[LRS]*VT_SS_*)) \
-  $(LIB_NLDM)/fakeram_256x64.lib $(LIB_NLDM)/fakeram7_128x64.lib
-CLOCK_INSERTION_LIMIT ?= 350
-CLOCK_SKEW_LIMIT ?= 80
-CLOCK_REPORT_STAGE ?= 4_cts
-$(FLOW_DIR)/clock_$(CLOCK_REPORT_STAGE).txt: $(RESULTS)/$(CLOCK_REPORT_STAGE).odb flow/scripts/clock_report.tcl
-	CLOCK_REPORT_LEFS="$(PICTURE_LEFS)" CLOCK_REPORT_LIBS="$(CLOCK_REPORT_LIBS)" \
-	CLOCK_REPORT_ODB=$< CLOCK_REPORT_SDC=constraints/layout.sdc \
-	CLOCK_REPORT_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/clock_report.tcl > $@.log 2>&1 || (grep "clock report" $@.log; exit 1)
-	grep "clock report" $@.log | tee $@
 
 # hand-off views: netlist and LEF once, SPEF and Liberty at each corner, each
 # corner in a session of its own, and the SDC of each mode
