@@ -82,13 +82,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+  # the name as the timer writes it, without the DEF's escapes
+  set sink "[string map {\\ {}} [$inst getName]]/$pin_name"
   if {[llength $pin] != 1} {
-    lappend missing "[$inst getName]/$pin_name"
+    lappend missing $sink
     continue
   }
   set arrival [clock_arrival $pin]
   if {$arrival eq ""} {
-    lappend missing "[$inst getName]/$pin_name"
+    lappend missing $sink
     continue
   }
   dict set arrivals [get_full_name [$pin instance]] $arrival
