@@ -23,3 +23,5 @@ signoff_full_2,2615115,final,33.7,0.0,-4.9,,0,8812,sign-off; hold miss at the he
 signoff_full_3,92ec466,final,31.4,0.0,9.5,1,0,8833,SIGNOFF PASS; IR drop 1.63%; power 45.9 mW; insertion 228.5 to 247.6 ps; skew 19.1 ps
 signoff_full_4,a8e42e2,final,31.4,0.0,9.5,,0,8833,SIGNOFF PASS with the planted faults (10 of 10); every figure as in signoff_full_3; own checks 10 of 10
 signoff_release_1,a8e42e2,final,31.4,0.0,9.5,,0,8833,SIGNOFF PASS under the release bars; 30 passed; recorded figures unchanged
+clock_tree_routed,f4e20a5,final,,,,,,,make check-clock-tree-routed at 67db9ef: extracted SS SPEF; insertion 219.9 to 239.4 ps; skew 19.6 ps over 8582 sinks; port registers 223.2 to 234.2 ps
+clock_tree_cts,f4e20a5,cts,,,,,,,make check-clock-tree at 67db9ef: placement parasitics in openroad; insertion 260.4 to 299.3 ps; skew 38.8 ps over 8582 sinks

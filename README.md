@@ -44,7 +44,7 @@ the figures of `runs/signoff.csv` compared and unchanged.
 | clock, SS | 984.6 ps | setup slack +31.4 ps func, +2.60 ns shift; TNS 0 |
 | setup slack, TT / FF | at least 0 | +128.3 / +171.2 ps |
 | hold slack, SS / TT / FF | at least 0 | +31.6 / +17.8 / +9.5 ps |
-| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 219.9 to 239.4 ps (`make check-clock-tree-routed`, extracted) |
+| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 219.9 to 239.4 ps (routed, extracted; `make check-clock-tree-routed` on the layout of f4e20a5) |
 | clock skew, same | at most 80 ps | 19.6 ps (same); sign-off 18.3 ps over registers |
 | port registers' clock window | reported | 223.2 to 234.2 ps, spread 11.0 ps (same); sign-off port skew 7.0 ps |
 | IR drop | at most 2% | 1.63% (11.4 mV), assumed bumps, estimate |
@@ -63,7 +63,12 @@ the figures of `runs/signoff.csv` compared and unchanged.
 | scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops |
 | abutment timing, four copies, 40 ps clock window | no miss | SS setup +538.5 / hold +248.2 ps, FF +743.8 / +100.3 ps |
 
-The sign-off figures are in `runs/signoff.csv` (written by the run's
+The three clock rows are measured on the routed DEF with the SS parasitics
+extracted for the views (`build/views/osnr_monitor_SS.spef`) by `make
+check-clock-tree-routed` (`checks/clock_tree.tcl`, run at commit 67db9ef) on
+the layout built by `make` from commit f4e20a5, whose DEFs and SPEFs are byte
+for byte those built from 4dd86a4, with the layout inputs of a8e42e2. The
+sign-off figures are in `runs/signoff.csv` (written by the run's
 `--record`); report excerpts and the diagnosis of each run are in
 `runs/signoff_first.rst` and `runs/hold_fast_corner.rst`.
 
@@ -87,6 +92,11 @@ Closed, with the run that shows it:
   Each is seen to fail on a planted fault (sign-off's `faults` check, 10 of
   10).
 - RTL freeze at commit 18a50ed with the outline as a goal (`runs/rtl_freeze.rst`).
+- One clock tree script, `checks/clock_tree.tcl`, behind `make
+  check-clock-tree` (CTS DEF, placement parasitics), `make
+  check-clock-tree-routed` (routed DEF, extracted SS SPEF, the table's
+  figures) and `make clock-report` (the flow through the clock tree, then the
+  first).
 - Both design reviews (`doc/design_review.rst`, R1 to R10 and S1 to S5).
 
 Open, or known weak:
@@ -108,10 +118,6 @@ Open, or known weak:
   rule (review finding R5), and it is checked in RTL simulation only.
 - The bench allows 16 cycles for STATUS to show a strobe, where the
   interface says 8.
-- Two scripts report the clock tree (`flow/scripts/clock_report.tcl` in the
-  flow, `checks/clock_tree.tcl` as the own check). They duplicate each other
-  and read the tree from different parasitics, so their figures differ by a
-  few picoseconds; the table gives the own check's.
 
 ## Running
 
