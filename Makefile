@@ -49,6 +49,23 @@ views: $(VIEW_FILES)
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
+# supply feed points of the sign-off configuration: the bump array of the
+# integration notes, each rail at the alignment that gave its largest drop
+# (run record of the power grid under the bump array)
+BUMP_PITCH ?= 50
+BUMP_PAD ?= 16
+BUMP_X ?= 48.8
+BUMP_X_VSS ?= 46.1
+BUMP_Y ?= 48.8
+
+.PHONY: bump-sources
+bump-sources: final
+	mkdir -p build/ir
+	BUMP_DEF=$(ROUTED_DEF) BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) BUMP_X=$(BUMP_X) BUMP_X_VSS=$(BUMP_X_VSS) \
+	  BUMP_Y=$(BUMP_Y) BUMP_OUT=build/ir/sources.toml \
+	  openroad -exit -no_init -no_splash -threads 4 flow/scripts/bump_sources.tcl > build/ir/sources.log 2>&1 || (tail -5 build/ir/sources.log; exit 1)
+	python3 flow/scripts/set_sources.py signoff/osnr_monitor.toml build/ir/sources.toml signoff/osnr_monitor.toml
+
 # continuous integration: the function checks of sign-off on the RTL and bench,
 # the flow through placement, its equivalence with the RTL, the early sign-off
 # run and the floorplan check on the placed design

@@ -56,15 +56,25 @@ output is twelve cycles.
 Supply
 ------
 
-The block's VDD and VSS pins are its M9 straps. The chip's bump map was not
-known when the block was signed off, so the supply analysis assumes an array
-of bumps centred on the die, 25 µm apart in x with VDD and VSS alternating,
-so that each rail's bumps are 50 µm apart in x and y, each on a 16 µm pad
-that lands on the M9 straps of its net within 8 µm of its centre. The
-sign-off configuration's ``[power]`` sources are those landing points. The
-block's IR drop figure holds for that array only: bumps further apart, or
-offset from the straps, give more drop, and the chip team should rerun the
-analysis with its own bump map.
+The block's VDD and VSS pins are its M9 straps, 1.7 µm wide, VDD and VSS
+alternating every 2.7 µm across the die. The chip's bump map was not known
+when the block was signed off, so the supply analysis assumes a bump array
+with VDD and VSS columns alternating 25 µm apart in x, so that each rail's
+bumps are 50 µm apart in x and in y. Each bump is a 16 µm pad that lands on
+every M9 strap of its net whose centre lies within 8 µm of the bump centre.
+
+The four abutted instances sit at a pitch of 185.76 µm, so under one array
+each sees the bumps at a different offset (0, 35.76, 21.52 and 7.28 µm in x,
+modulo 50 µm), and the array's own alignment to the chip is free. Every
+alignment of the 50 µm array in x and y is therefore covered. Sign-off feeds
+each rail at the alignment that gave its largest drop, where the rail has
+three columns, the west history SRAM lies 36 to 38 µm from the nearest of
+them, and the SRAM row is fed from one bump row at its south edge. The search for that alignment is
+in the run record of the power grid under the bump array, and ``make
+bump-sources`` writes the feed points into the sign-off configuration.
+
+A bump pitch above 50 µm per rail, or pads that reach fewer straps, is not
+covered, and the chip team should rerun the analysis with its own bump map.
 
 Views
 -----

@@ -25,3 +25,6 @@ signoff_full_4,a8e42e2,final,31.4,0.0,9.5,,0,8833,SIGNOFF PASS with the planted 
 signoff_release_1,a8e42e2,final,31.4,0.0,9.5,,0,8833,SIGNOFF PASS under the release bars; 30 passed; recorded figures unchanged
 clock_tree_routed,f4e20a5,final,,,,,,,make check-clock-tree-routed at 67db9ef: extracted SS SPEF; insertion 219.9 to 239.4 ps; skew 19.6 ps over 8582 sinks; port registers 223.2 to 234.2 ps
 clock_tree_cts,f4e20a5,cts,,,,,,,make check-clock-tree at 67db9ef: placement parasitics in openroad; insertion 260.4 to 299.3 ps; skew 38.8 ps over 8582 sinks
+ir_first_grid_worst,a8e42e2,final,,,,,,,sign-off ir only; bumps at 50 um per rail; worst alignment VDD 3.99% (x4) and VSS 3.91% (x1); centred 1.63%
+layout_g2,2ec7c0f,final,29.5,0.0,5.4,,0,,M6 and M8 alternating at 2.7 um; M8 and M9 1.7 um at 5.4 um; SRAM M5 0.504 um at 2.7 um; sign-off slack; skew 22.4 ps
+ir_second_grid_worst,2ec7c0f,final,,,,,,,sign-off ir only; worst alignment VDD 1.40% (b) and VSS 1.34% (d); centred 0.68%
