@@ -27,3 +27,20 @@ netlist gave exit 1 (not equivalent), with the first difference at
 Not covered: shift mode, in which the chains are checked by the scan shift
 simulation, and the outputs ``scan_out``. Sign-off's own equiv and rtl checks
 compare the same netlist with ``scan_en`` at 0 too.
+
+Compare points
+--------------
+
+The placed and the routed layout of commit 2ec7c0f were compared again with ``make
+equiv-place`` and ``make equiv-final``. Both ended ``EQUIVALENT (exit 0)``
+with a checked certificate, and the report of each (``report.json``) lists
+889 compare points of the reference, all compared, with none open, none
+broken and none agreed open. The routed netlist drops 45,776 instances, the
+tap, fill and decap cells, none of which has a logic pin.
+
+The figure of 71 out of 26,140 compare points that rest on 20,000 random
+cycles (lane pipeline registers such as ``g_lane[0].u_lane.s2_u[10]``) is a
+note of sign-off's own ``rtl`` check, which compares the synthesized netlist
+with the RTL by its own method and still passes. It is not a figure of the
+project's runs, whose registers are free rather than paired, and that check
+is left to the sign-off command.
