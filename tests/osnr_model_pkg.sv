@@ -9,6 +9,14 @@ package osnr_model_pkg;
   localparam longint PASS_LIMIT = 16 + 56 * CHANNELS;
   localparam longint FOREVER = 64'sh3fff_ffff_ffff_ffff;
 
+  // STATUS: a count changes within eight cycles of the strobe that closes the block (interface,
+  // STATUS). With S the edge that samples the closing strobe at the pins, the count holds its new
+  // value after edge S + 8 at the latest. A read returns the value held just before the edge at
+  // which its data word enters stage 2, so a read entering stage 2 at S + 9 or later (data word
+  // sampled at the pins at S + 8 or later) must return the new count, and one entering at S or
+  // earlier (sampled at S - 1 or earlier) the old; in between either is right.
+  localparam longint STATUS_COUNT_CYCLES = 8;
+
   // register addresses
   localparam int A_CTRL = 'h00;
   localparam int A_BANDWIDTH = 'h01;
@@ -57,6 +65,12 @@ package osnr_model_pkg;
     int slot;
     bit stored;
   } block_log_t;
+
+  // a STATUS word that came out on cfg_out, by the edge that sampled its data word at the pins
+  typedef struct {
+    longint in_edge;
+    logic [31:0] data;
+  } status_seen_t;
 
   typedef struct {
     longint s16;
@@ -319,6 +333,7 @@ package osnr_model_pkg;
     int reads_exact;
     int reads_loose;
     int reads_unchecked;
+    status_seen_t status_log[$];
 
     function new(string label = "dut", logic [3:0] id = 4'h0);
       name = label;
@@ -564,7 +579,7 @@ package osnr_model_pkg;
         for (int ch = 0; ch < NCH; ch++) pass_ok[ch] = mask_ok[ch];
         value = complete_count.cur;
         if (value < 64'd65535) value++;
-        track_set(complete_count, value, 1, now, now, now + 16);
+        track_set(complete_count, value, 1, now, now, now + STATUS_COUNT_CYCLES + 1);
         entry.open_edge = open_edge;
         entry.close_edge = now;
         entry.last_write_edge = -1;
@@ -574,7 +589,7 @@ package osnr_model_pkg;
       end else begin
         value = dropped_count.cur;
         if (value < 64'd32767) value++;
-        track_set(dropped_count, value, 1, now, now, now + 16);
+        track_set(dropped_count, value, 1, now, now, now + STATUS_COUNT_CYCLES + 1);
       end
     endfunction
 
@@ -862,6 +877,7 @@ package osnr_model_pkg;
     function void observe(longint at, logic valid, logic start, logic stop, logic [31:0] data);
       out_word_t w;
       int latency;
+      status_seen_t seen;
       if (!reset_seen || at <= 5) return;
       if (at >= loose_from && at <= loose_to) return;
       if (at >= zero_from && at <= zero_to) begin
@@ -897,6 +913,12 @@ package osnr_model_pkg;
       if (!expect_match(w.data, data))
         fail($sformatf("data of word from edge %0d (register %02h): %h, expected %h (or %h) care %h", w.in_edge,
                        w.address, data, w.data.value, w.data.alt, w.data.care));
+      if (w.address == A_STATUS) begin
+        seen.in_edge = w.in_edge;
+        seen.data = data;
+        status_log.push_back(seen);
+        if (status_log.size() > 64) void'(status_log.pop_front());
+      end
     endfunction
 
     function int words_waiting();

@@ -918,6 +918,93 @@ module osnr_tb;
     if (NCH > 32) write_reg(A_MASK1, bits[63:32]);
   endfunction
 
+  // STATUS reads around one closing strobe, at the interface's eight cycles. With S the edge that
+  // samples the strobe at the pins, data words are sampled at every other edge from S - 3 + parity
+  // to S + 10: parity 0 has a read entering stage 2 at S, which must return the old count, and
+  // parity 1 one entering at S + 9 (sampled at S + 8), which must return the new count, so a
+  // count that changes 9 or more cycles after the strobe fails. The model checks every read; here
+  // the probe is placed, a count may not go back, and the edge of the change is bounded.
+  longint probe_lo[2] = '{-1000, -1000};
+  longint probe_hi[2] = '{1000, 1000};
+  int probes[2] = '{0, 0};
+
+  function automatic string rel_edge(longint d);
+    return d < 0 ? $sformatf("S - %0d", -d) : $sformatf("S + %0d", d);
+  endfunction
+
+  task automatic status_probe(int parity, longint next_len);
+    longint s;
+    longint first;
+    longint t;
+    longint last_old;
+    longint first_new;
+    int kind;
+    int reads;
+    logic [63:0] complete_old;
+    logic [63:0] dropped_old;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [15:0] seen;
+    string count_name;
+    if (!gen_on || gen_valid_pct != 100 || gen_since >= gen_len || gen_len - gen_since < 8) begin
+      error("status probe: no strobe ahead at a known edge");
+      return;
+    end
+    s = edge_n + gen_len - gen_since;
+    first = s - 3 + parity;
+    if (next_len > 0) len_q.push_back(next_len);
+    while (edge_n < first - 1) cycle();
+    if (pkt_q.size() != 0) error($sformatf("status probe: %0d packet words still queued", pkt_q.size()));
+    complete_old = model.complete_count.cur;
+    dropped_old = model.dropped_count.cur;
+    model.status_log.delete();
+    for (longint p = first; p <= s + 10; p += 2) read_regs(A_STATUS, 1);
+    flush();
+    cycles(4);
+    if (model.strobe_edge != s) error($sformatf("status probe: strobe at edge %0d, %0d expected", model.strobe_edge, s));
+    if (model.complete_count.cur != complete_old) kind = 0;
+    else if (model.dropped_count.cur != dropped_old) kind = 1;
+    else begin
+      error("status probe: the strobe changed neither count");
+      return;
+    end
+    if ((kind == 0 ? model.complete_count.new_from : model.dropped_count.new_from) != s + STATUS_COUNT_CYCLES + 1)
+      error("status probe: the model's window is not the interface's eight cycles");
+    if (kind == 0) count_name = "complete";
+    else count_name = "dropped";
+    old_value = kind == 0 ? 16'(complete_old) : 16'(dropped_old);
+    new_value = kind == 0 ? 16'(model.complete_count.cur) : 16'(model.dropped_count.cur);
+    reads = 0;
+    last_old = -1;
+    first_new = -1;
+    foreach (model.status_log[k]) begin
+      t = model.status_log[k].in_edge + 1;
+      if (t < s - 3 || t > s + 11) continue;
+      reads++;
+      if (model.status_log[k].in_edge != first + 2 * (reads - 1))
+        error($sformatf("status probe: a read sampled at edge %0d, %0d expected", model.status_log[k].in_edge,
+                        first + 2 * (reads - 1)));
+      seen = kind == 0 ? model.status_log[k].data[15:0] : 16'(model.status_log[k].data[30:16]);
+      if (seen === new_value) begin
+        if (first_new < 0) first_new = t;
+      end else if (seen === old_value) begin
+        if (first_new >= 0) error($sformatf("status probe: count back to %0d in the read sampled at edge %0d after %0d",
+                                            seen, t - 1, new_value));
+        last_old = t;
+      end
+    end
+    if (reads != (s + 10 - first) / 2 + 1) error($sformatf("status probe: %0d reads came out, %0d sent", reads,
+                                                           (s + 10 - first) / 2 + 1));
+    // the register takes the new count at an edge E with last_old <= E <= first_new - 1
+    if (last_old >= 0 && last_old - s > probe_lo[kind]) probe_lo[kind] = last_old - s;
+    if (first_new >= 0 && first_new - 1 - s < probe_hi[kind]) probe_hi[kind] = first_new - 1 - s;
+    probes[kind]++;
+    // by the edges that sampled the data words at the pins
+    $display("status probe: %s count %0d to %0d, strobe sampled at edge S = %0d; %0d reads sampled at every other edge from %s: old up to %s, new from %s",
+             count_name, old_value, new_value, s, reads, rel_edge(first - s), rel_edge(last_old - 1 - s),
+             rel_edge(first_new - 1 - s));
+  endtask
+
   task automatic test_framing();
     edge_limit = 200000;
     random_channels(15.0, 28.0, 4.0);
@@ -961,6 +1048,28 @@ module osnr_tb;
 
     // strobes that land on the estimator's reads
     run_blocks('{150, 300, 420, 250, FULL_BLOCK, 40, 60, FULL_BLOCK, FULL_BLOCK});
+    counts_expect();
+
+    // STATUS counts read on both sides of the interface's eight cycles: two complete closes, then
+    // two dropped ones (500 and 700 cycles, closed during the pass of the second complete block)
+    if (gen_len - gen_since < 40) wait_strobes(1);
+    status_probe(0, 0);
+    status_probe(1, 500);
+    status_probe(0, 700);
+    status_probe(1, 0);
+    expect_complete += 2;
+    expect_dropped += 2;
+    for (int kind = 0; kind < 2; kind++) begin
+      string count_name;
+      if (kind == 0) count_name = "complete";
+      else count_name = "dropped";
+      if (probes[kind] != 2) error($sformatf("status probe: %0d probes of the %s count", probes[kind], count_name));
+      $display("status: the %s count takes its new value %0d to %0d cycles after the strobe edge (at most %0d)",
+               count_name, probe_lo[kind], probe_hi[kind], STATUS_COUNT_CYCLES);
+      if (probe_lo[kind] >= STATUS_COUNT_CYCLES + 1)
+        error($sformatf("status probe: the %s count changed %0d cycles after the strobe, at most %0d allowed",
+                        count_name, probe_lo[kind], STATUS_COUNT_CYCLES));
+    end
     counts_expect();
 
     // enable cleared and set mid-block: the block is in neither count

@@ -88,6 +88,9 @@ Closed, with the run that shows it:
   10).
 - RTL freeze at commit 18a50ed with the outline as a goal (`runs/rtl_freeze.rst`).
 - Both design reviews (`doc/design_review.rst`, R1 to R10 and S1 to S5).
+- STATUS counts checked at the interface's eight cycles from the closing
+  strobe, with reads on both ends of the window (bench run `framing`; the
+  RTL's counts change five cycles after the strobe).
 
 Open, or known weak:
 
@@ -106,8 +109,6 @@ Open, or known weak:
 - One branch of the estimator (the step held while a history read is not
   granted) is not reached from the ports; an assertion in the RTL covers the
   rule (review finding R5), and it is checked in RTL simulation only.
-- The bench allows 16 cycles for STATUS to show a strobe, where the
-  interface says 8.
 - Two scripts report the clock tree (`flow/scripts/clock_report.tcl` in the
   flow, `checks/clock_tree.tcl` as the own check). They duplicate each other
   and read the tree from different parasitics, so their figures differ by a
