@@ -132,7 +132,7 @@ set free_tracks 0
 set all_tracks 0
 set grid [$block findTrackGrid [$tech findLayer M7]]
 if {$grid ne "NULL"} {
-  set used [lsort -real -index 0 $m7_columns]
+  set used [lsort -real -index 0 [lsort -unique $m7_columns]]
   foreach x [$grid getGridX] {
     set x [um $x]
     incr all_tracks
