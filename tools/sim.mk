@@ -7,8 +7,8 @@ SIM_THREADS ?= 8
 PERIOD_NS ?= 0.984615
 
 # the ASAP7 clock-gate cell's own model, read in place from the platform
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_FILES = $(shell sed -e 's://.*::' rtl/files.f models/files.f) $(CELL_MODELS)
+BENCH_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_FILES = $(shell sed -e 's://.*::' rtl/files.f models/files.f) $(BENCH_CELL_MODELS)
 BENCH_FILES := tests/osnr_model_pkg.sv tests/osnr_tb.sv
 CHAIN_FILES := tests/osnr_model_pkg.sv tests/osnr_chain_tb.sv
 
