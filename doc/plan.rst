@@ -22,19 +22,19 @@ Sizing
 
 The parameter ``CHANNELS`` (C) sets the size, and the other sizes follow.
 
-=================================  ==================  ==========
-Quantity                           Rule                At C = 40
-=================================  ==================  ==========
-channels per lane (L)              C / 4               10
-cycles between pilots of a channel L                   10
-pilots per channel per block       fixed               256
-block (update period)              64 C cycles         2,560
-history slots                      floor(256 / L)      25
-history words used                 slots x L           250 of 256
-state words used                   2 C                 80 of 128
-clock gates                        4 C                 160
-estimator budget per channel       56 cycles           56 of 64
-=================================  ==================  ==========
+=====================================  ==================  ==========
+Quantity                               Rule                At C = 40
+=====================================  ==================  ==========
+channels per lane (L)                  C / 4               10
+cycles between pilots of a channel     L                   10
+pilots per channel per block           fixed               256
+block (update period)                  64 C cycles         2,560
+history slots                          floor(256 / L)      25
+history words used                     slots x L           250 of 256
+state words used                       2 C                 80 of 128
+clock gates                            4 C                 160
+estimator budget per channel           56 cycles           56 of 64
+=====================================  ==================  ==========
 
 C may be set from 24 to 40 in steps of four. The block is built with
 C = 40. The first synthesis at C = 32 gave 24,707 cells and about 28,000
@@ -139,7 +139,7 @@ once:
     N16 = 4 P - 8 U - ceil(Σc² / 2^13)            26 bits signed
 
 These are 16 times S = c̄²/2 and N = p̄ - c̄²/2 - ū/2, where c̄, p̄ and ū
-are the block means. Because |s|² = 2 the signal is half the squared mean
+are the block means. Because ``|s|² = 2`` the signal is half the squared mean
 correlation, and the correlated noise carried by u is halved likewise. The
 square is taken of the full Σc before any shift, so no precision is lost
 before the single rounding.
@@ -223,3 +223,28 @@ Mode        Period        Held           Purpose
 Every flip-flop becomes a scan flip-flop (SDFHx1, which has no asynchronous
 reset, hence the synchronous reset), in eight chains balanced to within one
 flip-flop and stitched by placement.
+
+Power grid
+----------
+
+The SRAM row along the north edge draws about 70% of the block's power
+(32.3 mW of 45.9 mW at TT in the sign-off runs), so the grid is sized for the
+path from the bumps to the end SRAMs. The drop budget is the specification's
+2% of the 0.7 V supply at the typical corner, 14 mV per rail.
+
+=========  =========================================================  ===============================
+Layer      Straps                                                     Joined to
+=========  =========================================================  ===============================
+M1, M2     cell rails, 0.018 µm                                       M5 at every crossing
+M5         pairs of 0.12 µm every 5.4 µm; over each SRAM and 0.5 µm   M4 pins of the SRAMs, M6
+           around it, 0.504 µm every 2.7 µm per net instead
+M6         0.288 µm, VDD and VSS alternating every 2.7 µm             M8 by a via stack at every M9
+                                                                      column, with an M7 pad
+M7         no straps, landing pads of the stacks only                 \
+M8         1.7 µm over each M6 strap of its net, pitch 5.4 µm         M9 at every crossing
+M9         1.7 µm, VDD and VSS alternating every 2.7 µm; the pins     the chip's bumps
+=========  =========================================================  ===============================
+
+M8 and M9 keep the kit's 1 µm spacing for wide metal and stay under its
+2 µm width limit. The bump array assumed and the alignments covered are
+given in the integration notes (section Supply).
