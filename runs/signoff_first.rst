@@ -132,3 +132,45 @@ fails and the recorded figures are compared (6 threads, 16 minutes):
     PASS  faults       10 of 10 items passed, 213 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS osnr_monitor: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Fifth full run
+--------------
+
+The power grid was rebuilt for the bump array at its worst alignment (run
+record of the power grid under the bump array), the bench was tightened to the
+interface's eight cycles for STATUS, and the limits file was brought level
+with the specification's (cell ceiling 64,000, die area goal). The layout of
+commit 2ec7c0f was judged whole with ``--record`` at commit 8f79144 (8
+threads, 13 minutes):
+
+::
+
+    PASS  ir           2 of 2 items passed, 772 s
+          pass drop/VDD: 1.3991 % (at most 2), 9.79 mV at g_lane[0].u_hist.u_ram (10.52, 69.888)
+          pass drop/VSS: 1.3356 % (at most 2), 9.35 mV at g_lane[0].u_hist.u_ram (10.52, 69.504)
+    PASS  faults       10 of 10 items passed, 218 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS osnr_monitor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+===========================  ==============  ==============
+Figure                       Fourth          Fifth
+===========================  ==============  ==============
+setup, SS                    +31.4 ps        +29.5 ps
+hold, FF                     +9.5 ps         +5.4 ps
+hold, TT                     +17.8 ps        +11.7 ps
+hold, SS                     +31.6 ps        +20.8 ps
+IR drop, VDD / VSS           1.60 / 1.63%    1.40 / 1.34%
+bump alignment               centred         worst per rail
+power, TT                    45.9 mW         46.0 mW
+clock latency, SS            223 ps          226 ps
+clock skew                   18.3 ps         22.4 ps
+cell area                    5,663 um2       5,688 um2
+DRC markers not judged       19,156          34,781
+===========================  ==============  ==============
+
+The DRC deck again ran on 38 of the 190 windows. The markers in rules that
+stock blocks break too are not judged; 19,042 of them are V6.M7.AUX.2 and
+V7.M8.AUX.2 at the cuts of the M6 to M8 stacks, of which the new grid has
+about four times as many (45,129 cuts on each of V6 and V7). The rtl check's note now names 72 of 26,140 compare points resting
+on random cycles (71 in the fourth run) on the same synthesized netlist.
+The own checks (``make own-checks``) passed 10 of 10 on the same build.

@@ -30,60 +30,70 @@ four lanes below it, the packet pins on the west and east edges.
 
 ## Results
 
-Figures of the routed layout built by `make` from commit a8e42e2, whose RTL,
-constraints and layout scripts are those of this release; the whole sign-off
-run (`make signoff-whole`, 8 threads, 13.5 minutes) gave **SIGNOFF PASS**,
-29 checks passed, 5 not applicable (nothing frozen, no rebuilt view, no
-antenna rules in the kit, no hardened macro, record written). The same
-build under the release bars (`signoff run signoff/osnr_monitor.toml
---release`, 6 threads, 16 minutes) gave **SIGNOFF PASS**, 30 passed, with
-the figures of `runs/signoff.csv` compared and unchanged.
+Figures of the routed layout built by `make` from commit 2ec7c0f, whose RTL,
+constraints and layout scripts are those of this release (later commits
+changed documents, checks and the bench only). The whole sign-off run at
+commit 8f79144 (`signoff run signoff/osnr_monitor.toml --record`, 8 threads,
+13 minutes) gave **SIGNOFF PASS**, 29 checks passed, 5 not applicable
+(nothing frozen, no rebuilt view, no antenna rules in the kit, no hardened
+macro, record written). The own checks (`make own-checks`) passed 10 of 10
+on the same build.
 
 | Item | Target (specification) | Measured |
 |---|---|---|
-| clock, SS | 984.6 ps | setup slack +31.4 ps func, +2.60 ns shift; TNS 0 |
-| setup slack, TT / FF | at least 0 | +128.3 / +171.2 ps |
-| hold slack, SS / TT / FF | at least 0 | +31.6 / +17.8 / +9.5 ps |
-| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 219.9 to 239.4 ps (routed, extracted; `make check-clock-tree-routed` on the layout of f4e20a5) |
-| clock skew, same | at most 80 ps | 19.6 ps (same); sign-off 18.3 ps over registers |
-| port registers' clock window | reported | 223.2 to 234.2 ps, spread 11.0 ps (same); sign-off port skew 7.0 ps |
-| IR drop | at most 2% | 1.63% (11.4 mV), assumed bumps, estimate |
-| power, TT | reported | 45.9 mW, of which SRAMs 32.3 mW (estimate) |
-| cells | about 50,000 placed | 27,360 synthesized, 31,683 placed |
+| clock, SS | 984.6 ps | setup slack +29.5 ps func, +2.60 ns shift; TNS 0 |
+| setup slack, TT / FF | at least 0 | +131.0 / +170.9 ps |
+| hold slack, SS / TT / FF | at least 0 | +20.8 / +11.7 / +5.4 ps |
+| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.3 to 246.5 ps (routed, extracted; `make check-clock-tree-routed`) |
+| clock skew, same | at most 80 ps | 22.3 ps (same); sign-off 22.4 ps over registers |
+| port registers' clock window | reported | 226.2 to 235.2 ps, spread 9.0 ps (same); sign-off port skew 8.0 ps |
+| IR drop, each rail, every alignment of the assumed 50 um bump array | at most 2% | VDD 1.40% (9.8 mV), VSS 1.34% (9.4 mV) at the worst alignment of each; estimate |
+| power, TT | reported | 46.0 mW, of which SRAMs 32.3 mW (estimate) |
+| cells | about 50,000 placed, at most 64,000 | 27,360 synthesized, 31,889 placed |
 | `CHANNELS` | 24 to 40 | 40 |
-| die outline | 2:1, frozen with the RTL | 185.76 x 92.88 um = 17,253.4 um2 |
-| utilisation | 52% at the start | 53.3% placed, 55.4% routed |
-| SLVT share | at most 35% of cells | 4.7% |
-| routing layers | signals on M1 to M6, M7 pads only | highest signal layer M6 |
+| die outline | 2:1, frozen with the RTL, at most 17,253.4 um2 | 185.76 x 92.88 um = 17,253.4 um2 |
+| utilisation | 52% at the start | 53.3% placed, 55.5% routed |
+| SLVT share | at most 35% of cells | 4.6% |
+| routing layers | signals on M1 to M6, M7 pads only | highest signal layer M6; 2,304 of 2,903 M7 tracks free |
 | router violations, DRC, LVS | 0, 0, clean | 0, 0 judged, clean (see open items) |
 | pass-through | three cycles | 3 cycles, 12 across four instances |
 | pilots per kilocycle | at least 4,000 | 4,000 |
+| STATUS counts after the closing strobe | within 8 cycles | 5 cycles (bench run `framing`) |
 | line and branch coverage | at least 90% | 100% lines, 99.5% branches |
 | mutants killed | all | 30 of 30, control 20 of 20 |
 | scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops |
-| abutment timing, four copies, 40 ps clock window | no miss | SS setup +538.5 / hold +248.2 ps, FF +743.8 / +100.3 ps |
+| abutment timing, four copies, 40 ps clock window | no miss | SS setup +563.7 / hold +265.1 ps, FF +756.7 / +107.0 ps |
 
 The three clock rows are measured on the routed DEF with the SS parasitics
 extracted for the views (`build/views/osnr_monitor_SS.spef`) by `make
-check-clock-tree-routed` (`checks/clock_tree.tcl`, run at commit 67db9ef) on
-the layout built by `make` from commit f4e20a5, whose DEFs and SPEFs are byte
-for byte those built from 4dd86a4, with the layout inputs of a8e42e2. The
-sign-off figures are in `runs/signoff.csv` (written by the run's
-`--record`); report excerpts and the diagnosis of each run are in
-`runs/signoff_first.rst` and `runs/hold_fast_corner.rst`.
+check-clock-tree-routed` (`checks/clock_tree.tcl`) on the same build. The IR
+drop figures are sign-off's, with each rail fed at the bump alignment that
+gave its largest drop; `runs/power_grid_alignment.rst` gives every alignment
+tried on the first and the second power grid. The sign-off figures are in
+`runs/signoff.csv` (written by the run's `--record`); report excerpts and
+the diagnosis of each run are in `runs/signoff_first.rst` and
+`runs/hold_fast_corner.rst`.
 
 ## What is closed and what is open
 
 Closed, with the run that shows it:
 
 - RTL at full size (`CHANNELS` = 40), reference model and self-checking
-  bench of nine runs; bench, coverage and mutants in CI.
+  bench of nine runs; bench, coverage and mutants in CI. The bench checks
+  the STATUS counts at the interface's eight cycles and reads them at both
+  ends of that window.
 - Constraints for both modes, synthesis, floorplan, pins, power grid to M9,
   scan swap and stitching, clock tree with its SLVT trunk, routing on M1 to
   M6, GDS and the hand-off views (netlist, LEF, SPEF and Liberty at SS, TT
   and FF each written in its own session, SDC of each mode).
+- IR drop within 2% on each rail at every alignment of the assumed bump
+  array (integration notes, Supply): the grid has a via stack on every M6
+  strap, M8 and M9 at 1.7 um every 5.4 um, and denser M5 over the SRAMs
+  (`runs/power_grid_alignment.rst`); `make bump-sources` writes the feed
+  points of the worst alignment.
 - Whole sign-off: SIGNOFF PASS, with nothing pending (`signoff/pending`
-  does not exist).
+  does not exist). The limits file equals the specification's, with the
+  frozen outline as its `die_area_um2` goal.
 - The project's own checks of what sign-off does not measure: floorplan and
   scan chains, packet pin offsets, SLVT share, routing layers, clock insertion
   and skew over every sink, the Liberty views against the extracted layout,
@@ -91,6 +101,8 @@ Closed, with the run that shows it:
   netlist, scan shift through every chain, the four-instance chain bench.
   Each is seen to fail on a planted fault (sign-off's `faults` check, 10 of
   10).
+- The project's equivalence runs of the placed and routed netlists prove
+  every compare point (`runs/equivalence.rst`).
 - RTL freeze at commit 18a50ed with the outline as a goal (`runs/rtl_freeze.rst`).
 - One clock tree script, `checks/clock_tree.tcl`, behind `make
   check-clock-tree` (CTS DEF, placement parasitics), `make
@@ -98,27 +110,31 @@ Closed, with the run that shows it:
   figures) and `make clock-report` (the flow through the clock tree, then the
   first).
 - Both design reviews (`doc/design_review.rst`, R1 to R10 and S1 to S5).
-- STATUS counts checked at the interface's eight cycles from the closing
-  strobe, with reads on both ends of the window (bench run `framing`; the
-  RTL's counts change five cycles after the strobe).
 
 Open, or known weak:
 
 - The SRAMs are black boxes: timing through them uses typical views only, and
   their power is the Liberty's and the specification's figures, so power and
-  IR drop are estimates. The IR drop assumes a bump array (integration notes,
-  Supply), since the chip's bump map is not known.
+  IR drop are estimates. The IR drop assumes a bump array of 50 um per rail
+  on 16 um pads (integration notes, Supply), since the chip's bump map is not
+  known; a wider pitch is not covered.
 - The DRC deck ran on 38 of the die's 190 windows (a sampled draw), and
-  19,156 markers in rules that stock blocks break are not judged. The LVS
-  traces metal to pins and extracts no device. The flow's own LVS target
-  does not run on this machine.
-- Hold at FF has 9.5 ps to spare. Flat timing of a top was seen 4 to 6 ps
-  worse than a block alone on this kit, so the margin is thin.
-- 71 of 26,140 compare points of the RTL-to-netlist comparison rest on
-  random cycles, not a proof (lane pipeline registers).
+  34,781 markers in rules that stock blocks break are not judged, most of
+  them at the cuts of the M6 to M8 via stacks. The LVS traces metal to pins
+  and extracts no device. The flow's own LVS target does not run on this
+  machine.
+- Hold at FF has 5.4 ps to spare (9.5 ps before the grid change). Flat
+  timing of a top was seen 4 to 6 ps worse than a block alone on this kit,
+  so the margin is thin.
+- Sign-off's own `rtl` check notes that 72 of 26,140 of its compare points
+  rest on random cycles (lane pipeline registers); the project's own
+  equivalence runs prove every point.
 - One branch of the estimator (the step held while a history read is not
   granted) is not reached from the ports; an assertion in the RTL covers the
   rule (review finding R5), and it is checked in RTL simulation only.
+- The review table in `doc/design_review.rst` does not parse as a
+  reStructuredText table (its text runs into the column margins), so it
+  shows as plain text.
 
 ## Running
 
@@ -144,6 +160,8 @@ Other targets:
 | `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | one stage; each is redone when its inputs' content changes |
 | `make check-...` | one own check (`checks/checks.mk`, `tools/checks.mk`) |
 | `make picture` | the placed layout's picture |
+| `make bump-sources` | the supply feed points of the worst bump alignment, written into the sign-off configuration |
+| `make tools-present` | fails at the first program of `tools/README.rst` that is missing |
 
 Results go under `build/`. The machine must have the `signoff` command, the
 design tools listed in `tools/README.rst`, OpenROAD and Verilator; only
