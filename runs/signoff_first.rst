@@ -174,3 +174,12 @@ V7.M8.AUX.2 at the cuts of the M6 to M8 stacks, of which the new grid has
 about four times as many (45,129 cuts on each of V6 and V7). The rtl check's note now names 72 of 26,140 compare points resting
 on random cycles (71 in the fourth run) on the same synthesized netlist.
 The own checks (``make own-checks``) passed 10 of 10 on the same build.
+
+The same build was then judged under the release bars (8 threads, 17
+minutes):
+
+::
+
+    PASS  faults       10 of 10 items passed, 218 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS osnr_monitor: 30 passed; not applicable: frozen, antenna, rebuilt, levels

@@ -36,8 +36,11 @@ changed documents, checks and the bench only). The whole sign-off run at
 commit 8f79144 (`signoff run signoff/osnr_monitor.toml --record`, 8 threads,
 13 minutes) gave **SIGNOFF PASS**, 29 checks passed, 5 not applicable
 (nothing frozen, no rebuilt view, no antenna rules in the kit, no hardened
-macro, record written). The own checks (`make own-checks`) passed 10 of 10
-on the same build.
+macro, record written). The same build under the release bars (`signoff
+run signoff/osnr_monitor.toml --release`, 8 threads, 17 minutes) gave
+**SIGNOFF PASS**, 30 passed, with the figures of `runs/signoff.csv`
+compared (16 of 16). The own checks (`make own-checks`) passed 10 of 10 on
+the same build.
 
 | Item | Target (specification) | Measured |
 |---|---|---|
