@@ -135,9 +135,6 @@ Open, or known weak:
 - One branch of the estimator (the step held while a history read is not
   granted) is not reached from the ports; an assertion in the RTL covers the
   rule (review finding R5), and it is checked in RTL simulation only.
-- The review table in `doc/design_review.rst` does not parse as a
-  reStructuredText table (its text runs into the column margins), so it
-  shows as plain text.
 
 ## Running
 
