@@ -69,13 +69,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set south [lsort -integer -decreasing -index 1 [lrange $strip $middle end]]
   set order [lmap entry [concat $north $south] {lindex $entry 2}]
 
-  # two delay buffers follow each scan_in port buffer: the chain's head can
+  # three delay buffers follow each scan_in port buffer: the chain's head can
   # sit far from its pin and be clocked after the mean arrival that the input
   # delay counts from, and the hold repair before routing misjudges that long wire
   set scan_in [port_net $block "scan_in\[$chain\]"]
   set previous [odb::dbNet_create $block scan_port_$chain]
   port_buffer $block $buffer_master scan_in_buffer_$chain $scan_in $previous "scan_in\[$chain\]"
-  foreach stage {0 1} {
+  foreach stage {0 1 2} {
     set head [odb::dbNet_create $block scan_head_${chain}_$stage]
     port_buffer $block $delay_master scan_in_delay_${chain}_$stage $previous $head "scan_in\[$chain\]"
     set previous $head
