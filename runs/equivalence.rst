@@ -38,9 +38,12 @@ with a checked certificate, and the report of each (``report.json``) lists
 broken and none agreed open. The routed netlist drops 45,776 instances, the
 tap, fill and decap cells, none of which has a logic pin.
 
-The figure of 71 (72 in the fifth whole run) out of 26,140 compare points
+The figure of 71 out of 26,140 compare points (72 and 74 in later whole runs)
 that rest on 20,000 random cycles (lane pipeline registers such as
 ``g_lane[0].u_lane.s2_u[10]``) is a note of sign-off's own ``rtl`` check,
 which compares the synthesized netlist with the RTL by its own method and
 still passes. It is not a figure of the project's runs, whose registers are
 free rather than paired, and that check is left to the sign-off command.
+
+The routed layout of commit ce96fcb gave the same result with ``make
+equiv-final``: 889 compare points compared, none open or broken.

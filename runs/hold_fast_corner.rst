@@ -88,3 +88,31 @@ Before is the layout of commit 2615115, after the layout with the delay
 buffers. Both were placed and routed afresh, so other paths moved as well.
 The hold margin left at FF is small, and a hold repair on the extracted
 routed layout is still the better fix if later layouts miss again.
+
+Third delay buffer
+------------------
+
+After the power grid was rebuilt (commit 2ec7c0f), the same chain head was
+again the worst hold path at FF, at +5.4 ps, with the next paths at +8.9 ps:
+
+::
+
+    scan_in[3] to u_chan.side_select[32]$_SDFF_PP0_/SI       0.0054 slack (MET)
+    u_cfg.cfg_out_data[8] to g_lane[2].u_acc.g_chan[7].sum_low[18]   0.0089 slack (MET)
+
+A third BUFx2 now follows each ``scan_in`` port buffer (commit ce96fcb).
+Sign-off's slack check on the rebuilt layout:
+
+=========================  ==========  ==========
+Sign-off, func             Two         Three
+=========================  ==========  ==========
+hold at FF                 +5.4 ps     +9.7 ps
+hold at TT                 +11.7 ps    +19.7 ps
+hold at SS                 +20.8 ps    +30.1 ps
+setup at SS                +29.5 ps    +28.2 ps
+clock skew                 22.4 ps     15.7 ps
+=========================  ==========  ==========
+
+The worst hold path at FF is now a pilot input into its pin register
+(``pilot_i[24]`` to ``g_lane[2].u_lane.pin_i[4]``, +9.7 ps). The layout was
+placed and routed afresh, so the clock tree and other paths moved as well.

@@ -130,7 +130,10 @@ grids, and the middle of the three-column range gave less than its ends, as
 expected. The sign-off configuration feeds VDD at alignment b and VSS at
 alignment d. No single array places both rails so, because the VSS columns
 lie 25 µm east of the VDD columns, so the pair bounds each rail on its own.
-``make bump-sources`` writes those feed points.
+``make bump-sources`` writes those feed points. With them, the whole
+sign-off run of the final layout (commit ce96fcb, which adds a scan delay
+buffer and was placed and routed afresh) gave 1.40% (9.77 mV) on VDD and
+1.33% (9.32 mV) on VSS, both at the west history SRAM.
 
 Layout figures of the second grid (``--only slack,electrical,clocks,routing,grid``,
 run ``layout_g2``):

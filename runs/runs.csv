@@ -30,3 +30,5 @@ layout_g2,2ec7c0f,final,29.5,0.0,5.4,,0,,M6 and M8 alternating at 2.7 um; M8 and
 ir_second_grid_worst,2ec7c0f,final,,,,,,,sign-off ir only; worst alignment VDD 1.40% (b) and VSS 1.34% (d); centred 0.68%
 signoff_full_5,2ec7c0f,final,29.5,0.0,5.4,,0,8858,SIGNOFF PASS at 8f79144; IR drop VDD 1.40% and VSS 1.34% at the worst bump alignments; power 46.0 mW; skew 22.4 ps; faults 10 of 10
 signoff_release_2,2ec7c0f,final,29.5,0.0,5.4,,0,8858,SIGNOFF PASS under the release bars at ad122d6; 30 passed; record 16 of 16
+signoff_full_6,ce96fcb,final,28.2,0.0,9.7,,0,8829,SIGNOFF PASS; three scan delay buffers; IR drop VDD 1.40% and VSS 1.33% at the worst bump alignments; skew 15.7 ps; faults 10 of 10; own checks 10 of 10
+signoff_release_3,ce96fcb,final,28.2,0.0,9.7,,0,8829,SIGNOFF PASS under the release bars; 30 passed; record 16 of 16

@@ -1,15 +1,15 @@
 name,figure,value
 osnr_monitor,bench_passthrough_cycles,3
 osnr_monitor,bench_pilots_per_kcycle,4000
-osnr_monitor,cell_area_um2,5688.28
+osnr_monitor,cell_area_um2,5659.15
 osnr_monitor,core_area_um2,16068.3
 osnr_monitor,die_area_um2,17253.4
 osnr_monitor,excepted_endpoints,0
 osnr_monitor,exceptions,2
-osnr_monitor,hold_slack_ns,0.005447
+osnr_monitor,hold_slack_ns,0.009693
 osnr_monitor,period_ns,0.984615
-osnr_monitor,power_mw,46.0254
-osnr_monitor,setup_slack_ns,0.029517
+osnr_monitor,power_mw,45.9775
+osnr_monitor,setup_slack_ns,0.028192
 osnr_monitor,synth_cells,27360
 osnr_monitor,timed_endpoints,35394
-osnr_monitor,wire_length_um,188508
+osnr_monitor,wire_length_um,186904

@@ -183,3 +183,41 @@ minutes):
     PASS  faults       10 of 10 items passed, 218 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS osnr_monitor: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Sixth full run
+--------------
+
+A third delay buffer ahead of each scan chain head (commit ce96fcb, record of
+hold at the fast corner) moved the worst hold path at FF from +5.4 to
++9.7 ps. The layout was placed and routed afresh and judged whole with
+``--record`` at that commit (8 threads, 14 minutes):
+
+::
+
+    PASS  ir           2 of 2 items passed
+          pass drop/VDD: 1.3957 % (at most 2), 9.77 mV at g_lane[0].u_hist.u_ram (10.52, 69.888)
+          pass drop/VSS: 1.3321 % (at most 2), 9.32 mV at g_lane[0].u_hist.u_ram (10.52, 69.504)
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS osnr_monitor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+======================  ==============  ==============
+Figure                  Fifth           Sixth
+======================  ==============  ==============
+setup, SS               +29.5 ps        +28.2 ps
+hold, FF / TT / SS      +5.4 / +11.7 /  +9.7 / +19.7 /
+                        +20.8 ps        +30.1 ps
+IR drop, VDD / VSS      1.40 / 1.34%    1.40 / 1.33%
+power, TT               46.0 mW         46.0 mW
+clock skew              22.4 ps         15.7 ps
+cell area               5,688 um2       5,659 um2
+DRC markers not judged  34,781          34,987
+======================  ==============  ==============
+
+The own checks passed 10 of 10 on the same build.
+
+The same build under the release bars (8 threads, 13 minutes):
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS osnr_monitor: 30 passed; not applicable: frozen, antenna, rebuilt, levels

@@ -30,32 +30,31 @@ four lanes below it, the packet pins on the west and east edges.
 
 ## Results
 
-Figures of the routed layout built by `make` from commit 2ec7c0f, whose RTL,
+Figures of the routed layout built by `make` from commit ce96fcb, whose RTL,
 constraints and layout scripts are those of this release (later commits
-changed documents, checks and the bench only). The whole sign-off run at
-commit 8f79144 (`signoff run signoff/osnr_monitor.toml --record`, 8 threads,
-13 minutes) gave **SIGNOFF PASS**, 29 checks passed, 5 not applicable
+changed documents only). The whole sign-off run at that commit (`signoff run
+signoff/osnr_monitor.toml --record`, 8 threads, 14 minutes) gave **SIGNOFF PASS**, 29 checks passed, 5 not applicable
 (nothing frozen, no rebuilt view, no antenna rules in the kit, no hardened
 macro, record written). The same build under the release bars (`signoff
-run signoff/osnr_monitor.toml --release`, 8 threads, 17 minutes) gave
+run signoff/osnr_monitor.toml --release`, 8 threads, 13 minutes) gave
 **SIGNOFF PASS**, 30 passed, with the figures of `runs/signoff.csv`
 compared (16 of 16). The own checks (`make own-checks`) passed 10 of 10 on
 the same build.
 
 | Item | Target (specification) | Measured |
 |---|---|---|
-| clock, SS | 984.6 ps | setup slack +29.5 ps func, +2.60 ns shift; TNS 0 |
-| setup slack, TT / FF | at least 0 | +131.0 / +170.9 ps |
-| hold slack, SS / TT / FF | at least 0 | +20.8 / +11.7 / +5.4 ps |
-| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.3 to 246.5 ps (routed, extracted; `make check-clock-tree-routed`) |
-| clock skew, same | at most 80 ps | 22.3 ps (same); sign-off 22.4 ps over registers |
-| port registers' clock window | reported | 226.2 to 235.2 ps, spread 9.0 ps (same); sign-off port skew 8.0 ps |
-| IR drop, each rail, every alignment of the assumed 50 um bump array | at most 2% | VDD 1.40% (9.8 mV), VSS 1.34% (9.4 mV) at the worst alignment of each; estimate |
+| clock, SS | 984.6 ps | setup slack +28.2 ps func, +2.60 ns shift; TNS 0 |
+| setup slack, TT / FF | at least 0 | +126.7 / +169.2 ps |
+| hold slack, SS / TT / FF | at least 0 | +30.1 / +19.7 / +9.7 ps |
+| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.8 to 241.2 ps (routed, extracted; `make check-clock-tree-routed`) |
+| clock skew, same | at most 80 ps | 16.5 ps (same); sign-off 15.7 ps over registers |
+| port registers' clock window | reported | 226.8 to 236.3 ps, spread 9.4 ps (same); sign-off port skew 5.0 ps |
+| IR drop, each rail, every alignment of the assumed 50 um bump array | at most 2% | VDD 1.40% (9.8 mV), VSS 1.33% (9.3 mV) at the worst alignment of each; estimate |
 | power, TT | reported | 46.0 mW, of which SRAMs 32.3 mW (estimate) |
-| cells | about 50,000 placed, at most 64,000 | 27,360 synthesized, 31,889 placed |
+| cells | about 50,000 placed, at most 64,000 | 27,360 synthesized, 31,653 placed |
 | `CHANNELS` | 24 to 40 | 40 |
 | die outline | 2:1, frozen with the RTL, at most 17,253.4 um2 | 185.76 x 92.88 um = 17,253.4 um2 |
-| utilisation | 52% at the start | 53.3% placed, 55.5% routed |
+| utilisation | 52% at the start | 53.3% placed, 55.3% routed |
 | SLVT share | at most 35% of cells | 4.6% |
 | routing layers | signals on M1 to M6, M7 pads only | highest signal layer M6; 2,304 of 2,903 M7 tracks free |
 | router violations, DRC, LVS | 0, 0, clean | 0, 0 judged, clean (see open items) |
@@ -65,7 +64,7 @@ the same build.
 | line and branch coverage | at least 90% | 100% lines, 99.5% branches |
 | mutants killed | all | 30 of 30, control 20 of 20 |
 | scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops |
-| abutment timing, four copies, 40 ps clock window | no miss | SS setup +563.7 / hold +265.1 ps, FF +756.7 / +107.0 ps |
+| abutment timing, four copies, 40 ps clock window | no miss | SS setup +561.1 / hold +243.4 ps, FF +746.0 / +97.0 ps |
 
 The three clock rows are measured on the routed DEF with the SS parasitics
 extracted for the views (`build/views/osnr_monitor_SS.spef`) by `make
@@ -122,15 +121,15 @@ Open, or known weak:
   on 16 um pads (integration notes, Supply), since the chip's bump map is not
   known; a wider pitch is not covered.
 - The DRC deck ran on 38 of the die's 190 windows (a sampled draw), and
-  34,781 markers in rules that stock blocks break are not judged, most of
+  34,987 markers in rules that stock blocks break are not judged, most of
   them at the cuts of the M6 to M8 via stacks. The LVS traces metal to pins
   and extracts no device. The flow's own LVS target does not run on this
   machine.
-- Hold at FF has 5.4 ps to spare (9.5 ps before the grid change). Flat
+- Hold at FF has 9.7 ps to spare (`runs/hold_fast_corner.rst`). Flat
   timing of a top was seen 4 to 6 ps worse than a block alone on this kit,
   so the margin is thin.
-- Sign-off's own `rtl` check notes that 72 of 26,140 of its compare points
-  rest on random cycles (lane pipeline registers); the project's own
+- Sign-off's own `rtl` check notes that 71 to 74 of 26,140 of its compare
+  points rest on random cycles (lane pipeline registers); the project's own
   equivalence runs prove every point.
 - One branch of the estimator (the step held while a history read is not
   granted) is not reached from the ports; an assertion in the RTL covers the
