@@ -1,11 +1,4 @@
-# The project's one clock tree script: insertion delay and skew at the slow
-# corner over every clock sink, the flip-flops' and the SRAMs' clock pins (the
-# clock gates are no sinks), and the clock window of the port registers.
-#   make check-clock-tree         CTS DEF, placement parasitics (or CLOCK_SPEF)
-#   make check-clock-tree-routed  routed DEF with the extracted SS SPEF of the
-#                                 views; the figures the README gives
-#   make clock-report             the flow through CTS, then check-clock-tree
-# It runs in openroad on a DEF, since laypnr's databases cannot be read there.
+# clock gates are not sinks; the SRAM clock pins are
 source [file join [file dirname [info script]] common.tcl]
 
 # the specification's limits

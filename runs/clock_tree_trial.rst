@@ -61,7 +61,7 @@ clock-report`` builds through the clock tree and runs it on the CTS DEF
 (``make check-clock-tree``), whose placement estimate prices the clock wires
 at the platform's clock RC and not at M5's as the tree builder did: 260.4 to
 299.3 ps and 38.8 ps of skew on the layout of commit f4e20a5, where the
-laypnr report of the CTS database gave 228.5 to 247.6 ps and 19.1 ps.
+router's own report of the CTS database gave 228.5 to 247.6 ps and 19.1 ps.
 ``make check-clock-tree-routed`` reads the routed DEF with the extracted SS
 SPEF of the views and gave 219.9 to 239.4 ps, 19.6 ps of skew and a port
 register window of 223.2 to 234.2 ps on the same layout.

@@ -95,7 +95,7 @@ Setup in shift has 2.6 ns to spare at SS. The power includes 32.3 mW for
 the SRAMs (their Liberty power and the specification's 4 mW and 2 mW), so it
 and the IR drop are estimates. The clock report over all 8,582 sinks, SRAM
 clock pins included, gave 228.5 to 247.6 ps of insertion and 19.1 ps of
-skew at SS on the final layout. That was the flow's report in laypnr, with
+skew at SS on the final layout. That was the flow's report in the router, with
 placement parasitics; it has since been replaced by the clock tree check,
 whose extracted figures on the routed layout (``make
 check-clock-tree-routed``, commit 67db9ef) are 219.9 to 239.4 ps and 19.6 ps.
