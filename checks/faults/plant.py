@@ -91,6 +91,16 @@ def slow_arc(text, pin="cfg_out_valid", add_ns=0.9):
     return text[:head.start()] + block + text[position:]
 
 
+def edge_strap(text, net="VDD", y=50000):
+    # a supply stub on M6 that runs out to the west edge
+    start, end = section(text, "SPECIALNETS")
+    body = text[start:end]
+    routed = body.index("+ ROUTED", body.index(f"- {net} "))
+    close = body.index(";", routed)
+    body = body[:close] + f"\n      NEW M6 288 + SHAPE STRIPE ( 0 {y} ) ( 3000 {y} ) " + body[close:]
+    return text[:start] + body + text[end:]
+
+
 FAULTS = {
     "move-pin": move_pin,
     "flip-macro": flip_macro,
@@ -99,6 +109,7 @@ FAULTS = {
     "signal-m7": signal_m7,
     "break-chain": break_chain,
     "slow-arc": slow_arc,
+    "edge-strap": edge_strap,
 }
 
 if __name__ == "__main__":
