@@ -26,8 +26,12 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # through global placement and detailed placement, as in CI
 place: $(RESULTS)/3_place.odb
 
-# the placed design's picture for the documents
-picture: doc/images/placed.png
+# the placed design's picture for the documents, and the shared edge of two abutted copies
+picture: doc/images/placed.png doc/images/boundary.png
+
+PYTHON_EXE ?= python3
+doc/images/boundary.png: build/views/osnr_monitor.gds flow/scripts/boundary_picture.py
+	BOUNDARY_GDS=build/views/osnr_monitor.gds BOUNDARY_PNG=$@ $(PYTHON_EXE) flow/scripts/boundary_picture.py
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -91,8 +95,9 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# under the release bars: nothing may be open, and the figures must match runs/signoff.csv
 signoff-whole: all
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/full -j $(SIGNOFF_THREADS)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -116,3 +121,10 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the integration notes' pin table, from the routed layout
+.PHONY: pin-table
+pin-table: final
+	PIN_TABLE_LEFS="$(PICTURE_LEFS)" PIN_TABLE_DEF=$(ROUTED_DEF) PIN_TABLE_OUT=doc/pin_table.rst \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/pin_table.tcl > build/pin_table.log 2>&1 || (tail -5 build/pin_table.log; exit 1)
+	tail -1 build/pin_table.log
