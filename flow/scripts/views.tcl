@@ -25,7 +25,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/osnr_monitor.lef
+  # two abstracts, joined into the hand-off LEF by abstract_obs.py: one with
+  # every used layer blocked, one with the block's own shapes for M7
+  file mkdir $out/abstract
+  write_abstract_lef -bloat_occupied_layers $out/abstract/blanket.lef
+  write_abstract_lef $out/abstract/detail.lef
   # taps, fill and decap carry no logic
   set physical {}
   foreach library [[ord::get_db] getLibs] {
