@@ -147,7 +147,8 @@ VIEW_LEFS = $(PICTURE_LEFS)
 view_libs = $(filter-out %_FAKE.lib %_250407.lib.gz,$(wildcard $(LIB_NLDM)/asap7sc7p5t_*_[LRS]*VT_$(1)_*)) \
   $(LIB_NLDM)/fakeram_256x64.lib $(LIB_NLDM)/fakeram7_128x64.lib
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/osnr_monitor_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/osnr_monitor_$(mode).sdc)
+  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/osnr_monitor_$(mode).sdc) \
+  $(VIEW_DIR)/osnr_monitor.lef $(VIEW_DIR)/osnr_monitor.gds
 
 # the timing models come from a copy of the constraints without the ports'
 # driving cell, whose delay would otherwise count into every arc
@@ -164,6 +165,15 @@ $(VIEW_DIR)/osnr_monitor_%.lib: $(RESULTS)/6_final.odb flow/scripts/views.tcl $(
 	VIEW_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/views_$*.log; exit 1)
 	grep "^worst slack" $(VIEW_DIR)/views_$*.log
+
+# the abstract for abutment and routes over the block, from the two that the SS session writes
+$(VIEW_DIR)/osnr_monitor.lef: $(VIEW_DIR)/osnr_monitor_SS.lib flow/scripts/abstract_obs.py
+	python3 flow/scripts/abstract_obs.py $(VIEW_DIR)/abstract/blanket.lef $(VIEW_DIR)/abstract/detail.lef \
+	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $@
+
+$(VIEW_DIR)/osnr_monitor.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
 
 # each mode's constraints as read on the routed layout at SS, port budgets
 # resolved against the built tree
