@@ -72,3 +72,12 @@ $(CHECK_OUT)/cells/asap7_lvt.v: $(CELL_MODELS_RVT)
 $(CHECK_OUT)/cells/asap7_slvt.v: $(CELL_MODELS_RVT)
 	mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $^ > $@
+
+# every hand-off view read back in a session of its own, or only the sessions
+# that VIEW_SESSIONS names (gds, lef, spef-SS, liberty-TT, sdc-func and the like)
+VIEW_SESSIONS ?=
+
+.PHONY: check-views
+check-views: | $(CHECK_OUT)
+	python3 checks/views.py check --views $(VIEWS) --work $(CHECK_OUT)/views --settings "$(FLOW_SETTINGS)" \
+	  --jobs $(CHECK_THREADS) $(if $(VIEW_SESSIONS),--only $(VIEW_SESSIONS))
