@@ -91,6 +91,12 @@ def slow_arc(text, pin="cfg_out_valid", add_ns=0.9):
     return text[:head.start()] + block + text[position:]
 
 
+def sdc_source(text, script="constraints/clocks.sdc"):
+    # a hand-off SDC that still reads the project's own constraints
+    match = re.search(r"^current_design .*$", text, re.M)
+    return text[:match.end()] + f"\nsource {script}" + text[match.end():]
+
+
 FAULTS = {
     "move-pin": move_pin,
     "flip-macro": flip_macro,
@@ -99,6 +105,7 @@ FAULTS = {
     "signal-m7": signal_m7,
     "break-chain": break_chain,
     "slow-arc": slow_arc,
+    "sdc-source": sdc_source,
 }
 
 if __name__ == "__main__":
