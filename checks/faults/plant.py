@@ -101,6 +101,12 @@ def edge_strap(text, net="VDD", y=50000):
     return text[:start] + body + text[end:]
 
 
+def sdc_source(text, script="constraints/clocks.sdc"):
+    # a hand-off SDC that still reads the project's own constraints
+    match = re.search(r"^current_design .*$", text, re.M)
+    return text[:match.end()] + f"\nsource {script}" + text[match.end():]
+
+
 FAULTS = {
     "move-pin": move_pin,
     "flip-macro": flip_macro,
@@ -110,6 +116,7 @@ FAULTS = {
     "break-chain": break_chain,
     "slow-arc": slow_arc,
     "edge-strap": edge_strap,
+    "sdc-source": sdc_source,
 }
 
 if __name__ == "__main__":
