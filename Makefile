@@ -81,7 +81,7 @@ CI_STEPS := ci-function place equiv-place ci-early check-floorplan
 
 # the project's own checks of what sign-off does not measure, on the built layout
 OWN_CHECKS := check-floorplan check-pins check-slvt check-layers check-clock-tree-routed \
-  check-liberty check-abutment check-reset check-scan chain
+  check-liberty check-abutment check-views check-reset check-scan chain
 
 # sign-off of the layout rebuilt from the committed files: the whole sign-off
 # run, then every own check; each step's pass or failure is counted
