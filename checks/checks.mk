@@ -44,7 +44,7 @@ VIEWS ?= build/views
 VIEW_NETLIST ?= $(VIEWS)/osnr_monitor.v
 
 check-liberty: | $(CHECK_OUT)
-	python3 checks/liberty_vs_layout.py --netlist $(VIEW_NETLIST) --work $(CHECK_OUT)/liberty \
+	python3 checks/liberty_vs_layout.py --netlist $(VIEW_NETLIST) --sdc $(VIEWS)/osnr_monitor_func.sdc --work $(CHECK_OUT)/liberty \
 	  $(foreach corner,ss tt ff,--lib-$(corner) $(VIEWS)/osnr_monitor_$(shell echo $(corner) | tr a-z A-Z).lib \
 	  --spef-$(corner) $(VIEWS)/osnr_monitor_$(shell echo $(corner) | tr a-z A-Z).spef)
 
