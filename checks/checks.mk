@@ -43,8 +43,11 @@ check-clock-tree-routed:
 VIEWS ?= build/views
 VIEW_NETLIST ?= $(VIEWS)/osnr_monitor.v
 
+# LIBERTY_JUDGE=ports judges the port arcs alone and reports the clock pin's figures
+LIBERTY_JUDGE ?= all
+
 check-liberty: | $(CHECK_OUT)
-	python3 checks/liberty_vs_layout.py --netlist $(VIEW_NETLIST) --sdc $(VIEWS)/osnr_monitor_func.sdc --work $(CHECK_OUT)/liberty \
+	python3 checks/liberty_vs_layout.py --judge $(LIBERTY_JUDGE) --netlist $(VIEW_NETLIST) --sdc $(VIEWS)/osnr_monitor_func.sdc --work $(CHECK_OUT)/liberty \
 	  $(foreach corner,ss tt ff,--lib-$(corner) $(VIEWS)/osnr_monitor_$(shell echo $(corner) | tr a-z A-Z).lib \
 	  --spef-$(corner) $(VIEWS)/osnr_monitor_$(shell echo $(corner) | tr a-z A-Z).spef)
 

@@ -217,6 +217,8 @@ def main():
     for corner in ("ss", "tt", "ff"):
         parser.add_argument(f"--lib-{corner}", required=True)
         parser.add_argument(f"--spef-{corner}", required=True)
+    parser.add_argument("--judge", choices=("all", "ports"), default="all",
+                        help="ports: judge the port arcs only and report the clock pin's figures")
     arguments = parser.parse_args()
 
     for path in [arguments.netlist, arguments.sdc] + [getattr(arguments, f"{kind}_{corner}")
@@ -250,8 +252,10 @@ def main():
                 model[key] = "none"
         differences, left_out = compare(corner, layout, model, constants)
 
-        over = [entry for entry in differences if entry[0] > LIMIT_PS]
-        worst = differences[0]
+        judged = differences if arguments.judge == "all" else [entry for entry in differences
+                                                                if entry[1][1] in PORT_ARCS]
+        over = [entry for entry in judged if entry[0] > LIMIT_PS]
+        worst = judged[0]
         worst_overall = max(worst_overall, worst[0])
         ports = [entry for entry in differences if entry[1][1] in PORT_ARCS]
         clocks = [entry for entry in differences if entry[1][1] not in PORT_ARCS]
@@ -292,6 +296,8 @@ def main():
         rows.append(f"{corner} {len(differences)} {figure} {worst[1][0]} {arc_token(*worst[1][1:])} "
                     f"{'FAIL' if over else 'pass'}")
 
+    if arguments.judge == "ports":
+        print("  the clock pin's figures were reported and not judged (--judge ports)")
     print("  the views carry the functional mode only, so the shift mode's scan_en and scan_out arcs are in no model")
     with open(summary, "w") as handle:
         handle.write("corner arcs worst_ps port arc result\n")
@@ -300,7 +306,8 @@ def main():
     if failures:
         print(f"FAIL liberty_vs_layout: {failures} of 3 corners differ by more than {LIMIT_PS:.0f} ps")
         sys.exit(1)
-    print(f"PASS liberty_vs_layout: SS, TT and FF views within {LIMIT_PS:.0f} ps of the routed netlist, "
+    judged = "views" if arguments.judge == "all" else "views' port arcs"
+    print(f"PASS liberty_vs_layout: SS, TT and FF {judged} within {LIMIT_PS:.0f} ps of the routed netlist, "
           f"worst {worst_overall:.2f} ps")
 
 
