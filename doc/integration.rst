@@ -76,10 +76,108 @@ bump-sources`` writes the feed points into the sign-off configuration.
 A bump pitch above 50 µm per rail, or pads that reach fewer straps, is not
 covered, and the chip team should rerun the analysis with its own bump map.
 
+Pins and edges
+--------------
+
+The packet pins are on M4, 24 nm wide, every 0.48 µm from 30.396 to
+46.716 µm above the south-west corner. Each ``cfg_out_*`` pin reaches the
+east edge at exactly the offset, layer and width of its ``cfg_in_*`` partner
+on the west edge, so two copies placed side by side join each pair with no
+wire between them. Apart from those pins, no shape of the block (wires,
+vias, supply straps, other pins or cells) lies within half its layer's
+minimum spacing of the west or east edge (9 nm on M1 to M3, 12 nm on M4 and
+M5, 16 nm on M6 and M7, 20 nm on M8 and M9), so two copies keep every
+spacing rule across their shared edge. The pin check (``make check-pins``)
+holds the routed layout to both rules, and the pin report of the release
+build is in the record of the release run.
+
+.. figure:: images/boundary.png
+   :width: 420
+
+   The shared edge of two abutted copies (black line), drawn from the
+   streamed GDS by ``flow/scripts/boundary_picture.py``: the west copy's
+   ``cfg_out_*`` wires on M2 arrive from the left and its pins meet the east
+   copy's ``cfg_in_*`` pins, whose wires continue on M3 to M5. The supply
+   straps (green, M5) begin 2 µm inside the edge.
+
+Every signal pin of the routed layout follows. Offsets are measured from
+the south-west corner along the pin's edge, to the pin's centre.
+
+.. include:: pin_table.rst
+
 Views
 -----
 
-The hand-off views are built by ``make views`` from the routed database: GDS,
-abstract LEF, the netlist, SPEF, the SDC of each mode and Liberty models at
-SS, TT and FF, each corner written in a session of its own. The Liberty views
-are compared with timing of the extracted layout by the project's own script.
+``make views`` writes the hand-off views into ``build/views`` from the
+routed database. Each Liberty model and SPEF is written in a session of its
+own, with only its corner's libraries loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - File
+     - Corner or mode
+     - Contains
+     - Leaves out
+   * - ``osnr_monitor.gds``
+     - none
+     - the streamed layout, standard cells merged in
+     - the SRAMs' contents (the kit's SRAM macros have no layout, so their
+       cells are empty); metal fill
+   * - ``osnr_monitor.lef``
+     - none
+     - the abstract: outline 185.76 x 92.88 µm, class BLOCK, signal pins on
+       M4 and M5, VDD and VSS pins on the M9 straps, obstructions over M1 to
+       M6, M8 and M9 and over the M7 via landing pads only
+     - antenna figures; M7 outside the landing pads is free for the chip
+   * - ``osnr_monitor.v``
+     - none
+     - the routed netlist with scan, clock tree and repair buffers
+     - tap, fill and decap cells, and supply connections
+   * - ``osnr_monitor_SS.spef``, ``_TT``, ``_FF``
+     - SS, TT, FF
+     - parasitics of every signal net, extracted from the routed layout with
+       the platform's extraction rules
+     - supply nets; the rules have one corner, so the three files hold the
+       same resistance and capacitance
+   * - ``osnr_monitor_SS.lib``, ``_TT``, ``_FF``
+     - SS, TT, FF
+     - one cell ``osnr_monitor``: setup and hold of each input and clock to
+       output of each output against ``clk``, the clock's minimum period,
+       pulse width and tree delay, pin capacitances and transition limits
+     - derates, power and leakage; its area is the cells' area, not the
+       outline's
+   * - ``osnr_monitor_func.sdc``, ``_shift``
+     - functional, scan shift
+     - each mode's clock, uncertainties, port delays, input driving cells,
+       output loads and the case analysis of ``scan_en`` as read on the routed
+       layout at SS, written out as numbers
+     - the chip's own clock latency and its derates
+
+The Liberty models carry nominal delays. The views session removes every
+timing derate before it writes them, because the chip applies its own
+derates to each instance it times, and a derate inside the model would be
+counted twice. They were written from the extracted SPEF of the same
+session, read back onto the routed netlist, with the constraints of the
+functional mode less their driving cells, whose delay would otherwise be
+counted into every arc. Every port arc of the models agrees with
+OpenSTA's timing of the extracted layout within 2.35 ps at SS, TT and FF.
+The clock pin's pulse width is 12 to 28 ps more pessimistic than OpenSTA
+reads it, which leaves more than 400 ps of slack (run record of the Liberty
+models).
+
+Two views carry a known gap. The GDS holds the SRAMs as empty cells by
+name, because the kit's SRAM macros come as LEF and Liberty only, so their
+layout must be merged by the chip. In OpenSTA the shift-mode SDC leaves
+the 4,841 registers behind clock gates untimed (4,727 scan inputs, 113 data
+inputs and ``scan_out[4]``): with ``scan_en`` held at 1 by case analysis,
+the timer disables the clock gate's only arc that passes a rising edge.
+Sign-off times those registers in shift, where no endpoint is unconstrained,
+and a chip timer that propagates the clock through an open gate will do
+the same. The read-back of each view is in the run record of the views.
+
+The port delays of the constraints are counted from the mean clock arrival
+at the block's registers, so the SDC names one register's clock pin as the
+reference of each port delay, and it reads only with the block's own
+routed netlist.
