@@ -25,16 +25,16 @@ shift mode exists.
 Result
 ------
 
-On the views of the layout of commit ce96fcb (the layout of the release),
-run on commit d0e6d54:
+On the views of the release run (``make signoff`` on a clean checkout of
+commit 6290aa8, whose layout is that of commit ce96fcb):
 
-======  ======  =========================================  ==============================================
-Corner  Figures Worst port arc                             Worst clock pin figure
-======  ======  =========================================  ==============================================
-SS      797     2.35 ps, ``cfg_in_data[23]`` setup, rise   28.02 ps, pulse width behind the driver, high
-TT      797     2.30 ps, ``cfg_in_data[23]`` setup, fall   16.37 ps, pulse width, high
-FF      797     2.21 ps, ``cfg_in_data[23]`` setup, fall   12.29 ps, pulse width, high
-======  ======  =========================================  ==============================================
+======  =======  =========================================  ==============================================
+Corner  Figures  Worst port arc                             Worst clock pin figure
+======  =======  =========================================  ==============================================
+SS      797      2.35 ps, ``cfg_in_data[23]`` setup, rise   28.02 ps, pulse width behind the driver, high
+TT      797      2.30 ps, ``cfg_in_data[23]`` setup, fall   16.37 ps, pulse width, high
+FF      797      2.21 ps, ``cfg_in_data[23]`` setup, fall   12.29 ps, pulse width, high
+======  =======  =========================================  ==============================================
 
 Clock to output agrees within 0.37 ps, hold within 2.34 ps, insertion delay
 within 0.19 ps and the minimum period within 0.36 ps (913.26 ps on the

@@ -1,13 +1,12 @@
 Read-back of the hand-off views
 ===============================
 
-Every hand-off view was read back by ``make check-views`` on commit 6e5b350,
-each view in a fresh session of its own: the GDS in KLayout, the LEF in
-OpenROAD on the platform's technology LEF, and the netlist, the SPEF and
-Liberty of SS, TT and FF and the SDC of each mode in OpenSTA. The views were
-the ones already written from the routed layout and were not rebuilt for
-this run. The eleven sessions took 36 s with at most four running at once,
-one thread each. Of 56 items, 54 passed and two failed:
+Every hand-off view was read back by ``make check-views`` in the release
+run (``make signoff`` on a clean checkout of commit 6290aa8), each view in
+a fresh session of its own: the GDS in KLayout, the LEF in OpenROAD on the
+platform's technology LEF, and the netlist, the SPEF and Liberty of SS, TT
+and FF and the SDC of each mode in OpenSTA. The eleven sessions ran at most
+four at once, one thread each. Of 56 items, 54 passed and two failed:
 
 ::
 
@@ -16,6 +15,8 @@ one thread each. Of 56 items, 54 passed and two failed:
           Warning: There are 4841 unconstrained endpoints. (1 port, 4727 SI pin, 113 D pin)
     FAIL views: 2 of 56 items failed in 2 of 11 sessions (gds: GDS SRAM cells; sdc-shift: shift check_setup)
 
+The first run, on commit 6e5b350, gave the same two failures on the views
+of that time, whose abstract still blocked every layer over the whole die.
 The check was seen to fail on a planted fault. With a ``source`` line added
 to the func SDC (``plant.py sdc-source``), the func session failed on the
 SDC's text (``source is not an SDC command``) and on its read (``can't read
@@ -32,7 +33,8 @@ only, with no layout, so the stream-out has nothing to merge. The standard
 cells are complete: 218 masters, every logic master placed as many times as
 in the netlist, and 45,990 tap, fill and decap cells. The miss stands,
 because no layout of these memories exists to merge, and the integration
-notes should say that the GDS holds them as empty cells, by name only.
+notes say that the GDS holds them as empty cells, by name only. It is
+listed in ``signoff/pending``.
 
 Unconstrained endpoints in shift
 --------------------------------
@@ -61,8 +63,10 @@ The gated flip-flops therefore see only falling clock edges in shift, launch
 nothing and capture nothing. This is not a fault of the SDC view: the
 project's own shift constraints, read on the same netlist and SPEF with
 propagated clocks, give 4,720 unconstrained endpoints. In the func mode ``scan_en`` is 0, neither
-condition is constant, and no endpoint is unconstrained. Whether sign-off's
-shift timing has the same gap was not checked here.
+condition is constant, and no endpoint is unconstrained. Sign-off's own
+shift timing has no such gap: its ``constrained`` check reports
+``endpoints/shift: 0 endpoints are unconstrained`` in the release run. The miss is listed
+in ``signoff/pending`` and in the integration notes.
 
 What was read and what was not
 ------------------------------
@@ -91,8 +95,9 @@ What was read and what was not
      - Macro ``osnr_monitor``, CLASS BLOCK, die size, origin (0, 0). 206
        signal pins (70 on M4, 136 on M5) against the netlist's ports by name
        and direction, VDD and VSS on M9, every pin with a shape inside the
-       outline. Obstructions on 15 layers (M1 to M9 and the six threshold
-       layers), each covering 100% of the outline.
+       outline. Obstructions on 15 layers: M1 to M6, M8, M9 and the six
+       threshold layers over the outline, M7 in 2,149 shapes over 2.0% of
+       it (the grid's landing pads).
      - Pin positions against the GDS or the DEF, antenna data. The
        obstructions were reported, not judged.
    * - Netlist

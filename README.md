@@ -11,42 +11,31 @@ instances from west to east. The block is hardened on ASAP7 at 1.015625 GHz
 (984.6 ps) at the SS corner, with five SRAM macros, and handed to chip
 integration with its views.
 
+This is **release 1.0**. Its figures come from `make signoff` on a clean
+checkout of commit 6290aa8 with an empty build folder (run record
+`runs/release_1_0.rst`, 8 threads, 21 min 52 s), which gave **SIGNOFF
+PASS** under the release bars: 29 checks passed, faults 12 of 12, record 16
+of 16, and the lock check not applicable in a checkout with no locked copy
+beside it (it passed in the working tree). Of the 12 own checks, 10 passed
+and 2 failed on misses that stand in `signoff/pending`: the Liberty models'
+clock pulse width is 12 to 28 ps more pessimistic than the extracted
+layout's, and two views carry a known gap (see the open items). The layout
+is that of commit ce96fcb, rebuilt byte for byte. Later commits changed
+documents and run records only.
+
 <img src="doc/images/routed.png" alt="routed layout" width="520">
 
 The routed layout (185.76 x 92.88 um): the SRAM row on the north edge, the
 four lanes below it, the packet pins on the west and east edges.
 
-## Documents
-
-| Document | Contents |
-|---|---|
-| `doc/plan.rst` | the specification: sizes, units, arithmetic, memories, clocking, floorplan, budgets |
-| `doc/interface.rst` | ports, registers, packet format, reset timing, conflicts |
-| `doc/integration.rst` | array, boundary timing, reset, supply assumptions, views |
-| `doc/design_review.rst` | the review table: each finding, its fix and the test or run that covers it |
-| `tests/README.rst` | the testbenches and their runs |
-| `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each deciding run |
-| `tools/README.rst` | the design tools, their versions and which runs each step |
-
 ## Results
-
-Figures of the routed layout built by `make` from commit ce96fcb, whose RTL,
-constraints and layout scripts are those of this release (later commits
-changed documents only). The whole sign-off run at that commit (`signoff run
-signoff/osnr_monitor.toml --record`, 8 threads, 14 minutes) gave **SIGNOFF PASS**, 29 checks passed, 5 not applicable
-(nothing frozen, no rebuilt view, no antenna rules in the kit, no hardened
-macro, record written). The same build under the release bars (`signoff
-run signoff/osnr_monitor.toml --release`, 8 threads, 13 minutes) gave
-**SIGNOFF PASS**, 30 passed, with the figures of `runs/signoff.csv`
-compared (16 of 16). The own checks (`make own-checks`) passed 10 of 10 on
-the same build.
 
 | Item | Target (specification) | Measured |
 |---|---|---|
 | clock, SS | 984.6 ps | setup slack +28.2 ps func, +2.60 ns shift; TNS 0 |
 | setup slack, TT / FF | at least 0 | +126.7 / +169.2 ps |
 | hold slack, SS / TT / FF | at least 0 | +30.1 / +19.7 / +9.7 ps |
-| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.8 to 241.2 ps (routed, extracted; `make check-clock-tree-routed`) |
+| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.8 to 241.2 ps (routed, extracted) |
 | clock skew, same | at most 80 ps | 16.5 ps (same); sign-off 15.7 ps over registers |
 | port registers' clock window | reported | 226.8 to 236.3 ps, spread 9.4 ps (same); sign-off port skew 5.0 ps |
 | IR drop, each rail, every alignment of the assumed 50 um bump array | at most 2% | VDD 1.40% (9.8 mV), VSS 1.33% (9.3 mV) at the worst alignment of each; estimate |
@@ -64,76 +53,105 @@ the same build.
 | line and branch coverage | at least 90% | 100% lines, 99.5% branches |
 | mutants killed | all | 30 of 30, control 20 of 20 |
 | scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops |
+| packet pins, west against east | same offsets | 35 of 35 pairs equal in edge, layer and extent; no other shape within half a spacing of either edge |
 | abutment timing, four copies, 40 ps clock window | no miss | SS setup +561.1 / hold +243.4 ps, FF +746.0 / +97.0 ps |
+| Liberty port arcs against the extracted layout | within 5 ps | 2.35 ps at worst (784 arcs a corner); clock pulse width 28.0 ps (missed, listed) |
 
-The three clock rows are measured on the routed DEF with the SS parasitics
-extracted for the views (`build/views/osnr_monitor_SS.spef`) by `make
-check-clock-tree-routed` (`checks/clock_tree.tcl`) on the same build. The IR
-drop figures are sign-off's, with each rail fed at the bump alignment that
-gave its largest drop; `runs/power_grid_alignment.rst` gives every alignment
-tried on the first and the second power grid. The sign-off figures are in
-`runs/signoff.csv` (written by the run's `--record`); report excerpts and
-the diagnosis of each run are in `runs/signoff_first.rst` and
-`runs/hold_fast_corner.rst`.
+The Liberty models against the extracted layout, by corner
+(`make check-liberty` in the release run; `runs/liberty_models.rst`):
+
+| Corner | Figures compared | Worst port arc | Worst clock pin figure |
+|---|---|---|---|
+| SS | 797 | 2.35 ps, `cfg_in_data[23]` setup, rise | 28.02 ps, pulse width behind the driver, high |
+| TT | 797 | 2.30 ps, `cfg_in_data[23]` setup, fall | 16.37 ps, pulse width, high |
+| FF | 797 | 2.21 ps, `cfg_in_data[23]` setup, fall | 12.29 ps, pulse width, high |
+
+Timing, power, IR drop and the record's figures are sign-off's
+(`runs/signoff.csv`). The clock rows are measured on the routed DEF with
+the extracted SS parasitics by `make check-clock-tree-routed`. The IR drop
+is sign-off's, with each rail fed at the bump alignment that gave its
+largest drop (`runs/power_grid_alignment.rst`).
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/plan.rst` | the specification: sizes, units, arithmetic, memories, clocking, floorplan, budgets |
+| `doc/interface.rst` | ports, registers, packet format, reset timing, conflicts |
+| `doc/integration.rst` | array, boundary timing, pins and edges, reset, supply, the views |
+| `doc/design_review.rst` | the review table: each finding, its fix and the test or run that covers it |
+| `tests/README.rst` | the testbenches and their runs |
+| `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each deciding run |
+| `tools/README.rst` | the design tools, their versions and which runs each step |
 
 ## What is closed and what is open
 
 Closed, with the run that shows it:
 
 - RTL at full size (`CHANNELS` = 40), reference model and self-checking
-  bench of nine runs; bench, coverage and mutants in CI. The bench checks
-  the STATUS counts at the interface's eight cycles and reads them at both
-  ends of that window.
+  bench of nine runs; bench, coverage and mutants in CI.
 - Constraints for both modes, synthesis, floorplan, pins, power grid to M9,
-  scan swap and stitching, clock tree with its SLVT trunk, routing on M1 to
-  M6, GDS and the hand-off views (netlist, LEF, SPEF and Liberty at SS, TT
-  and FF each written in its own session, SDC of each mode).
+  scan, clock tree with its SLVT trunk, routing on M1 to M6 and GDS.
+- Sign-off of every corner and mode under the release bars: SIGNOFF PASS in
+  the release run, with sign-off's own checks all passing.
 - IR drop within 2% on each rail at every alignment of the assumed bump
-  array (integration notes, Supply): the grid has a via stack on every M6
-  strap, M8 and M9 at 1.7 um every 5.4 um, and denser M5 over the SRAMs
-  (`runs/power_grid_alignment.rst`); `make bump-sources` writes the feed
-  points of the worst alignment.
-- Whole sign-off: SIGNOFF PASS, with nothing pending (`signoff/pending`
-  does not exist). The limits file equals the specification's, with the
-  frozen outline as its `die_area_um2` goal.
-- The project's own checks of what sign-off does not measure: floorplan and
-  scan chains, packet pin offsets, SLVT share, routing layers, clock insertion
-  and skew over every sink, the Liberty views against the extracted layout,
-  four-instance abutment timing, the four-state reset check on RTL and
-  netlist, scan shift through every chain, the four-instance chain bench.
-  Each is seen to fail on a planted fault (sign-off's `faults` check, 10 of
-  10).
-- The project's equivalence runs of the placed and routed netlists prove
-  every compare point (`runs/equivalence.rst`).
-- RTL freeze at commit 18a50ed with the outline as a goal (`runs/rtl_freeze.rst`).
-- One clock tree script, `checks/clock_tree.tcl`, behind `make
-  check-clock-tree` (CTS DEF, placement parasitics), `make
-  check-clock-tree-routed` (routed DEF, extracted SS SPEF, the table's
-  figures) and `make clock-report` (the flow through the clock tree, then the
-  first).
-- Both design reviews (`doc/design_review.rst`, R1 to R10 and S1 to S5).
+  array (`runs/power_grid_alignment.rst`).
+- West and east edges: every packet pin meets its partner in layer and
+  extent, and no other shape comes within half its layer's spacing of
+  either edge (`make check-pins`, pin report in `runs/release_1_0.rst`); a
+  picture of two abutted copies and the pin table are in the integration
+  notes. Four abutted copies meet timing with the 40 ps clock window.
+- The hand-off views (`make views`): GDS, the abstract LEF with M7 left to
+  the chip but for the grid's landing pads, the netlist, SPEF and Liberty at
+  SS, TT and FF, and the SDC of each mode, read back each in a session of
+  its own (`runs/views_readback.rst`).
+- Every port arc of the Liberty models within 2.35 ps of the extracted
+  layout at every corner.
+- The project's own checks, each seen to fail on a planted fault (sign-off's
+  `faults`, 12 of 12); equivalence of the placed and routed netlists with
+  the RTL (`runs/equivalence.rst`); RTL frozen at 18a50ed.
 
-Open, or known weak:
+Open, each with its reason:
 
-- The SRAMs are black boxes: timing through them uses typical views only, and
-  their power is the Liberty's and the specification's figures, so power and
-  IR drop are estimates. The IR drop assumes a bump array of 50 um per rail
-  on 16 um pads (integration notes, Supply), since the chip's bump map is not
-  known; a wider pitch is not covered.
+- The Liberty models' clock pulse width is 12.3 (FF) to 28.0 ps (SS) more
+  pessimistic than OpenSTA's timing of the extracted layout, against the
+  specification's 5 ps. The router's own timer gives the models' figures on
+  the same layout, and more than 400 ps of pulse width slack remain
+  (`runs/liberty_models.rst`). `make check-liberty` fails on it, and it is
+  listed in `signoff/pending`.
+- The GDS holds the SRAMs as empty cells, because the kit's SRAM macros come
+  as LEF and Liberty only. The chip must merge their layout.
+- In OpenSTA the shift-mode SDC leaves the 4,841 registers behind clock
+  gates untimed, because the timer disables the gate's rising clock arc
+  when `scan_en` is held at 1. Sign-off times them (no unconstrained
+  endpoint in shift). `make check-views` fails on these two items, listed
+  in `signoff/pending`.
+- The SRAMs are black boxes with typical-only timing views, so timing
+  through them is an estimate, and their power is the Liberty's and the
+  specification's figures, so power and IR drop are estimates.
+- The IR drop assumes a bump array of 50 um per rail on 16 um pads, since
+  the chip's bump map is not known. A wider pitch is not covered.
 - The DRC deck ran on 38 of the die's 190 windows (a sampled draw), and
   34,987 markers in rules that stock blocks break are not judged, most of
   them at the cuts of the M6 to M8 via stacks. The LVS traces metal to pins
   and extracts no device. The flow's own LVS target does not run on this
   machine.
-- Hold at FF has 9.7 ps to spare (`runs/hold_fast_corner.rst`). Flat
-  timing of a top was seen 4 to 6 ps worse than a block alone on this kit,
-  so the margin is thin.
-- Sign-off's own `rtl` check notes that 71 to 74 of 26,140 of its compare
-  points rest on random cycles (lane pipeline registers); the project's own
-  equivalence runs prove every point.
-- One branch of the estimator (the step held while a history read is not
-  granted) is not reached from the ports; an assertion in the RTL covers the
-  rule (review finding R5), and it is checked in RTL simulation only.
+- Hold at FF has 9.7 ps to spare. Flat timing of a top was seen 4 to 6 ps
+  worse than a block alone on this kit, so the margin is thin.
+- The Liberty models cover the functional mode only (no scan arcs, no
+  power), their area is the cells' area, the three SPEF files hold the same
+  parasitics because the kit's extraction rules have one corner, the LEF
+  has no antenna figures, and the SDC's port delays refer to one register's
+  clock pin, so it reads only with the block's own netlist.
+- Sign-off's `rtl` check notes that 71 to 74 of 26,140 of its compare points
+  rest on random cycles; the project's own equivalence runs prove every
+  point. One branch of the estimator is not reached from the ports and is
+  covered by an RTL assertion only (review finding R5).
+- `make clock-report` on the CTS DEF reads about 50 ps more insertion than
+  the routed figure, because it prices clock wires at the platform's
+  default RC, and the clock check picks sinks by cell name pattern.
+- `constraints/ports.sdc` sources the port-budget helper of the sign-off
+  command from its install path, as its help gives it.
 
 ## Running
 
@@ -153,15 +171,16 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make` | every result from the committed files: GDS and the views |
-| `make signoff` | `make`, the whole sign-off run, then every own check; prints `signoff: N passed, M failed` |
+| `make signoff` | `make`, the whole sign-off run under the release bars, then every own check; prints `signoff: N passed, M failed` |
 | `make signoff-whole` / `make own-checks` | either half of that |
 | `make bench`, `make bench-4state`, `make chain` | the testbenches |
 | `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | one stage; each is redone when its inputs' content changes |
 | `make check-...` | one own check (`checks/checks.mk`, `tools/checks.mk`) |
-| `make picture` | the placed layout's picture |
+| `make picture` | the pictures of the placed layout and of two abutted copies |
+| `make pin-table` | the integration notes' pin table, from the routed layout |
 | `make bump-sources` | the supply feed points of the worst bump alignment, written into the sign-off configuration |
 | `make tools-present` | fails at the first program of `tools/README.rst` that is missing |
 
 Results go under `build/`. The machine must have the `signoff` command, the
-design tools listed in `tools/README.rst`, OpenROAD and Verilator; only
-SIGNOFF PASS from `signoff` counts as signed off.
+design tools listed in `tools/README.rst`, OpenROAD, KLayout's Python
+module and Verilator; only SIGNOFF PASS from `signoff` counts as signed off.
