@@ -88,8 +88,8 @@ vias, supply straps, other pins or cells) lies within half its layer's
 minimum spacing of the west or east edge (9 nm on M1 to M3, 12 nm on M4 and
 M5, 16 nm on M6 and M7, 20 nm on M8 and M9), so two copies keep every
 spacing rule across their shared edge. The pin check (``make check-pins``)
-holds the routed layout to both rules, and the pin report of the release
-build is in the record of the release run.
+holds the routed layout to both rules. Its report on the release build is
+kept with the run records (pin report).
 
 .. figure:: images/boundary.png
    :width: 420
@@ -97,8 +97,7 @@ build is in the record of the release run.
    The shared edge of two abutted copies (black line), drawn from the
    streamed GDS by ``flow/scripts/boundary_picture.py``: the west copy's
    ``cfg_out_*`` wires on M2 arrive from the left and its pins meet the east
-   copy's ``cfg_in_*`` pins, whose wires continue on M3 to M5. The supply
-   straps (green, M5) begin 2 µm inside the edge.
+   copy's ``cfg_in_*`` pins, whose wires continue on M3 to M5.
 
 Every signal pin of the routed layout follows. Offsets are measured from
 the south-west corner along the pin's edge, to the pin's centre.
