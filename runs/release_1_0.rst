@@ -83,7 +83,9 @@ Own checks
     PASS osnr_scan_tb: 0 of 8 chains broken, seed 1
     signoff: 10 passed, 2 failed
 
-The two failures are the misses listed in ``signoff/pending``. The Liberty
+The summary line counts the sign-off run as one step beside the 11 own
+checks, so 9 own checks passed. The two failures are the misses listed in
+``signoff/pending``. The Liberty
 comparison found every port arc within 2.35 ps, and the clock pin's pulse
 width 12.29 to 28.02 ps more pessimistic in the models
 (``runs/liberty_models.rst``):

@@ -16,7 +16,7 @@ checkout of commit 6290aa8 with an empty build folder (run record
 `runs/release_1_0.rst`, 8 threads, 21 min 52 s), which gave **SIGNOFF
 PASS** under the release bars: 29 checks passed, faults 12 of 12, record 16
 of 16, and the lock check not applicable in a checkout with no locked copy
-beside it (it passed in the working tree). Of the 12 own checks, 10 passed
+beside it (it passed in the working tree). Of the 11 own checks, 9 passed
 and 2 failed on misses that stand in `signoff/pending`: the Liberty models'
 clock pulse width is 12 to 28 ps more pessimistic than the extracted
 layout's, and two views carry a known gap (see the open items). The layout
