@@ -128,3 +128,18 @@ pin-table: final
 	PIN_TABLE_LEFS="$(PICTURE_LEFS)" PIN_TABLE_DEF=$(ROUTED_DEF) PIN_TABLE_OUT=doc/pin_table.rst \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/pin_table.tcl > build/pin_table.log 2>&1 || (tail -5 build/pin_table.log; exit 1)
 	tail -1 build/pin_table.log
+
+# the five worst setup paths at SS and hold paths at FF in operation, timed
+# again on sign-off's extracted parasitics with each wire split from its cell
+.PHONY: worst-paths
+PATHS_DIR := build/paths
+worst-paths: final
+	@mkdir -p $(PATHS_DIR)
+	for run in "SS max" "FF min"; do set -- $$run; \
+	  PATHS_CORNER=$$1 PATHS_CHECK=$$2 PATHS_DEF=$(ROUTED_DEF) PATHS_SPEF=build/signoff/full/parasitics/$$1.spef \
+	  PATHS_SDC=constraints/func.sdc PATHS_REPORT=$(PATHS_DIR)/$$2_$$1.rpt \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/worst_paths.tcl > $(PATHS_DIR)/$$2_$$1.log 2>&1 \
+	    || { tail -5 $(PATHS_DIR)/$$2_$$1.log; exit 1; }; \
+	  tail -1 $(PATHS_DIR)/$$2_$$1.log; \
+	done
+	python3 flow/scripts/path_summary.py $(PATHS_DIR)/max_SS.rpt $(PATHS_DIR)/min_FF.rpt | tee $(PATHS_DIR)/summary.txt
