@@ -20,9 +20,91 @@ read_spef $out/osnr_monitor_$corner.spef
 # the models carry nominal delays, since the chip applies its own derates to
 # every instance it times
 unset_timing_derate
-write_timing_model -library_name osnr_monitor_$corner $out/osnr_monitor_$corner.lib
+set model $out/osnr_monitor_$corner.lib
+write_timing_model -library_name osnr_monitor_$corner $model
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# clock pulse width without the common path's pessimism. The timer's pulse
+# width check keeps the whole early to late spread of the tree, though both
+# edges of a pulse reach a sink down the same path, so that spread is taken
+# off each sink's slack here, as for a setup or hold check.
+set clock [lindex [all_clocks] 0]
+set half_period [expr {[get_property $clock period] / 2.0}]
+file mkdir $out/pulse_width
+set pulse_report $out/pulse_width/$corner.rpt
+report_check_types -min_pulse_width -max_count 1000000 -no_line_splits -digits 3 > $pulse_report
+set channel [open $pulse_report]
+set lines [split [read $channel] "\n"]
+close $channel
+
+set worst [dict create high {} low {}]
+set credited [dict create high {} low {}]
+foreach line $lines {
+  if {[regexp {^\s*$|^\s*Required\s+Actual$|^Pin\s+Width\s+Width\s+Slack$|^-+$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+) \((high|low)\)\s+(\S+)\s+(\S+)\s+(\S+) \((MET|VIOLATED)\)$} $line -> name pulse required actual slack]} {
+    error "unparsed pulse width line: $line"
+  }
+  set pin [get_pins $name]
+  foreach edge {rise fall} {
+    set late($edge) [get_property $pin arrival_max_$edge]
+    set early($edge) [get_property $pin arrival_min_$edge]
+  }
+
+  # the width again from the arrivals, so that a check that already holds a credit stops the run
+  if {$pulse eq "high"} {
+    set width [expr {$early(fall) - $late(rise)}]
+  } else {
+    set width [expr {$early(rise) + 2.0 * $half_period - $late(fall)}]
+  }
+  if {abs($width - $actual) > 0.01} {
+    error "$name ($pulse): width $width from the arrivals, $actual in the check"
+  }
+
+  set spread [expr {min($late(rise) - $early(rise), $late(fall) - $early(fall))}]
+  if {[dict get $worst $pulse] eq "" || $slack < [dict get $worst $pulse]} {
+    dict set worst $pulse $slack
+  }
+  set slack [expr {$slack + $spread}]
+  if {[dict get $credited $pulse] eq "" || $slack < [dict get $credited $pulse]} {
+    dict set credited $pulse $slack
+  }
+}
+
+# shift the clock pin's pulse width tables by the credit of each pulse
+set channel [open $model]
+set text [read $channel]
+close $channel
+set clock_pin [get_full_name [lindex [get_property $clock sources] 0]]
+set start [string first "pin(\"$clock_pin\") \{" $text]
+if {$start >= 0} {
+  set start [string first "timing_type : min_pulse_width;" $text $start]
+}
+if {$start < 0} {
+  error "no min_pulse_width on pin $clock_pin in $model"
+}
+foreach {pulse group} {high rise_constraint low fall_constraint} {
+  if {[dict get $worst $pulse] eq ""} {
+    error "no $pulse pulse width check in $pulse_report"
+  }
+  set credit [expr {[dict get $credited $pulse] - [dict get $worst $pulse]}]
+  set pattern [format {%s\(\w+\) \{\s*values\("([^"]+)"\);} $group]
+  if {![regexp -start $start -indices $pattern $text -> range]} {
+    error "no $group in the pulse width of $clock_pin in $model"
+  }
+  set values {}
+  foreach value [split [string range $text {*}$range] ,] {
+    lappend values [format %.2f [expr {$value - $credit}]]
+  }
+  set text [string replace $text {*}$range [join $values ,]]
+  puts [format "pulse width %s: worst slack %.2f, %.2f without the common path's pessimism, credit %.2f" \
+    $pulse [dict get $worst $pulse] [dict get $credited $pulse] $credit]
+}
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
 
 if {$corner eq "SS"} {
   # two abstracts, joined into the hand-off LEF by abstract_obs.py: one with
