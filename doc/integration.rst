@@ -162,9 +162,12 @@ session, read back onto the routed netlist, with the constraints of the
 functional mode less their driving cells, whose delay would otherwise be
 counted into every arc. Every port arc of the models agrees with
 OpenSTA's timing of the extracted layout within 2.35 ps at SS, TT and FF.
-The clock pin's pulse width is 12 to 28 ps more pessimistic than OpenSTA
-reads it, which leaves more than 400 ps of slack (run record of the Liberty
-models).
+The clock pin's pulse width is written without the clock tree's
+reconvergence pessimism. Its high pulse is up to 13.1 ps more pessimistic
+than OpenSTA reads it, because the models keep the larger of the scan
+flip-flop's two conditional pulse width requirements, where OpenSTA reads
+the last one in the library. More than 420 ps of pulse width slack remain
+at every corner (run record of the Liberty models).
 
 Two views carry a known gap. The GDS holds the SRAMs as empty cells by
 name, because the kit's SRAM macros come as LEF and Liberty only, so their
