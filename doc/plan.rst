@@ -206,6 +206,209 @@ reads act as a data word enters stage 2, so the read multiplexer sits in the
 centre beside the channel registers. The running register address is kept one
 word ahead, so the multiplexer select is settled before the word arrives.
 
+Floorplan
+---------
+
+The floorplan follows the data flow. Pilots enter on the south edge and
+move north through their lane and its accumulator bank to the lane's
+history SRAM, so each lane keeps to its own quarter of the width. The five
+SRAMs stand in one row against the north edge, with their pins facing the
+centre, where the shared estimator and the channel registers sit below the
+state SRAM. Packets cross from the west edge to the east edge in the band
+just south of the SRAM row. The clock enters at the south-west corner.
+
+Outline
+~~~~~~~
+
+The outline is sized from the cell and SRAM area of the synthesized netlist
+at the starting utilization of 52% and a die of 2:1 (``outline.tcl``). Every
+flip-flop is counted at the size of the SDFHx1 that replaces it after the
+floorplan, 1.35 x 0.27 µm against 1.08 x 0.27 µm for the DFFHQNx1 of the
+netlist. The core's edges lie on a grid of 2.16 µm, the least common
+multiple of the 0.27 µm row height and the 0.048 µm pitch of the M4 and M5
+tracks, and also 40 sites of 0.054 µm. The core is inset by one grid step
+(m = 2.16 µm) on every side. A die of 2:1 around a core of height h then
+has a core width of 2h + 2m, so h is solved from 2h² + 2mh = A / 0.52 and
+rounded to the nearest grid step, and the width follows from the ratio.
+
+=====================================  ===========================  ===============
+Quantity                               Rule                         Release netlist
+=====================================  ===========================  ===============
+instances                              synthesized, 5 SRAMs         27,365
+area as synthesized                    \                            7,744.72 µm²
+of which SRAMs                         4 x 702.24 + 361.15          3,170.11 µm²
+flip-flops counted as SDFHx1           8,577 x 0.0729               +625.26 µm²
+cell and SRAM area A                   \                            8,369.98 µm²
+core area sought                       A / 0.52                     16,096.1 µm²
+core height, solved                    2h² + 2mh = A / 0.52         88.64 µm
+core height h                          41 steps of 2.16 µm          88.56 µm
+core width                             2h + 2m, 84 steps            181.44 µm
+die                                    (2h + 4m) x (h + 2m)         185.76 x 92.88 µm
+die area                               \                            17,253.4 µm²
+core area                              \                            16,068.3 µm²
+utilization at the start               A / core area                52.1%
+rows                                   h / 0.27, width / 0.054      328 rows of 3,360 sites
+=====================================  ===========================  ===============
+
+The outline was frozen with the RTL at these figures. It stands in the flow
+settings as ``CORE_AREA`` and ``DIE_AREA``, so ``outline.tcl`` computes it
+only when they are removed, and the sign-off configuration bounds the die
+area at 17,253.4 µm². Any cell and SRAM area from 8,155 to 8,558 µm² gives
+the same 41 steps of height. In the release run the placed cells, taps and
+SRAMs took 53.3% of the core (floorplan check, which allows 52% within 2
+points).
+
+SRAM row
+~~~~~~~~
+
+``macros.tcl`` finds the history SRAMs by their lane index and the state
+SRAM by its master, and places all five as one row whose tops are flush
+with the north edge of the core. The outer two are flush with the west and
+east core edges and the four gaps between the five are equal:
+
+::
+
+    gap = (181.44 - 5 x 16.72) / 4 = 24.46 µm
+
+Positions are given from the die's south-west corner. The SRAM pins lie on
+one side edge of the macro, the west edge in R0, so MY puts them on the east
+edge.
+
+=====================  ==================  ================  ==============  ======  =========
+Instance               Serves              x (µm)            y (µm)          Orient  Pins face
+=====================  ==================  ================  ==============  ======  =========
+``g_lane[0].u_hist``   lane 0, estimator   2.16 to 18.88     48.72 to 90.72  MY      east
+``g_lane[1].u_hist``   lane 1, estimator   43.34 to 60.06    48.72 to 90.72  MY      east
+``u_state``            estimator           84.52 to 101.24   69.12 to 90.72  MY      east
+``g_lane[2].u_hist``   lane 2, estimator   125.70 to 142.42  48.72 to 90.72  R0      west
+``g_lane[3].u_hist``   lane 3, estimator   166.88 to 183.60  48.72 to 90.72  R0      west
+=====================  ==================  ================  ==============  ======  =========
+
+Each history SRAM is written by its lane's bank, L words at the end of every
+block, and read by the estimator one channel at a time and by the packet
+port's indirect reads. It stands at the north end of its lane's path, so the
+south and middle of each column are left to the lane and its bank. Every pin
+edge faces the centre, where the estimator reads all five, and each history
+SRAM's pin edge lies inside its own lane's column of 45.36 µm (pin edges at
+18.88, 60.06, 125.70 and 166.88 µm against column borders at 47.52, 92.88
+and 138.24 µm). The state SRAM serves the estimator alone and is centred on
+the die above it, its pins sharing the third gap with those of
+``g_lane[2].u_hist``.
+
+The tap cell step cuts the rows 2 µm back from every side of a macro
+(``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``), which is the SRAMs' only
+keep-out for standard cells. The power grid's own SRAM halo of 0.5 µm is
+given under Power grid. Rows shorter than 14 µm beside a macro get no tap
+cells, so the gap beside every SRAM is either zero or at least 14 µm, which
+is why the outer SRAMs are flush with the core edges. The rows between two
+SRAMs are 24.46 - 2 x 2 = 20.46 µm long, 20.41 µm on the site grid. The
+floorplan check (``make check-floorplan``) on the release layout found the
+order, orientations and flush edges as above, a shortest row of 20.41 µm and
+keep-outs of at least 2.01 µm.
+
+Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow defines no placement regions. Each unit is tied to its own pins or
+its own SRAM, or to all five SRAMs at once, and the timing-driven placer is
+left free to find the arrangement from that connectivity, so that repair and
+clock buffers can use any free row. The target density of global placement
+is 62% (``PLACE_DENSITY``).
+
+==========================  ========================  ==========================  ======================================
+Unit                        Instance                  Meant to lie                Held there by
+==========================  ========================  ==========================  ======================================
+lane l                      ``g_lane[l].u_lane``      column l, at the south      its 22 pilot pins over the middle half
+                                                      edge, lane 0 at the west    of the column (pin positions)
+accumulator bank l          ``g_lane[l].u_acc``       column l, between its lane  the placer, between the lane's output
+                                                      and its history SRAM        registers and the SRAM's pin edge
+estimator                   ``u_est``                 centre, south of            the placer, drawn by the pin edges of
+                                                      ``u_state``                 all five SRAMs (macro positions)
+channel registers           ``u_chan``                centre, beside the          the placer, drawn by the side bus pins
+                                                      estimator and stage 2       in the centre of the south edge, the
+                                                                                  estimator's results and stage 2
+packet stage 1              ``u_cfg.stage1_*``        west edge, packet band      the ``cfg_in_*`` pins (pin positions)
+packet stage 2              ``u_cfg.stage2_*``        centre                      the placer, drawn by the read
+                                                                                  multiplexer's sources in ``u_chan``
+                                                                                  and the register file
+packet stage 3              ``u_cfg.cfg_out_*``       east edge, packet band      the ``cfg_out_*`` pins (pin positions)
+==========================  ========================  ==========================  ======================================
+
+Where the units of the release layout were placed is measured in the run
+record of the placed units.
+
+Pins
+~~~~
+
+``pins.tcl`` places the south pins on M5 and the west and east pins on M4,
+each centred on the nearest track of its layer (0.012 + 0.048 k µm). The
+integration notes list every pin with its offset (section Pins and edges).
+The positions below are those that the script computes before it snaps
+them, which moves a pin by at most 0.024 µm. A column is a quarter of the
+core width, 181.44 / 4 = 45.36 µm.
+
+===================  ===============================================  =================  ===========================
+South edge group     Pins, west to east                               x (µm)             Rule
+===================  ===============================================  =================  ===========================
+clock                ``clk``                                          3.16               core edge + 1.0
+reset                ``rst_n``                                        4.16               core edge + 2.0
+lane 0               ``pilot_i[0:9]``, ``pilot_q[0:9]``,              13.50 to 36.18     middle half of column 0,
+                     ``pilot_ref[0:1]``                                                  pitch 1.08
+lane 1               ``pilot_i[10:19]``, ``pilot_q[10:19]``,          58.86 to 81.54     middle half of column 1
+                     ``pilot_ref[2:3]``
+strobes, side bus    ``pilot_valid``, ``pilot_block_start``,          87.89 to 97.87     centre ± 0.11 column,
+and straps           ``nef_valid``, ``nef_channel[0:5]``,                                pitch 0.356
+                     ``nef_value[0:15]``, ``inst_id[0:3]``
+lane 2               ``pilot_i[20:29]``, ``pilot_q[20:29]``,          104.22 to 126.90   middle half of column 2
+                     ``pilot_ref[4:5]``
+lane 3               ``pilot_i[30:39]``, ``pilot_q[30:39]``,          149.58 to 172.26   middle half of column 3
+                     ``pilot_ref[6:7]``
+scan                 ``scan_en``, ``scan_in[0:7]``,                   173.53 to 182.60   0.2 column ending 1.0
+                     ``scan_out[0:7]``                                                   inside the core edge
+===================  ===============================================  =================  ===========================
+
+Each lane's pins lie in its own column below the lane's input registers. The
+two pilot strobes go to all four lanes, so they are placed in the centre,
+which keeps the longest of their four routes short. The side bus writes the
+channel registers in the centre, and the straps join the same group. The
+clock takes the corner where the chip's spine ends (Clock tree), with the
+reset beside it. Scan, which shifts at 200 MHz, takes the east end of the
+edge.
+
+The packet pins are placed from the top of the packet band down. The top
+offset is the core's north edge less the history SRAM's height less 2.0 µm:
+
+::
+
+    90.72 - 42.0 - 2.0 = 46.72 µm, on the M4 track at 46.716 µm
+
+``cfg_in_data[0]`` and ``cfg_out_data[0]`` take the top offset, and the data
+bits 1 to 31, ``valid``, ``start`` and ``end`` follow, each 0.48 µm (ten M4
+tracks) lower, down to 30.396 µm for ``end``. The band ends level with the
+first row below the history SRAMs and lies between the lanes and the SRAM
+row, level with the centre where stage 2 is meant to sit. The west and east
+pin of each pair take their offset from the same expression and the same
+track rule, so the offsets are equal by construction, and the pin check
+holds the routed layout to it.
+
+Rows, taps and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The core holds 328 rows of 3,360 sites. Cut around the five SRAMs they
+become 742 rows. Each row has an end cap at both ends, and the taps stand in
+a checkerboard, about 50 µm apart along a row and shifted by 25 µm from one
+row to the next. The release build has 1,484 end caps and 660 taps, all
+``TAPCELL_ASAP7_75t_L``. There is no placement blockage and no instance
+halo. The west and east edges are kept clear of every shape but the packet
+pins, as the integration notes give (section Pins and edges).
+
+Signals are routed on M2 to M6 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``),
+and the clock trunk on M5 and M6 only. M7 is left to the chip for routes
+over the array and holds only the landing pads of the supply via stacks
+(Power grid). M8 and M9 carry the supply. The layer check of the release
+run found no signal wire above M6 and 2,304 of the 2,903 M7 tracks free
+over the full height of the die.
+
 Clock, reset and modes
 ----------------------
 
