@@ -284,16 +284,16 @@ Instance               Serves              x (µm)            y (µm)          O
 ``g_lane[3].u_hist``   lane 3, estimator   166.88 to 183.60  48.72 to 90.72  R0      west
 =====================  ==================  ================  ==============  ======  =========
 
-Each history SRAM is written by its lane's bank, L words at the end of every
+Each history SRAM is written by its lane's bank, L words for every complete
 block, and read by the estimator one channel at a time and by the packet
 port's indirect reads. It stands at the north end of its lane's path, so the
 south and middle of each column are left to the lane and its bank. Every pin
 edge faces the centre, where the estimator reads all five, and each history
 SRAM's pin edge lies inside its own lane's column of 45.36 µm (pin edges at
 18.88, 60.06, 125.70 and 166.88 µm against column borders at 47.52, 92.88
-and 138.24 µm). The state SRAM serves the estimator alone and is centred on
-the die above it, its pins sharing the third gap with those of
-``g_lane[2].u_hist``.
+and 138.24 µm). The state SRAM holds the estimator's state, read otherwise
+only by the packet port, and is centred on the die above the estimator, its
+pins sharing the third gap with those of ``g_lane[2].u_hist``.
 
 The tap cell step cuts the rows 2 µm back from every side of a macro
 (``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``), which is the SRAMs' only
