@@ -427,6 +427,121 @@ Every flip-flop becomes a scan flip-flop (SDFHx1, which has no asynchronous
 reset, hence the synchronous reset), in eight chains balanced to within one
 flip-flop and stitched by placement.
 
+Clock tree
+~~~~~~~~~~
+
+The clock pin is the westmost pin of the south edge, on M5 at 3.18 µm from
+the south-west corner, where the chip's spine ends. A trunk of four
+BUFx16f SLVT buffers (``CLOCK_TRUNK_CELL``) carries the clock from the pin
+to a tap at the die centre, and the tree builder balances every sink below
+the tap (``clock_trunk.tcl``). The trunk runs north on M5 from the core's
+south edge to the centre line of the die, then east on M6 to the tap, with
+a buffer at the pin, at the turn, halfway along the eastward run and at the
+tap. Its nets carry a non-default rule of double width and double spacing,
+are held to M5 and M6 and are excluded from repair.
+
+=========================  ==============  ==============================  ============
+Trunk buffer               Placed at (µm)  Drives                          Output (ps)
+=========================  ==============  ==============================  ============
+``clock_trunk_buffer_0``   3.19, 2.16      44.2 µm of M5 north             24.4
+``clock_trunk_buffer_1``   3.19, 46.44     43.7 µm of M6 east              47.1
+``clock_trunk_buffer_2``   48.01, 46.44    43.7 µm of M6 east              69.1
+``clock_trunk_buffer_3``   92.88, 46.44    the tree, net ``clock_tap``     96.0
+=========================  ==============  ==============================  ============
+
+Positions are the buffers' lower left corners and the lengths those of the
+routed nets. Arrivals in this section are those of the release layout at
+SS, with the extracted parasitics of the views and without derates, as the
+clock tree check times them (``checks/clock_tree.tcl``).
+
+Below the tap the tree is built in two passes. First the output of each of
+the 160 clock gates gets leaf buffers of its own, one or two levels deep,
+because a gate that drives its 39 flip-flops directly gave 274.8 ps of
+clock slew at SS (run record of the trial clock tree). Then one tree from
+the tap balances the gates, with the insertion behind them, against the
+flip-flops without a gate and the SRAM clock pins. Both passes are held to
+a skew of 40 ps in the tree builder's own figure (``CLOCK_MAX_SKEW``). The
+gates are the RTL's ICGx2, four per channel: two of 39 flip-flops for the
+sums, one of 24 for the result and one of 16 for the factor.
+
+==========================  =====  ==================================================
+Sinks                       Count  Cells from the pin, routed netlist
+==========================  =====  ==================================================
+flip-flops without a gate   3,857  4 trunk buffers, 5 tree buffers
+SRAM clock pins             5      4 trunk buffers, 5 tree buffers
+flip-flops behind a gate    4,720  4 trunk buffers, 2 to 4 tree buffers, the gate,
+                                   1 or 2 leaf buffers
+==========================  =====  ==================================================
+
+Every sink is five or six cells below the tap. Of the gated flip-flops
+2,691 lie two tree buffers below the tap with two leaf buffers behind the
+gate, 1,525 lie three below with one, and 504 four below with one. The
+tree below the tap holds 757 buffers, 574 of them SLVT.
+
+Insertion and skew budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sinks cover the whole core. A tree rooted at the pin would have to
+reach the north-east corner, about 270 µm of route away, where a tree
+rooted at the die centre reaches every sink within about 135 µm. In the
+review an RVT tree from the corner put the sinks without a gate near
+325 ps and those behind a gate near 380 ps, over the specification's
+350 ps (finding R7). The trunk moves the root of the balanced tree to the
+centre over four SLVT stages on wide wire, so the tree spans half the
+distance. The depth follows from the count. At about 40 sinks a leaf,
+the 8,582 sinks need at least 215 leaf drivers, so at a branching of four
+at least four levels of buffers lie below the tap (4⁴ = 256). The routed
+tree has five on every path without a gate, and a gated path is five or
+six cells deep with the gate counted.
+
+The budget at SS keeps 50 ps of the 350 ps insertion limit and 20 ps of
+the 80 ps skew limit for the change from the tree builder's placement
+estimate to the routed and extracted tree. Each part ends where the next
+begins.
+
+=======================================  ======  ==================================
+Part                                     Budget  Release layout
+=======================================  ======  ==================================
+trunk, pin to tap                        90 ps   96.0 ps
+tree, tap to the last buffer or gate     160 ps  90.6 to 103.9 ps without a gate,
+                                                 51.2 to 93.0 ps to a gate
+leaf stage, last buffer or gate and      50 ps   29.2 to 45.4 ps without a gate,
+its leaf buffers                                 47.4 to 86.2 ps behind a gate
+insertion, every sink                    300 ps  224.8 to 241.2 ps
+skew, every sink                         60 ps   16.5 ps
+=======================================  ======  ==================================
+
+The trunk runs 6.0 ps over its share, and behind a gate the leaf stage runs
+up to 36.2 ps over its share, while the tree above the leaf stage uses at
+most 103.9 ps of its 160 ps. The total holds, 58.8 ps under the budget and
+108.8 ps under the limit. The earliest sink is
+``g_lane[0].u_acc.g_chan[6].sum_low[5]`` and the latest
+``u_chan.g_chan[30].factor[7]``, both behind gates, and the SRAM clock pins
+arrive from 229.5 to 234.8 ps. The insertion, skew and SRAM figures are
+those of the clock tree check on the release layout (``make
+check-clock-tree-routed``), which the release run passed. The split by part
+was timed on the same layout with the same settings. Sign-off's clock check,
+which counts registers alone and keeps the derates, gave 15.7 ps of skew in
+the release run.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every port delay counts from the mean clock arrival at the block's
+registers, and the chip must deliver the clock to two abutted neighbours
+within 40 ps of each other in mean arrival (integration notes, section
+Packet timing at the boundary). Sign-off times each port register at its own
+arrival against that mean, so the spread of the port registers is spent
+inside the block and the 40 ps window is left whole to the chip. In the
+release layout the 227 registers that the ports reach, or that reach the
+ports, scan left out, arrive from 226.8 to 236.3 ps, a window of 9.4 ps
+around a mean of 231.0 ps (clock tree check). Sign-off's clock check holds
+each of its 232 port registers to 5% of the period (49.2 ps) from the mean
+arrival of all registers, and in the release run the farthest lay 5.0 ps
+from it. The abutment timing of four copies, with the receiver 40 ps late
+for hold and 40 ps early for setup, met with +561.1 ps of setup and +243.4
+ps of hold at SS and +746.0 and +97.0 ps at FF (release run).
+
 Power grid
 ----------
 
