@@ -542,6 +542,100 @@ from it. The abutment timing of four copies, with the receiver 40 ps late
 for hold and 40 ps early for setup, met with +561.1 ps of setup and +243.4
 ps of hold at SS and +746.0 and +97.0 ps at FF (release run).
 
+Timing budget
+-------------
+
+The constraints of each mode (``constraints/func.sdc`` and ``shift.sdc``)
+read the clock and its derates from ``clocks.sdc`` and the port budgets
+from ``ports.sdc``. Every figure in this section is from the release run's
+sign-off, which times both modes at SS, TT and FF with the extracted
+parasitics. Setup slacks are taken at SS and hold slacks at FF, where each
+is worst.
+
+=======================  ==================================  ==========================================
+Item                     Budget                              Release run
+=======================  ==================================  ==========================================
+period, ``func``         984.615 ps                          setup slack +28.2 ps at SS, +126.7 ps at
+                                                             TT, +169.2 ps at FF
+period, ``shift``        5.0 ns                              setup slack +2.60 ns at SS
+setup uncertainty        30 ps                               in every setup slack above
+hold uncertainty         8 ps                                hold slack +30.1 ps at SS, +19.7 ps at
+                                                             TT, +9.7 ps at FF, in both modes
+on-chip variation        5% early and late, cells and nets   in every slack above
+SRAM derate              10% early and late on the SRAM      in every slack through an SRAM, which is
+                         cells, whose views are typical      an estimate
+                         only
+=======================  ==================================  ==========================================
+
+The derates apply to launch and capture clock paths alike, less the
+pessimism of their common part. On the worst setup path of the release run
+that common part is the trunk and the first two levels of the tree, and it
+gives back 21.9 ps.
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival at the registers (Port
+registers). The minimum delay of every input and output is 0 ps, except
+``cfg_out_*``. Every input is driven by a BUFx4_ASAP7_75t_R and every output
+loaded with 4 fF.
+
+===================  ===============  =============================  ===========  ========
+Ports                Maximum delay    Rule                           Setup, SS    Hold, FF
+===================  ===============  =============================  ===========  ========
+``pilot_*``          394 ps           40% of 984.615 ps = 393.8 ps   +278.1 ps    +9.7 ps
+``nef_*``            443 ps           45% of 984.615 ps = 443.1 ps   +162.8 ps    +13.2 ps
+``cfg_in_*``         345 ps           35% of 984.615 ps = 344.6 ps   +401.7 ps    +11.0 ps
+``cfg_out_*``        680 ps, minimum  984.615 - 345 + 40 = 679.6 ps  +50.7 ps     +31.0 ps
+                     -40 ps
+``rst_n``            345 ps           the packet inputs' budget      +411.9 ps    +20.3 ps
+``inst_id``          345 ps           the packet inputs' budget      +391.0 ps    +14.3 ps
+``scan_*`` in func   394 ps           the pilot bus budget           +233.4 ps    +15.7 ps
+``scan_*`` in shift  2,000 ps         40% of 5.0 ns, the tester's    +2,599.0 ps  +15.7 ps
+===================  ===============  =============================  ===========  ========
+
+The specification gives budgets for the pilot bus, the side bus and the
+packet stream. The east outputs must be valid early enough for the next
+instance's 345 ps input budget with its clock up to 40 ps early, and hold
+for 40 ps in case it is late, so the output delays are 680 ps and -40 ps
+(integration notes, section Packet timing at the boundary). The reset and
+the straps each land on one pin register and take the packet inputs' 35%.
+The scan ports take the pilot bus budget in operation and the tester's 40%
+in shift. In operation ``scan_en`` holds ``scan_out`` low, so only
+``scan_in`` is timed there. The worst hold slack of the block, +9.7 ps at
+FF, is at a pilot input (``pilot_i[24]`` into
+``g_lane[2].u_lane.pin_i[4]``).
+
+Packet stages across the width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet word passes three registers on its way from the west pins to the
+east pins, so each of the four hops has one cycle and spans about half the
+die or less. Stage 1 registers the west pins, stage 2 in the centre holds
+the read multiplexer, and stage 3 drives the east pins. The table gives
+the worst slack at the inputs of each stage's registers (D pins) and at the
+east pins, with the path's start.
+
+========================  ==================================  ========================================  ========
+Hop                       Budget                              Setup, SS                                 Hold, FF
+========================  ==================================  ========================================  ========
+``cfg_in_*`` to stage 1   984.615 - 345 - 30 = 609.6 ps for   +401.7 ps, from ``cfg_in_data[26]``       +11.0 ps
+                          the port buffer, wire and setup
+stage 1 to stage 2        984.615 - 30 = 954.6 ps across the  +130.5 ps, from ``u_cfg.reg_addr[3]``     +45.6 ps
+                          west half, with the header decode   through the read multiplexer,
+                          and the read multiplexer            +140.1 ps from ``u_cfg.stage1_start``
+stage 2 to stage 3        954.6 ps across the east half       +427.8 ps, from the reset pipeline        +27.3 ps
+                                                              (``u_rst.rst_n_stage2``)
+stage 3 to ``cfg_out_*``  984.615 - 680 - 30 = 274.6 ps for   +50.7 ps, from ``u_cfg.cfg_out_data[4]``  +31.0 ps
+                          clock to output, wire and the port
+                          buffer
+========================  ==================================  ========================================  ========
+
+The output hop is the tightest, because the east outputs carry the 40 ps
+neighbour window on top of the specification's budget. The testbench
+measured a pass-through of three cycles, twelve across four instances
+(release run).
+
 Power grid
 ----------
 
