@@ -248,6 +248,7 @@ die area                               \                            17,253.4 µm
 core area                              \                            16,068.3 µm²
 utilization at the start               A / core area                52.1%
 rows                                   h / 0.27, width / 0.054      328 rows of 3,360 sites
+lane column                            core width / 4               45.36 µm
 =====================================  ===========================  ===============
 
 The outline was frozen with the RTL at these figures. It stands in the flow
@@ -289,11 +290,11 @@ block, and read by the estimator one channel at a time and by the packet
 port's indirect reads. It stands at the north end of its lane's path, so the
 south and middle of each column are left to the lane and its bank. Every pin
 edge faces the centre, where the estimator reads all five, and each history
-SRAM's pin edge lies inside its own lane's column of 45.36 µm (pin edges at
-18.88, 60.06, 125.70 and 166.88 µm against column borders at 47.52, 92.88
-and 138.24 µm). The state SRAM holds the estimator's state, read otherwise
-only by the packet port, and is centred on the die above the estimator, its
-pins sharing the third gap with those of ``g_lane[2].u_hist``.
+SRAM's pin edge lies inside its own lane's column (pin edges at 18.88,
+60.06, 125.70 and 166.88 µm against column borders at 47.52, 92.88 and
+138.24 µm). The state SRAM holds the estimator's state, read otherwise only
+by the packet port, and is centred on the die above the estimator, its pins
+sharing the third gap with those of ``g_lane[2].u_hist``.
 
 The tap cell step cuts the rows 2 µm back from every side of a macro
 (``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``), which is the SRAMs' only
@@ -344,8 +345,8 @@ Pins
 each centred on the nearest track of its layer (0.012 + 0.048 k µm). The
 integration notes list every pin with its offset (section Pins and edges).
 The positions below are those that the script computes before it snaps
-them, which moves a pin by at most 0.024 µm. A column is a quarter of the
-core width, 181.44 / 4 = 45.36 µm.
+them, which moves a pin by at most 0.024 µm. Columns are the lane columns
+of the outline.
 
 ===================  ===============================================  =================  ===========================
 South edge group     Pins, west to east                               x (µm)             Rule
@@ -494,10 +495,10 @@ at least four levels of buffers lie below the tap (4⁴ = 256). The routed
 tree has five on every path without a gate, and a gated path is five or
 six cells deep with the gate counted.
 
-The budget at SS keeps 50 ps of the 350 ps insertion limit and 20 ps of
-the 80 ps skew limit for the change from the tree builder's placement
-estimate to the routed and extracted tree. Each part ends where the next
-begins.
+The budget at SS keeps 50 ps of the 350 ps insertion limit and 20 ps of the
+80 ps skew limit in reserve, because the tree is built on placement
+estimates and judged on the routed and extracted layout. Each part ends
+where the next begins.
 
 =======================================  ======  ==================================
 Part                                     Budget  Release layout
