@@ -403,12 +403,13 @@ row to the next. The release build has 1,484 end caps and 660 taps, all
 halo. The west and east edges are kept clear of every shape but the packet
 pins, as the integration notes give (section Pins and edges).
 
-Signals are routed on M2 to M6 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``),
-and the clock trunk on M5 and M6 only. M7 is left to the chip for routes
-over the array and holds only the landing pads of the supply via stacks
-(Power grid). M8 and M9 carry the supply. The layer check of the release
-run found no signal wire above M6 and 2,304 of the 2,903 M7 tracks free
-over the full height of the die.
+Signals are routed on M2 to M6 (``MIN_ROUTING_LAYER``,
+``MAX_ROUTING_LAYER``), and the clock trunk on M5 and M6 but for the short
+pieces that reach its buffers' pins. M7 is left to the chip for routes over
+the array and holds only the landing pads of the supply via stacks (Power
+grid). M8 and M9 carry the supply. The layer check of the release run found
+no signal wire above M6 and 2,304 of the 2,903 M7 tracks free over the full
+height of the die.
 
 Clock, reset and modes
 ----------------------
@@ -432,14 +433,14 @@ Clock tree
 ~~~~~~~~~~
 
 The clock pin is the westmost pin of the south edge, on M5 at 3.18 µm from
-the south-west corner, where the chip's spine ends. A trunk of four
-BUFx16f SLVT buffers (``CLOCK_TRUNK_CELL``) carries the clock from the pin
-to a tap at the die centre, and the tree builder balances every sink below
-the tap (``clock_trunk.tcl``). The trunk runs north on M5 from the core's
-south edge to the centre line of the die, then east on M6 to the tap, with
-a buffer at the pin, at the turn, halfway along the eastward run and at the
-tap. Its nets carry a non-default rule of double width and double spacing,
-are held to M5 and M6 and are excluded from repair.
+the south-west corner, where the chip's spine ends. A trunk of four BUFx16f
+SLVT buffers (``CLOCK_TRUNK_CELL``) carries the clock from the pin to a tap
+at the die centre, and the tree builder balances every sink below the tap
+(``clock_trunk.tcl``). The trunk runs north on M5 from the core's south edge
+to the centre line of the die, then east on M6 to the tap, with a buffer at
+the pin, at the turn, halfway along the eastward run and at the tap. Its
+nets carry a non-default rule of double width and double spacing, are routed
+on M5 and M6 but for the pin access, and are excluded from repair.
 
 =========================  ==============  ==============================  ============
 Trunk buffer               Placed at (µm)  Drives                          Output (ps)
