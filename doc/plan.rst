@@ -206,6 +206,211 @@ reads act as a data word enters stage 2, so the read multiplexer sits in the
 centre beside the channel registers. The running register address is kept one
 word ahead, so the multiplexer select is settled before the word arrives.
 
+Floorplan
+---------
+
+The floorplan follows the data flow. Pilots enter on the south edge and
+move north through their lane and its accumulator bank to the lane's
+history SRAM, so each lane keeps to its own quarter of the width. The five
+SRAMs stand in one row against the north edge, with their pins facing the
+centre, where the shared estimator and the channel registers sit below the
+state SRAM. Packets cross from the west edge to the east edge in the band
+just south of the SRAM row. The clock enters at the south-west corner.
+
+Outline
+~~~~~~~
+
+The outline is sized from the cell and SRAM area of the synthesized netlist
+at the starting utilization of 52% and a die of 2:1 (``outline.tcl``). Every
+flip-flop is counted at the size of the SDFHx1 that replaces it after the
+floorplan, 1.35 x 0.27 µm against 1.08 x 0.27 µm for the DFFHQNx1 of the
+netlist. The core's edges lie on a grid of 2.16 µm, the least common
+multiple of the 0.27 µm row height and the 0.048 µm pitch of the M4 and M5
+tracks, and also 40 sites of 0.054 µm. The core is inset by one grid step
+(m = 2.16 µm) on every side. A die of 2:1 around a core of height h then
+has a core width of 2h + 2m, so h is solved from 2h² + 2mh = A / 0.52 and
+rounded to the nearest grid step, and the width follows from the ratio.
+
+=====================================  ===========================  ===============
+Quantity                               Rule                         Release netlist
+=====================================  ===========================  ===============
+instances                              synthesized, 5 SRAMs         27,365
+area as synthesized                    \                            7,744.72 µm²
+of which SRAMs                         4 x 702.24 + 361.15          3,170.11 µm²
+flip-flops counted as SDFHx1           8,577 x 0.0729               +625.26 µm²
+cell and SRAM area A                   \                            8,369.98 µm²
+core area sought                       A / 0.52                     16,096.1 µm²
+core height, solved                    2h² + 2mh = A / 0.52         88.64 µm
+core height h                          41 steps of 2.16 µm          88.56 µm
+core width                             2h + 2m, 84 steps            181.44 µm
+die                                    (2h + 4m) x (h + 2m)         185.76 x 92.88 µm
+die area                               \                            17,253.4 µm²
+core area                              \                            16,068.3 µm²
+utilization at the start               A / core area                52.1%
+rows                                   h / 0.27, width / 0.054      328 rows of 3,360 sites
+lane column                            core width / 4               45.36 µm
+=====================================  ===========================  ===============
+
+The outline was frozen with the RTL at these figures. It stands in the flow
+settings as ``CORE_AREA`` and ``DIE_AREA``, so ``outline.tcl`` computes it
+only when they are removed, and the sign-off configuration bounds the die
+area at 17,253.4 µm². Any cell and SRAM area from 8,155 to 8,558 µm² gives
+the same 41 steps of height. In the release run the placed cells, taps and
+SRAMs took 53.3% of the core (floorplan check, which allows 52% within 2
+points).
+
+SRAM row
+~~~~~~~~
+
+``macros.tcl`` finds the history SRAMs by their lane index and the state
+SRAM by its master, and places all five as one row whose tops are flush
+with the north edge of the core. The outer two are flush with the west and
+east core edges and the four gaps between the five are equal:
+
+::
+
+    gap = (181.44 - 5 x 16.72) / 4 = 24.46 µm
+
+Positions are given from the die's south-west corner. The SRAM pins lie on
+one side edge of the macro, the west edge in R0, so MY puts them on the east
+edge.
+
+=====================  ==================  ================  ==============  ======  =========
+Instance               Serves              x (µm)            y (µm)          Orient  Pins face
+=====================  ==================  ================  ==============  ======  =========
+``g_lane[0].u_hist``   lane 0, estimator   2.16 to 18.88     48.72 to 90.72  MY      east
+``g_lane[1].u_hist``   lane 1, estimator   43.34 to 60.06    48.72 to 90.72  MY      east
+``u_state``            estimator           84.52 to 101.24   69.12 to 90.72  MY      east
+``g_lane[2].u_hist``   lane 2, estimator   125.70 to 142.42  48.72 to 90.72  R0      west
+``g_lane[3].u_hist``   lane 3, estimator   166.88 to 183.60  48.72 to 90.72  R0      west
+=====================  ==================  ================  ==============  ======  =========
+
+Each history SRAM is written by its lane's bank, L words for every complete
+block, and read by the estimator one channel at a time and by the packet
+port's indirect reads. It stands at the north end of its lane's path, so the
+south and middle of each column are left to the lane and its bank. Every pin
+edge faces the centre, where the estimator reads all five, and each history
+SRAM's pin edge lies inside its own lane's column (pin edges at 18.88,
+60.06, 125.70 and 166.88 µm against column borders at 47.52, 92.88 and
+138.24 µm). The state SRAM holds the estimator's state, read otherwise only
+by the packet port, and is centred on the die above the estimator, its pins
+sharing the third gap with those of ``g_lane[2].u_hist``.
+
+The tap cell step cuts the rows 2 µm back from every side of a macro
+(``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``), which is the SRAMs' only
+keep-out for standard cells. The power grid's own SRAM halo of 0.5 µm is
+given under Power grid. Rows shorter than 14 µm beside a macro get no tap
+cells, so the gap beside every SRAM is either zero or at least 14 µm, which
+is why the outer SRAMs are flush with the core edges. The rows between two
+SRAMs are 24.46 - 2 x 2 = 20.46 µm long, 20.41 µm on the site grid. The
+floorplan check (``make check-floorplan``) on the release layout found the
+order, orientations and flush edges as above, a shortest row of 20.41 µm and
+keep-outs of at least 2.01 µm.
+
+Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow defines no placement regions. Each unit is tied to its own pins or
+its own SRAM, or to all five SRAMs at once, and the timing-driven placer is
+left free to find the arrangement from that connectivity, so that repair and
+clock buffers can use any free row. The target density of global placement
+is 62% (``PLACE_DENSITY``).
+
+==========================  ========================  ==========================  ======================================
+Unit                        Instance                  Meant to lie                Held there by
+==========================  ========================  ==========================  ======================================
+lane l                      ``g_lane[l].u_lane``      column l, at the south      its 22 pilot pins over the middle half
+                                                      edge, lane 0 at the west    of the column (pin positions)
+accumulator bank l          ``g_lane[l].u_acc``       column l, between its lane  the placer, between the lane's output
+                                                      and its history SRAM        registers and the SRAM's pin edge
+estimator                   ``u_est``                 centre, south of            the placer, drawn by the pin edges of
+                                                      ``u_state``                 all five SRAMs (macro positions)
+channel registers           ``u_chan``                centre, beside the          the placer, drawn by the side bus pins
+                                                      estimator and stage 2       in the centre of the south edge, the
+                                                                                  estimator's results and stage 2
+packet stage 1              ``u_cfg.stage1_*``        west edge, packet band      the ``cfg_in_*`` pins (pin positions)
+packet stage 2              ``u_cfg.stage2_*``        centre                      the placer, drawn by the read
+                                                                                  multiplexer's sources in ``u_chan``
+                                                                                  and the register file
+packet stage 3              ``u_cfg.cfg_out_*``       east edge, packet band      the ``cfg_out_*`` pins (pin positions)
+==========================  ========================  ==========================  ======================================
+
+Where the units of the release layout were placed is measured in the run
+record of the placed units.
+
+Pins
+~~~~
+
+``pins.tcl`` places the south pins on M5 and the west and east pins on M4,
+each centred on the nearest track of its layer (0.012 + 0.048 k µm). The
+integration notes list every pin with its offset (section Pins and edges).
+The positions below are those that the script computes before it snaps
+them, which moves a pin by at most 0.024 µm. Columns are the lane columns
+of the outline.
+
+===================  ===============================================  =================  ===========================
+South edge group     Pins, west to east                               x (µm)             Rule
+===================  ===============================================  =================  ===========================
+clock                ``clk``                                          3.16               core edge + 1.0
+reset                ``rst_n``                                        4.16               core edge + 2.0
+lane 0               ``pilot_i[0:9]``, ``pilot_q[0:9]``,              13.50 to 36.18     middle half of column 0,
+                     ``pilot_ref[0:1]``                                                  pitch 1.08
+lane 1               ``pilot_i[10:19]``, ``pilot_q[10:19]``,          58.86 to 81.54     middle half of column 1
+                     ``pilot_ref[2:3]``
+strobes, side bus    ``pilot_valid``, ``pilot_block_start``,          87.89 to 97.87     centre ± 0.11 column,
+and straps           ``nef_valid``, ``nef_channel[0:5]``,                                pitch 0.356
+                     ``nef_value[0:15]``, ``inst_id[0:3]``
+lane 2               ``pilot_i[20:29]``, ``pilot_q[20:29]``,          104.22 to 126.90   middle half of column 2
+                     ``pilot_ref[4:5]``
+lane 3               ``pilot_i[30:39]``, ``pilot_q[30:39]``,          149.58 to 172.26   middle half of column 3
+                     ``pilot_ref[6:7]``
+scan                 ``scan_en``, ``scan_in[0:7]``,                   173.53 to 182.60   0.2 column ending 1.0
+                     ``scan_out[0:7]``                                                   inside the core edge
+===================  ===============================================  =================  ===========================
+
+Each lane's pins lie in its own column below the lane's input registers. The
+two pilot strobes go to all four lanes, so they are placed in the centre,
+which keeps the longest of their four routes short. The side bus writes the
+channel registers in the centre, and the straps join the same group. The
+clock takes the corner where the chip's spine ends (Clock tree), with the
+reset beside it. Scan, which shifts at 200 MHz, takes the east end of the
+edge.
+
+The packet pins are placed from the top of the packet band down. The top
+offset is the core's north edge less the history SRAM's height less 2.0 µm:
+
+::
+
+    90.72 - 42.0 - 2.0 = 46.72 µm, on the M4 track at 46.716 µm
+
+``cfg_in_data[0]`` and ``cfg_out_data[0]`` take the top offset, and the data
+bits 1 to 31, ``valid``, ``start`` and ``end`` follow, each 0.48 µm (ten M4
+tracks) lower, down to 30.396 µm for ``end``. The band ends level with the
+first row below the history SRAMs and lies between the lanes and the SRAM
+row, level with the centre where stage 2 is meant to sit. The west and east
+pin of each pair take their offset from the same expression and the same
+track rule, so the offsets are equal by construction, and the pin check
+holds the routed layout to it.
+
+Rows, taps and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The core holds 328 rows of 3,360 sites. Cut around the five SRAMs they
+become 742 rows. Each row has an end cap at both ends, and the taps stand in
+a checkerboard, about 50 µm apart along a row and shifted by 25 µm from one
+row to the next. The release build has 1,484 end caps and 660 taps, all
+``TAPCELL_ASAP7_75t_L``. There is no placement blockage and no instance
+halo. The west and east edges are kept clear of every shape but the packet
+pins, as the integration notes give (section Pins and edges).
+
+Signals are routed on M2 to M6 (``MIN_ROUTING_LAYER``,
+``MAX_ROUTING_LAYER``), and the clock trunk on M5 and M6 but for the short
+pieces that reach its buffers' pins. M7 is left to the chip for routes over
+the array and holds only the landing pads of the supply via stacks (Power
+grid). M8 and M9 carry the supply. The layer check of the release run found
+no signal wire above M6 and 2,304 of the 2,903 M7 tracks free over the full
+height of the die.
+
 Clock, reset and modes
 ----------------------
 
@@ -223,6 +428,215 @@ Mode        Period        Held           Purpose
 Every flip-flop becomes a scan flip-flop (SDFHx1, which has no asynchronous
 reset, hence the synchronous reset), in eight chains balanced to within one
 flip-flop and stitched by placement.
+
+Clock tree
+~~~~~~~~~~
+
+The clock pin is the westmost pin of the south edge, on M5 at 3.18 µm from
+the south-west corner, where the chip's spine ends. A trunk of four BUFx16f
+SLVT buffers (``CLOCK_TRUNK_CELL``) carries the clock from the pin to a tap
+at the die centre, and the tree builder balances every sink below the tap
+(``clock_trunk.tcl``). The trunk runs north on M5 from the core's south edge
+to the centre line of the die, then east on M6 to the tap, with a buffer at
+the pin, at the turn, halfway along the eastward run and at the tap. Its
+nets carry a non-default rule of double width and double spacing, are routed
+on M5 and M6 but for the pin access, and are excluded from repair.
+
+=========================  ==============  ==============================  ============
+Trunk buffer               Placed at (µm)  Drives                          Output (ps)
+=========================  ==============  ==============================  ============
+``clock_trunk_buffer_0``   3.19, 2.16      44.2 µm of M5 north             24.4
+``clock_trunk_buffer_1``   3.19, 46.44     43.7 µm of M6 east              47.1
+``clock_trunk_buffer_2``   48.01, 46.44    43.7 µm of M6 east              69.1
+``clock_trunk_buffer_3``   92.88, 46.44    the tree, net ``clock_tap``     96.0
+=========================  ==============  ==============================  ============
+
+Positions are the buffers' lower left corners and the lengths those of the
+routed nets. Arrivals in this section are those of the release layout at
+SS, with the extracted parasitics of the views and without derates, as the
+clock tree check times them (``checks/clock_tree.tcl``).
+
+Below the tap the tree is built in two passes. First the output of each of
+the 160 clock gates gets leaf buffers of its own, one or two levels deep,
+because a gate that drives its 39 flip-flops directly gave 274.8 ps of
+clock slew at SS (run record of the trial clock tree). Then one tree from
+the tap balances the gates, with the insertion behind them, against the
+flip-flops without a gate and the SRAM clock pins. Both passes are held to
+a skew of 40 ps in the tree builder's own figure (``CLOCK_MAX_SKEW``). The
+gates are the RTL's ICGx2, four per channel: two of 39 flip-flops for the
+sums, one of 24 for the result and one of 16 for the factor.
+
+==========================  =====  ==================================================
+Sinks                       Count  Cells from the pin, routed netlist
+==========================  =====  ==================================================
+flip-flops without a gate   3,857  4 trunk buffers, 5 tree buffers
+SRAM clock pins             5      4 trunk buffers, 5 tree buffers
+flip-flops behind a gate    4,720  4 trunk buffers, 2 to 4 tree buffers, the gate,
+                                   1 or 2 leaf buffers
+==========================  =====  ==================================================
+
+Every sink is five or six cells below the tap. Of the gated flip-flops
+2,691 lie two tree buffers below the tap with two leaf buffers behind the
+gate, 1,525 lie three below with one, and 504 four below with one. The
+tree below the tap holds 757 buffers, 574 of them SLVT.
+
+Insertion and skew budget
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sinks cover the whole core. A tree rooted at the pin would have to
+reach the north-east corner, about 270 µm of route away, where a tree
+rooted at the die centre reaches every sink within about 135 µm. In the
+review an RVT tree from the corner put the sinks without a gate near
+325 ps and those behind a gate near 380 ps, over the specification's
+350 ps (finding R7). The trunk moves the root of the balanced tree to the
+centre over four SLVT stages on wide wire, so the tree spans half the
+distance. The depth follows from the count. At about 40 sinks a leaf,
+the 8,582 sinks need at least 215 leaf drivers, so at a branching of four
+at least four levels of buffers lie below the tap (4⁴ = 256). The routed
+tree has five on every path without a gate, and a gated path is five or
+six cells deep with the gate counted.
+
+The budget at SS keeps 50 ps of the 350 ps insertion limit and 20 ps of the
+80 ps skew limit in reserve, because the tree is built on placement
+estimates and judged on the routed and extracted layout. Each part ends
+where the next begins.
+
+=======================================  ======  ==================================
+Part                                     Budget  Release layout
+=======================================  ======  ==================================
+trunk, pin to tap                        90 ps   96.0 ps
+tree, tap to the last buffer or gate     160 ps  90.6 to 103.9 ps without a gate,
+                                                 51.2 to 93.0 ps to a gate
+leaf stage, last buffer or gate and      50 ps   29.2 to 45.4 ps without a gate,
+its leaf buffers                                 47.4 to 86.2 ps behind a gate
+insertion, every sink                    300 ps  224.8 to 241.2 ps
+skew, every sink                         60 ps   16.5 ps
+=======================================  ======  ==================================
+
+The trunk runs 6.0 ps over its share, and behind a gate the leaf stage runs
+up to 36.2 ps over its share, while the tree above the leaf stage uses at
+most 103.9 ps of its 160 ps. The total holds, 58.8 ps under the budget and
+108.8 ps under the limit. The earliest sink is
+``g_lane[0].u_acc.g_chan[6].sum_low[5]`` and the latest
+``u_chan.g_chan[30].factor[7]``, both behind gates, and the SRAM clock pins
+arrive from 229.5 to 234.8 ps. The insertion, skew and SRAM figures are
+those of the clock tree check on the release layout (``make
+check-clock-tree-routed``), which the release run passed. The split by part
+was timed on the same layout with the same settings. Sign-off's clock check,
+which counts registers alone and keeps the derates, gave 15.7 ps of skew in
+the release run.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every port delay counts from the mean clock arrival at the block's
+registers, and the chip must deliver the clock to two abutted neighbours
+within 40 ps of each other in mean arrival (integration notes, section
+Packet timing at the boundary). Sign-off times each port register at its own
+arrival against that mean, so the spread of the port registers is spent
+inside the block and the 40 ps window is left whole to the chip. In the
+release layout the 227 registers that the ports reach, or that reach the
+ports, scan left out, arrive from 226.8 to 236.3 ps, a window of 9.4 ps
+around a mean of 231.0 ps (clock tree check). Sign-off's clock check holds
+each of its 232 port registers to 5% of the period (49.2 ps) from the mean
+arrival of all registers, and in the release run the farthest lay 5.0 ps
+from it. The abutment timing of four copies, with the receiver 40 ps late
+for hold and 40 ps early for setup, met with +561.1 ps of setup and +243.4
+ps of hold at SS and +746.0 and +97.0 ps at FF (release run).
+
+Timing budget
+-------------
+
+The constraints of each mode (``constraints/func.sdc`` and ``shift.sdc``)
+read the clock and its derates from ``clocks.sdc`` and the port budgets
+from ``ports.sdc``. Every figure in this section is from the release run's
+sign-off, which times both modes at SS, TT and FF with the extracted
+parasitics. Setup slacks are taken at SS and hold slacks at FF, where each
+is worst.
+
+=======================  ==================================  ==========================================
+Item                     Budget                              Release run
+=======================  ==================================  ==========================================
+period, ``func``         984.615 ps                          setup slack +28.2 ps at SS, +126.7 ps at
+                                                             TT, +169.2 ps at FF
+period, ``shift``        5.0 ns                              setup slack +2.60 ns at SS
+setup uncertainty        30 ps                               in every setup slack above
+hold uncertainty         8 ps                                hold slack +30.1 ps at SS, +19.7 ps at
+                                                             TT, +9.7 ps at FF, in both modes
+on-chip variation        5% early and late, cells and nets   in every slack above
+SRAM derate              10% early and late on the SRAM      in every slack through an SRAM, which is
+                         cells, whose views are typical      an estimate
+                         only
+=======================  ==================================  ==========================================
+
+The derates apply to launch and capture clock paths alike, less the
+pessimism of their common part. On the worst setup path of the release run
+that common part is the trunk and the first two levels of the tree, and it
+gives back 21.9 ps.
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival at the registers (Port
+registers). The minimum delay of every input and output is 0 ps, except
+``cfg_out_*``. Every input is driven by a BUFx4_ASAP7_75t_R and every output
+loaded with 4 fF.
+
+===================  ===============  =============================  ===========  ========
+Ports                Maximum delay    Rule                           Setup, SS    Hold, FF
+===================  ===============  =============================  ===========  ========
+``pilot_*``          394 ps           40% of 984.615 ps = 393.8 ps   +278.1 ps    +9.7 ps
+``nef_*``            443 ps           45% of 984.615 ps = 443.1 ps   +162.8 ps    +13.2 ps
+``cfg_in_*``         345 ps           35% of 984.615 ps = 344.6 ps   +401.7 ps    +11.0 ps
+``cfg_out_*``        680 ps, minimum  984.615 - 345 + 40 = 679.6 ps  +50.7 ps     +31.0 ps
+                     -40 ps
+``rst_n``            345 ps           the packet inputs' budget      +411.9 ps    +20.3 ps
+``inst_id``          345 ps           the packet inputs' budget      +391.0 ps    +14.3 ps
+``scan_*`` in func   394 ps           the pilot bus budget           +233.4 ps    +15.7 ps
+``scan_*`` in shift  2,000 ps         40% of 5.0 ns, the tester's    +2,599.0 ps  +15.7 ps
+===================  ===============  =============================  ===========  ========
+
+The specification gives budgets for the pilot bus, the side bus and the
+packet stream. The east outputs must be valid early enough for the next
+instance's 345 ps input budget with its clock up to 40 ps early, and hold
+for 40 ps in case it is late, so the output delays are 680 ps and -40 ps
+(integration notes, section Packet timing at the boundary). The reset and
+the straps each land on one pin register and take the packet inputs' 35%.
+The scan ports take the pilot bus budget in operation and the tester's 40%
+in shift. In operation ``scan_en`` holds ``scan_out`` low, so only
+``scan_in`` is timed there. The worst hold slack of the block, +9.7 ps at
+FF, is at a pilot input (``pilot_i[24]`` into
+``g_lane[2].u_lane.pin_i[4]``).
+
+Packet stages across the width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet word passes three registers on its way from the west pins to the
+east pins, so each of the four hops has one cycle and spans about half the
+die or less. Stage 1 registers the west pins, stage 2 in the centre holds
+the read multiplexer, and stage 3 drives the east pins. The table gives
+the worst slack at the inputs of each stage's registers (D pins) and at the
+east pins, with the path's start.
+
+========================  ==================================  ========================================  ========
+Hop                       Budget                              Setup, SS                                 Hold, FF
+========================  ==================================  ========================================  ========
+``cfg_in_*`` to stage 1   984.615 - 345 - 30 = 609.6 ps for   +401.7 ps, from ``cfg_in_data[26]``       +11.0 ps
+                          the port buffer, wire and setup
+stage 1 to stage 2        984.615 - 30 = 954.6 ps across the  +130.5 ps, from ``u_cfg.reg_addr[3]``     +45.6 ps
+                          west half, with the header decode   through the read multiplexer,
+                          and the read multiplexer            +140.1 ps from ``u_cfg.stage1_start``
+stage 2 to stage 3        954.6 ps across the east half       +427.8 ps, from the reset pipeline        +27.3 ps
+                                                              (``u_rst.rst_n_stage2``)
+stage 3 to ``cfg_out_*``  984.615 - 680 - 30 = 274.6 ps for   +50.7 ps, from ``u_cfg.cfg_out_data[4]``  +31.0 ps
+                          clock to output, wire and the port
+                          buffer
+========================  ==================================  ========================================  ========
+
+The output hop is the tightest, because the east outputs carry the 40 ps
+neighbour window on top of the specification's budget. The testbench
+measured a pass-through of three cycles, twelve across four instances
+(release run).
 
 Power grid
 ----------
