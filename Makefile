@@ -29,6 +29,9 @@ place: $(RESULTS)/3_place.odb
 # the placed design's picture for the documents, and the shared edge of two abutted copies
 picture: doc/images/placed.png doc/images/boundary.png
 
+# the placed picture colours cells by the units that units.tcl gives them
+doc/images/placed.png: flow/scripts/units.tcl
+
 PYTHON_EXE ?= python3
 doc/images/boundary.png: build/views/osnr_monitor.gds flow/scripts/boundary_picture.py
 	BOUNDARY_GDS=build/views/osnr_monitor.gds BOUNDARY_PNG=$@ $(PYTHON_EXE) flow/scripts/boundary_picture.py
