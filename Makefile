@@ -32,6 +32,18 @@ picture: doc/images/placed.png doc/images/boundary.png
 # the placed picture colours cells by the units that units.tcl gives them
 doc/images/placed.png: flow/scripts/units.tcl
 
+# cells of each unit, where they landed, and how far they lie from their pins
+# and SRAMs, in the placed and the routed layout
+.PHONY: placement-units
+placement-units:
+	mkdir -p build/units
+	for stage in 3_place 6_final; do \
+	  UNIT_LEFS="$(PICTURE_LEFS)" UNIT_DEF=$(DEF_DIR)/$$stage.def \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/placement_units.tcl > build/units/$$stage.log 2>&1 || { tail -5 build/units/$$stage.log; exit 1; }; \
+	  grep -v "^\[" build/units/$$stage.log > build/units/$$stage.txt; \
+	  echo "== $$stage"; cat build/units/$$stage.txt; \
+	done
+
 PYTHON_EXE ?= python3
 doc/images/boundary.png: build/views/osnr_monitor.gds flow/scripts/boundary_picture.py
 	BOUNDARY_GDS=build/views/osnr_monitor.gds BOUNDARY_PNG=$@ $(PYTHON_EXE) flow/scripts/boundary_picture.py

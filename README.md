@@ -176,7 +176,8 @@ Other targets:
 | `make bench`, `make bench-4state`, `make chain` | the testbenches |
 | `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | one stage; each is redone when its inputs' content changes |
 | `make check-...` | one own check (`checks/checks.mk`, `tools/checks.mk`) |
-| `make picture` | the pictures of the placed layout and of two abutted copies |
+| `make picture` | the pictures of the placed layout by unit, the routed layout and two abutted copies |
+| `make placement-units` | each unit's cells, position and distance to its pins and SRAMs, placed and routed |
 | `make pin-table` | the integration notes' pin table, from the routed layout |
 | `make bump-sources` | the supply feed points of the worst bump alignment, written into the sign-off configuration |
 | `make tools-present` | fails at the first program of `tools/README.rst` that is missing |
