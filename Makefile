@@ -129,6 +129,19 @@ pin-table: final
 	  $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/pin_table.tcl > build/pin_table.log 2>&1 || (tail -5 build/pin_table.log; exit 1)
 	tail -1 build/pin_table.log
 
+# the clock tree's levels and its insertion split into trunk, tree and leaf
+# stage, at SS on the views' extracted parasitics without derates, and the
+# netlist area that the outline is sized from
+.PHONY: clock-split
+CLOCK_SPLIT_DIR := build/clock_split
+clock-split: $(VIEW_DIR)/osnr_monitor_SS.lib $(NETLIST)
+	@mkdir -p $(CLOCK_SPLIT_DIR)
+	SPLIT_DEF=$(ROUTED_DEF) SPLIT_SPEF=$(VIEW_DIR)/osnr_monitor_SS.spef SPLIT_SDC=constraints/func.sdc \
+	  SPLIT_NETLIST=$(NETLIST) SPLIT_REPORT=$(CLOCK_SPLIT_DIR)/report.txt \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/clock_split.tcl > $(CLOCK_SPLIT_DIR)/clock_split.log 2>&1 \
+	  || { tail -5 $(CLOCK_SPLIT_DIR)/clock_split.log; exit 1; }
+	cat $(CLOCK_SPLIT_DIR)/report.txt
+
 # the five worst setup paths at SS and hold paths at FF in operation, timed
 # again on sign-off's extracted parasitics with each wire split from its cell
 .PHONY: worst-paths
