@@ -251,13 +251,15 @@ rows                                   h / 0.27, width / 0.054      328 rows of 
 lane column                            core width / 4               45.36 µm
 =====================================  ===========================  ===============
 
-The outline was frozen with the RTL at these figures. It stands in the flow
-settings as ``CORE_AREA`` and ``DIE_AREA``, so ``outline.tcl`` computes it
-only when they are removed, and the sign-off configuration bounds the die
-area at 17,253.4 µm². Any cell and SRAM area from 8,155 to 8,558 µm² gives
-the same 41 steps of height. In the release run the placed cells, taps and
-SRAMs took 53.3% of the core (floorplan check, which allows 52% within 2
-points).
+The instances, the areas and the flip-flop count are those that ``make
+clock-split`` prints for the release netlist, and the rows below them are
+derived from its area A. The outline was frozen with the RTL at these
+figures. It stands in the flow settings as ``CORE_AREA`` and ``DIE_AREA``,
+so ``outline.tcl`` computes it only when they are removed, and the sign-off
+configuration bounds the die area at 17,253.4 µm². Any cell and SRAM area
+from 8,155 to 8,558 µm² gives the same 41 steps of height. In the release
+run the placed cells, taps and SRAMs took 53.3% of the core (floorplan
+check, which allows 52% within 2 points).
 
 SRAM row
 ~~~~~~~~
@@ -452,9 +454,10 @@ Trunk buffer               Placed at (µm)  Drives                          Outp
 =========================  ==============  ==============================  ============
 
 Positions are the buffers' lower left corners and the lengths those of the
-routed nets. Arrivals in this section are those of the release layout at
-SS, with the extracted parasitics of the views and without derates, as the
-clock tree check times them (``checks/clock_tree.tcl``).
+routed nets. The positions, lengths, arrivals and cell counts in this
+section are those that ``make clock-split`` prints for the release layout.
+It times the layout at SS on the extracted parasitics of the views and
+without derates, as the clock tree check does (``checks/clock_tree.tcl``).
 
 Below the tap the tree is built in two passes. First the output of each of
 the 160 clock gates gets leaf buffers of its own, one or two levels deep,
@@ -501,30 +504,32 @@ The budget at SS keeps 50 ps of the 350 ps insertion limit and 20 ps of the
 estimates and judged on the routed and extracted layout. Each part ends
 where the next begins.
 
-=======================================  ======  ==================================
-Part                                     Budget  Release layout
-=======================================  ======  ==================================
-trunk, pin to tap                        90 ps   96.0 ps
-tree, tap to the last buffer or gate     160 ps  90.6 to 103.9 ps without a gate,
-                                                 51.2 to 93.0 ps to a gate
-leaf stage, last buffer or gate and      50 ps   29.2 to 45.4 ps without a gate,
-its leaf buffers                                 47.4 to 86.2 ps behind a gate
-insertion, every sink                    300 ps  224.8 to 241.2 ps
-skew, every sink                         60 ps   16.5 ps
-=======================================  ======  ==================================
+====================================================  ======  ==============================================
+Part                                                  Budget  Release layout
+====================================================  ======  ==============================================
+trunk, pin to tap                                     90 ps   96.0 ps
+tree, tap to the last buffer or gate                  160 ps  90.6 to 103.9 ps to flip-flops without a gate,
+                                                              100.9 to 108.9 ps to SRAM clock pins,
+                                                              51.2 to 93.0 ps to a gate
+leaf stage, last buffer or gate and its leaf buffers  50 ps   29.2 to 45.4 ps to flip-flops without a gate,
+                                                              29.5 to 37.4 ps to SRAM clock pins,
+                                                              47.4 to 86.2 ps behind a gate
+insertion, every sink                                 300 ps  224.8 to 241.2 ps
+skew, every sink                                      60 ps   16.5 ps
+====================================================  ======  ==============================================
 
 The trunk runs 6.0 ps over its share, and behind a gate the leaf stage runs
 up to 36.2 ps over its share, while the tree above the leaf stage uses at
-most 103.9 ps of its 160 ps. The total holds, 58.8 ps under the budget and
-108.8 ps under the limit. The earliest sink is
-``g_lane[0].u_acc.g_chan[6].sum_low[5]`` and the latest
+most 108.9 ps of its 160 ps, on the way to an SRAM clock pin. The total
+holds, 58.8 ps under the budget and 108.8 ps under the limit. The earliest
+sink is ``g_lane[0].u_acc.g_chan[6].sum_low[5]`` and the latest
 ``u_chan.g_chan[30].factor[7]``, both behind gates, and the SRAM clock pins
 arrive from 229.5 to 234.8 ps. The insertion, skew and SRAM figures are
 those of the clock tree check on the release layout (``make
 check-clock-tree-routed``), which the release run passed. The split by part
-was timed on the same layout with the same settings. Sign-off's clock check,
-which counts registers alone and keeps the derates, gave 15.7 ps of skew in
-the release run.
+is printed by ``make clock-split`` on the release layout, which gives the
+same insertion and skew. Sign-off's clock check, which counts registers
+alone and keeps the derates, gave 15.7 ps of skew in the release run.
 
 Port registers
 ~~~~~~~~~~~~~~
