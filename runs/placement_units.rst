@@ -42,12 +42,16 @@ E, S        purple                           estimator, state SRAM and its arbit
 C           teal                             channel registers
 P1 to P3    lime                             packet port, labels at the stage 1, 2 and 3 registers
 clk         none                             the clock pin
+\           cyan lines                       the clock trunk's route, labelled with its length
 \           grey                             reset, scan ports and the ``scan_en`` tree
 ==========  ===============================  ==============================================
 
-The clock trunk is not in the placed layout. ``clock_trunk.tcl`` adds it at
-the start of the clock tree stage, with its four buffers at (3.2, 2.2),
-(3.2, 46.4), (48.0, 46.4) and (92.9, 46.4) um.
+The clock trunk is not in the placed layout, because ``clock_trunk.tcl``
+adds it at the start of the clock tree stage, with its four buffers at
+(3.2, 2.2), (3.2, 46.4), (48.0, 46.4) and (92.9, 46.4) um. The picture draws
+its route by the same rule as two cyan lines, from the clock pin north to
+the die's centre line (44.28 um) and east to the tap at the die centre
+(89.71 um).
 
 Where the units landed
 ----------------------

@@ -114,8 +114,18 @@ set labels $placed
 set clock_pin [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]]
 lappend labels [list [expr {[lindex $clock_pin 0] + 4}] [expr {[lindex $clock_pin 1] + 3}]] clk white
 
+# the clock trunk's route as the clock tree stage will build it, since the
+# placed layout holds none of its cells yet
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set root_x [expr {max([$pin_box xMin], [$core xMin])}]
+set tap_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set tap_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set trunk [lmap value [list $root_x [$core yMin] $root_x $tap_y $tap_x $tap_y] {expr {double($value) / $unit}}]
+
 proc draw_units {} {
-  global block unit_of units labels
+  global block unit_of units labels trunk
   set groups [dict create]
   foreach {name group text colour} $units {
     dict set groups $name $group
@@ -129,6 +139,9 @@ proc draw_units {} {
   foreach {place text colour} $labels {
     gui::add_label {*}$place $text center $colour 20
   }
+  for {set index 0} {$index + 3 < [llength $trunk]} {incr index 2} {
+    gui::add_ruler {*}[lrange $trunk $index [expr {$index + 3}]] "clock trunk" "" 0
+  }
 
   gui::fit
   gui::set_display_controls "*" visible false
@@ -137,6 +150,7 @@ proc draw_units {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Labels" visible true
+  gui::set_display_controls "Rulers" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution 0.25 $::env(PICTURE_PNG)
 }
