@@ -200,8 +200,9 @@ figures that depend on them are estimates.
 Configuration packets
 ---------------------
 
-Every packet word passes through exactly three registers: stage 1 at the west
-edge, stage 2 in the centre and stage 3 at the east edge. Writes and in-place
+Every packet word passes through exactly three registers, stage 1 meant
+for the west edge, stage 2 for the centre and stage 3 for the east edge
+(section As placed gives where they lie). Writes and in-place
 reads act as a data word enters stage 2, so the read multiplexer sits in the
 centre beside the channel registers. The running register address is kept one
 word ahead, so the multiplexer select is settled before the word arrives.
@@ -337,8 +338,59 @@ packet stage 2              ``u_cfg.stage2_*``        centre                    
 packet stage 3              ``u_cfg.cfg_out_*``       east edge, packet band      the ``cfg_out_*`` pins (pin positions)
 ==========================  ========================  ==========================  ======================================
 
-Where the units of the release layout were placed is measured in the run
-record of the placed units.
+As placed
+~~~~~~~~~
+
+.. figure:: images/placed.png
+   :width: 520
+
+   The release layout after detailed placement, each unit in its own colour
+   (``make picture``). The cyan lines are the route of the clock trunk,
+   which the clock tree stage inserts later.
+
+The release layout was measured unit by unit with ``make
+placement-units`` (run record of the placement by unit). The SRAM row is
+as placed by the macro script. The estimator wraps round the state SRAM
+and fills the row's middle from H1 to H2, so banks 0 and 3 take the gaps
+between H0 and H1 and between H2 and H3, 28 µm from their SRAM pins, and
+draw lanes 0 and 3 about 20 µm north of their pins. Banks 1 and 2 sit below
+the row, 42 to 44 µm from their SRAM pins, with lanes 1 and 2 under them at
+the south edge. The channel registers lie in the centre below the estimator.
+
+The packet stages do not lie where the plan puts them. Stage 1 sits 64 to
+72 µm in from the west edge, stage 2 east of the centre (103.5 to 149.9 µm)
+and stage 3 near the east edge (129.5 to 178.1 µm), because the placer
+draws them towards the packet port's decoder and register file in the
+centre, and nothing in the floorplan holds them. Neither this nor any other
+unit's position costs slack, hold buffers or clock spread in the release
+run:
+
+- every unit's worst setup path is local, and the west inputs keep
+  +401.7 ps at SS;
+- the 35 west inputs take 0.9 hold buffers a bit, fewer than the pilot bits
+  (2.1 to 3.0), whose pin registers lie 16 to 28 µm from their pins;
+- the near banks' SRAMs take as many hold buffers (96 and 118) as the far
+  ones' (115 and 104);
+- every unit's clock arrivals spread 3.5 to 13.0 ps, and units far from the
+  clock entry arrive no later.
+
+The floorplan is therefore kept. Placement regions at the west edge, in
+the centre and at the east edge would hold the stages as planned, at the
+cost of 2 to 3 hold buffers on each cfg_in bit and about 30 µm more wire
+between stages 1 and 2.
+
+The empty areas in the south-west and south-east corners and under the
+state SRAM carry no blockage, region or group, and rows and rails run
+through them. The south-west corner holds the port buffers of ``rst_n``
+and of lane 0's first pilot pins (0.3% of its area in cells), and the clock
+pin, whose trunk buffer the clock tree stage adds. The south-east corner
+holds lane 3's last pilot pins and the 17 scan pins with their port cells
+(2.6%). Lanes 0 and 3 have been drawn north towards their banks, which
+leaves both corners nearly empty. The hole under the state SRAM (55.5 µm²
+at x 88 to 100 µm, y 50 to 60.5 µm) is the seam where the estimator meets
+the packet port's logic. At 53.3% use against a placement density of 62%
+the placer leaves such gaps where no net pulls. The trunk's last buffer is
+placed there at the clock tree stage.
 
 Pins
 ~~~~
