@@ -28,8 +28,8 @@ M8, M9                      the block's supply straps; its supply pins are on M9
 Packet timing at the boundary
 -----------------------------
 
-Each instance registers ``cfg_in_*`` once and drives ``cfg_out_*`` straight
-from registers. In the release layout the ``cfg_in_*`` registers lie 64 to
+Each instance registers ``cfg_in_*`` once and drives ``cfg_out_*`` from
+registers. In the release layout the ``cfg_in_*`` registers lie 64 to
 72 µm in from the west edge and most ``cfg_out_*`` registers near the east
 edge (design plan, section As placed). The block's constraints count port delays
 from the mean clock arrival at its registers. An east output is valid by
