@@ -34,3 +34,4 @@ signoff_full_6,ce96fcb,final,28.2,0.0,9.7,,0,8829,SIGNOFF PASS; three scan delay
 signoff_release_3,ce96fcb,final,28.2,0.0,9.7,,0,8829,SIGNOFF PASS under the release bars; 30 passed; record 16 of 16
 release_1_0,6290aa8,final,28.2,0.0,9.7,,0,8829,make signoff on a clean checkout; SIGNOFF PASS under the release bars; 29 passed (lock not applicable); faults 12 of 12; record 16 of 16; own checks 9 of 11 (Liberty clock pulse width and two view gaps listed)
 placement_units,2cb5486,place,,,,,,,make placement-units and make picture on the release layout; no unit's position costs slack or hold buffers or clock spread; packet stage 1 lies 71 um from its west pins and banks 1 and 2 lie 43 um from their SRAMs
+shift_constraints,ef3f9fc,final,28.2,0.0,9.7,,,,sign-off slack sdc constrained and exceptions only on the release layout; scan_en held at the scan flip-flops' SE pins in shift; shift setup at SS 2.567 ns (2.599 before); OpenSTA unconstrained endpoints in shift 4720 to 0 (constraints) and 4841 to 0 (view); check-views 55 of 56
