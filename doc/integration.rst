@@ -152,9 +152,8 @@ own, with only its corner's libraries loaded.
    * - ``osnr_monitor_func.sdc``, ``_shift``
      - functional, scan shift
      - each mode's clock, uncertainties, port delays, input driving cells,
-       output loads and the case analysis of ``scan_en`` (on the port in
-       func, on the scan pins in shift) as read on the routed layout at SS,
-       written out as numbers
+       output loads and the case analysis of ``scan_en`` as read on the routed
+       layout at SS, written out as numbers
      - the chip's own clock latency and its derates
 
 The Liberty models carry nominal delays. The views session removes every
@@ -172,18 +171,17 @@ flip-flop's two conditional pulse width requirements, where OpenSTA reads
 the last one in the library. More than 420 ps of pulse width slack remain
 at every corner (run record of the Liberty models).
 
-One view carries a known gap. The GDS holds the SRAMs as empty cells by
+Two views carry a known gap. The GDS holds the SRAMs as empty cells by
 name, because the kit's SRAM macros come as LEF and Liberty only, so their
-layout must be merged by the chip. The read-back of each view is in the
-run record of the views.
-
-The shift SDC holds ``scan_en`` at 1 on the SE pins of the scan flip-flops
-and on the B pins of the eight ANDs in front of ``scan_out``, but not on
-the port, so the SE pins of the clock gates follow ``scan_en`` and are timed
-from it. With the kit's Liberty, OpenSTA passes no rising edge through a
-clock gate whose SE is held at 1, and a chip's shift constraints that hold
-``scan_en`` at 1 on the block's port would leave the 4,720 endpoints behind
-the gates untimed (run record of the scan shift constraints).
+layout must be merged by the chip. In OpenSTA the shift-mode SDC leaves
+the 4,841 registers behind clock gates untimed (4,727 scan inputs, 113 data
+inputs and ``scan_out[4]``): with ``scan_en`` held at 1 by case analysis,
+the timer disables the clock gate's only arc that passes a rising edge.
+Sign-off times those registers in shift, where no endpoint is unconstrained,
+and a chip timer that propagates the clock through an open gate will do
+the same. A chip's OpenSTA on the kit's Liberty times them if its shift
+constraints hold ``scan_en`` at 1 on the scan flip-flops' SE pins rather
+than on the block's port (run record of the scan shift constraints). The read-back of each view is in the run record of the views.
 
 The port delays of the constraints are counted from the mean clock arrival
 at the block's registers, so the SDC names one register's clock pin as the

@@ -35,3 +35,5 @@ signoff_release_3,ce96fcb,final,28.2,0.0,9.7,,0,8829,SIGNOFF PASS under the rele
 release_1_0,6290aa8,final,28.2,0.0,9.7,,0,8829,make signoff on a clean checkout; SIGNOFF PASS under the release bars; 29 passed (lock not applicable); faults 12 of 12; record 16 of 16; own checks 9 of 11 (Liberty clock pulse width and two view gaps listed)
 placement_units,2cb5486,place,,,,,,,make placement-units and make picture on the release layout; no unit's position costs slack or hold buffers or clock spread; packet stage 1 lies 71 um from its west pins and banks 1 and 2 lie 43 um from their SRAMs
 shift_constraints,ef3f9fc,final,28.2,0.0,9.7,,,,sign-off slack sdc constrained and exceptions only on the release layout; scan_en held at the scan flip-flops' SE pins in shift; shift setup at SS 2.567 ns (2.599 before); OpenSTA unconstrained endpoints in shift 4720 to 0 (constraints) and 4841 to 0 (view); check-views 55 of 56
+shift_constraints_whole,677a7bb,final,28.2,0.0,9.7,,0,,whole sign-off with --record on the first shift statement: SIGNOFF FAIL on electrical port_buffers (scan_en drives the eight scan-out ANDs unbuffered); statement reverted
+shift_logic_dc,677a7bb,final,28.2,0.0,9.7,,,,sign-off slack electrical constrained sdc exceptions clocks with scan_en held at the port and set_logic_dc on the 160 gate SE pins: constrained fails on those 160 pins; not used

@@ -2,8 +2,7 @@ Scan shift constraints in OpenSTA
 =================================
 
 The shift mode times the scan chains at 200 MHz (5.0 ns) with ``scan_en``
-high. Up to commit dbb0890 the shift constraints held ``scan_en`` at 1 on
-its port. Read in OpenSTA on the routed netlist of the release layout with
+high. The shift constraints hold ``scan_en`` at 1 on its port. Read in OpenSTA on the routed netlist of the release layout with
 its extracted SS parasitics, they left 4,720 endpoints unconstrained, and
 the hand-off shift SDC left 4,841 (run record of the view read-back).
 Sign-off's shift timing had none. A chip team times the block in its own
@@ -53,15 +52,19 @@ Sign-off had no such gap because it reads the sequential cells' Liberty from
 a copy in its run folder, in which the ``ENA + !ENA*SE`` arc has no
 condition, so no arc is disabled.
 
-Fix
----
+Statements tried
+----------------
 
-The shift constraints now hold ``scan_en`` at 1 on the SE pins of the
-8,577 scan flip-flops, found as the registers' SE pins, and on the B pins of
-the eight ANDs that pass each chain to ``scan_out`` (commit ef3f9fc). The
-port itself is not held. The gates' SE pins follow ``scan_en`` through its
-buffer tree, timed from the port with the tester's 2.0 ns input delay.
-Neither gate condition is then constant, and the rising edge passes:
+Two statements were tried on the release layout. Each closes the gap in
+OpenSTA, and each fails one of sign-off's checks, so the shift constraints
+stay as released and the gap stays listed.
+
+The first holds ``scan_en`` at 1 on the SE pins of the 8,577 scan
+flip-flops, found as the registers' SE pins, and on the B pins of the eight
+ANDs that pass each chain to ``scan_out``, and not on the port (commit
+ef3f9fc). The gates' SE pins then follow ``scan_en`` through its buffer
+tree, timed from the port with the tester's 2.0 ns input delay. Neither gate
+condition is constant, and the rising edge passes:
 
 ::
 
@@ -75,34 +78,49 @@ Neither gate condition is then constant, and the rising edge passes:
       Condition: ENA+(!ENA*SE)
       v -> v 32.95:35.74
 
-The view writer expands the two queries into 8,585 case analyses on pins,
-so the hand-off shift SDC grew from 628 to 9,212 commands. The functional
-SDC view was written again and is identical byte for byte. The layout
-constraints do not read the shift constraints, so the layout is unchanged.
+It times more than the old statement: the paths from ``scan_en`` to the
+160 gates' SE pins and the functional data inputs of the gated flip-flops
+at the shift period, with the period, uncertainties, derates and port
+budgets of before and no false path, multicycle path or disabled arc. In
+OpenSTA, with the constraints sourced, the setup and hold slack of 26,463
+endpoints (the registers' data pins, the gates' ENA and SE, the SRAM inputs
+and the outputs) were compared before and after at SS and FF. No endpoint
+that was timed before lost its check, and 10,234 were timed for the first
+time (5,353 SI, 4,720 D, 160 gate SE and ``scan_out[4]``). Sign-off's
+``--only slack,sdc,constrained,exceptions`` passed with it. The whole
+sign-off run then failed its electrical check, because ``scan_en`` now
+switches in shift and its port drives the eight scan-out ANDs with no
+buffer between:
 
-Paths timed
------------
+::
 
-The period, uncertainties, derates and port budgets are those of before,
-and no false path, multicycle path or disabled arc was added. The new
-statement times more than the old one: the paths from ``scan_en`` to the
-160 gates' SE pins, which are now the worst setup in shift, and the
-functional data inputs of the gated flip-flops at the shift period. In
-sign-off the timed endpoints grew from 35,394 to 35,554 (the 160 gate
-pins), and the exceptions from 2 to 3 case analyses, each with its reason.
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
 
-In OpenSTA, with the constraints sourced, the setup and hold slack of
-26,463 endpoints (the registers' data pins, the gates' ENA and SE, the SRAM
-inputs and the outputs) were compared before and after at SS and FF. No
-endpoint that was timed before lost its check, and 10,234 were timed for
-the first time (5,353 SI, 4,720 D, 160 gate SE and ``scan_out[4]``). Slack
-grew by more than 0.05 ps only on port paths, by at most 1.6 ps at SS and
-0.5 ps at FF. The port delays count from the register nearest the mean
-clock arrival, and with the gated flip-flops clocked that mean moved
-(224.56 to 224.97 ps at SS, 144.73 to 144.66 ps at FF) and another register
-became the reference. This raised OpenSTA's worst shift hold at FF from 9.7
-to 10.2 ps. Sign-off's hold figures did not move, because its mean already
-counted the gated flip-flops.
+In the routed DEF the port's net reaches ``input220`` (the port buffer in
+front of the scan enable tree) and the B pins of ``scan_out_gate_0`` to
+``_7``, which the stitching script joins to the port after the port buffers
+are placed. The case analysis on the port had hidden this, since a held
+port does not switch.
+
+The second keeps the port held at 1 and marks the gates' SE pins as
+unknown with ``set_logic_dc``, so that no gate condition is constant. In
+OpenSTA the 4,720 endpoints behind the gates were then timed, and the 160
+gate SE pins were left unconstrained, since a held net carries no arrival.
+Sign-off's ``--only slack,electrical,constrained,sdc,exceptions,clocks``
+failed on them:
+
+::
+
+    FAIL  constrained  18 of 19 items passed
+            fail endpoints/shift: 160 endpoints are unconstrained: g_lane[0].u_acc.g_chan[0].u_cg_high.u_icg/SE, ... and 155 more
+
+No statement of the constraints passes both checks on the release layout.
+The scan-out ANDs must take ``scan_en`` behind a port buffer, which is a
+change of the layout, and the first statement can then be used. Until
+then a chip's timer on the kit's Liberty times the gated flip-flops in
+shift if its shift constraints hold ``scan_en`` at 1 on the scan
+flip-flops' SE pins rather than on the block's port.
 
 Results
 -------
@@ -110,16 +128,13 @@ Results
 OpenSTA figures are from ``sta`` on the view netlist with the view SPEF of
 the corner, one thread a session, with the constraints sourced after
 ``set ::clock_tree_built 1`` or the hand-off SDC read, and clocks
-propagated. Sign-off figures are from ``signoff run
-signoff/osnr_monitor.toml`` on the release layout, each run with ``-j 4``
-and a folder of its own: ``--only slack`` and ``--only
-sdc,constrained,exceptions`` before, and ``--only
-slack,sdc,constrained,exceptions`` after. The early run of CI (``--early``
-on the placed DEF) also passed its sdc, constrained and exceptions checks
-with the new constraints.
+propagated. Sign-off figures of the first statement are from ``signoff
+run signoff/osnr_monitor.toml --only slack,sdc,constrained,exceptions`` and
+from the whole run that followed (``--record``, 8 threads), which failed
+as above.
 
 ==============================================  ====================  ====================
-Figure                                          Before                After
+Figure                                          Released statement    First statement
 ==============================================  ====================  ====================
 OpenSTA, constraints, unconstrained endpoints   4,720                 0
 OpenSTA, hand-off SDC, unconstrained endpoints  4,841                 0
@@ -130,29 +145,19 @@ OpenSTA, hand-off SDC, setup and hold, FF       4,473.0 / 10.8 ps     2,732.1 / 
 sign-off, shift setup, SS / TT / FF             2.599 / 2.723 /       2.567 / 2.676 /
                                                 2.793 ns              2.734 ns
 sign-off, shift hold, SS / TT / FF              30.1 / 19.7 / 9.7 ps  30.1 / 19.7 / 9.7 ps
-sign-off, shift endpoints unconstrained         0                     0
 sign-off, timed endpoints                       35,394                35,554
 sign-off, exceptions                            2                     3
-``make check-views``, items passed              54 of 56              55 of 56
+sign-off, electrical                            pass                  fail (port_buffers)
 ==============================================  ====================  ====================
 
-Sign-off's worst shift setup path was ``scan_out[0]`` before and is
-``scan_en`` to ``g_lane[2].u_acc.g_chan[3].u_cg_low.u_icg/SE`` after.
-The functional figures of sign-off did not change. The hand-off SDC keeps
-the reference register that the router's timer chose when it wrote the
-view, so its port paths read about 0.4 ps tighter at FF than those of the
-constraints sourced in OpenSTA. The ``make check-views``
-figure before is that of the release run; the shift session alone, run
-again on the old view, failed on the same 4,841 endpoints. After the
-change the shift session passes, and the GDS item alone fails, as before.
+With the second statement OpenSTA left 160 endpoints unconstrained (the
+gate SE pins) and sign-off's worst slacks were those of the released
+statement. The functional figures of sign-off did not change in either.
 
 Not checked
 -----------
 
-The whole sign-off run and its ``record`` check were not run. The
-recorded sign-off figures still hold the old timed endpoint and exception
-counts (35,394 and 2). OpenSTA was run at
-SS and FF only, not at TT. No other timer than OpenSTA and sign-off read
-the new constraints. The statement names the scan-out ANDs by the names
-that the stitching script gives them, so it reads only on a layout from
-after stitching.
+OpenSTA was run at SS and FF only, not at TT. No other timer than OpenSTA
+and sign-off read either statement. The first statement names the scan-out
+ANDs by the names that the stitching script gives them, so it reads only on
+a layout from after stitching.

@@ -15,18 +15,6 @@ four at once, one thread each. Of 56 items, 54 passed and two failed:
           Warning: There are 4841 unconstrained endpoints. (1 port, 4727 SI pin, 113 D pin)
     FAIL views: 2 of 56 items failed in 2 of 11 sessions (gds: GDS SRAM cells; sdc-shift: shift check_setup)
 
-The shift constraints were then changed to close the second failure (commit
-ef3f9fc, run record of the scan shift constraints). ``make check-views``
-was run again on the views of the same layout, with the shift SDC written
-afresh from the new constraints and every other view as before. Of 56
-items, 55 passed and the GDS item alone failed:
-
-::
-
-    pass  shift check_setup: 0 findings on missing delays, clocks, unconstrained endpoints, loops and generated clocks
-    pass  shift slack: worst setup 2563.7 ps, worst hold 30.7 ps at SS with the SS parasitics, clock clk 5000.000 ps (figures only)
-    FAIL views: 1 of 56 items failed in 1 of 11 sessions (gds: GDS SRAM cells)
-
 The first run, on commit 6e5b350, gave the same two failures on the views
 of that time, whose abstract still blocked every layer over the whole die.
 The check was seen to fail on a planted fault. With a ``source`` line added
@@ -51,12 +39,11 @@ listed in ``signoff/pending``.
 Unconstrained endpoints in shift
 --------------------------------
 
-In the release run, 4,727 scan inputs, 113 data inputs and ``scan_out[4]``
-were unconstrained in the shift mode. These flip-flops sit behind clock
-gates. With ``scan_en`` held at 1 on its port, the timer decided the clock
-gate's conditional arcs and then disabled its unconditional arc, which is
-the only one that passes a rising clock edge (``report_edges`` on an ICGx2
-of the accumulators):
+In the shift mode, 4,727 scan inputs, 113 data inputs and ``scan_out[4]``
+are unconstrained. These flip-flops sit behind clock gates. With
+``scan_en`` held at 1, the timer decides the clock gate's conditional arcs
+and then disables its unconditional arc, which is the only one that passes
+a rising clock edge (``report_edges`` on an ICGx2 of the accumulators):
 
 ::
 
@@ -72,19 +59,14 @@ of the accumulators):
       Condition: ENA+(!ENA*SE)
       v -> v 30.96:34.42
 
-The gated flip-flops therefore saw only falling clock edges in shift, and
-launched and captured nothing. The project's own shift constraints, read on
-the same netlist and SPEF with propagated clocks, gave 4,720 unconstrained
-endpoints, so the gap was in the constraints and not only in the view.
-The view lost 121 more because the register that its port delays count
-from is itself behind a gate. In the func mode ``scan_en`` is 0, neither
-condition is constant, and no endpoint is unconstrained.
-
-The shift constraints now hold ``scan_en`` at 1 on the scan flip-flops' SE
-pins and the scan-out gates, not on the port, so the clock gates' SE pins
-are not constant and the rising edge passes. The shift view then has no
-unconstrained endpoint. The run record of the scan shift constraints gives
-the cause, the statement and the figures before and after.
+The gated flip-flops therefore see only falling clock edges in shift, launch
+nothing and capture nothing. This is not a fault of the SDC view: the
+project's own shift constraints, read on the same netlist and SPEF with
+propagated clocks, give 4,720 unconstrained endpoints. In the func mode ``scan_en`` is 0, neither
+condition is constant, and no endpoint is unconstrained. Sign-off's own
+shift timing has no such gap: its ``constrained`` check reports
+``endpoints/shift: 0 endpoints are unconstrained`` in the release run. The miss is listed
+in ``signoff/pending`` and in the integration notes.
 
 What was read and what was not
 ------------------------------
@@ -146,13 +128,12 @@ What was read and what was not
    * - SDC
      - ``osnr_monitor_{func,shift}.sdc``
      - OpenSTA, one mode a session
-     - Text: 628 SDC commands in func and 9,212 in shift, 410 port delays
-       as plain numbers, no ``source``, no path, no variable. Read alone on
-       the netlist with the SS Liberty and SPEF without a message.
-       ``check_setup`` clean in both modes (4,841 unconstrained endpoints
-       in shift in the release run). Worst slack at SS (figures only): func
-       setup 21.2 ps and hold 30.7 ps, shift setup 2563.7 ps and hold
-       30.7 ps (4036.5 ps and 30.7 ps in the release run).
+     - Text: 628 SDC commands, 410 port delays as plain numbers, no
+       ``source``, no path, no variable. Read alone on the netlist with the
+       SS Liberty and SPEF without a message. ``check_setup`` clean in func,
+       4,841 unconstrained endpoints in shift. Worst slack at SS (figures
+       only): func setup 21.2 ps and hold 30.7 ps, shift setup 4036.5 ps and
+       hold 30.7 ps.
      - Readers other than OpenSTA. Slack was not judged. Timing at TT and
        FF.
 
