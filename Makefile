@@ -10,6 +10,9 @@ CTS_DEF := $(DEF_DIR)/4_cts.def
 ROUTED_DEF := $(DEF_DIR)/6_final.def
 -include checks/checks.mk
 
+# the ECO's patched copy of the sources
+-include eco/eco.mk
+
 .DEFAULT_GOAL := all
 .PHONY: all synth synth-units floorplan place picture cts clock-report route final gds views clean
 
