@@ -173,16 +173,19 @@ Address      Name             Acc.  Fields                                Reset
 0x04         STATUS           RO    [15:0] complete blocks,               0
                                     [30:16] dropped blocks, [31] busy
 0x05         ID               RO    [3:0] inst_id, [15:8] C               straps, C
+0x06         THRESHOLD        RW    [23:0] alarm threshold, U12.12        0
 0x08         MEM_ADDR         RW    [7:0] word, [10:8] memory,            0
                                     [31] ready (read only)
 0x09         MEM_DATA0        RO    [31:0] bits 31:0 of the word          0
 0x0A         MEM_DATA1        RO    [31:0] bits 63:32 of the word         0
+0x0C         ALARM0           W1C   [31:0] alarms of channels 31:0        0
+0x0D         ALARM1           W1C   [C-33:0] alarms of channels C-1:32    0
 0x40 + ch    FACTOR[ch]       RW    [15:0] F of channel ch, U2.14         0x4000 (1.0)
 0x80 + ch    OSNR[ch]         RO    [23:0] OSNR of channel ch, U12.12     0
 ===========  ===============  ====  ====================================  =========================
 
-Bits not listed read 0 and are ignored on write. MASK bits of channels that do
-not exist read 0.
+Bits not listed read 0 and are ignored on write. MASK and ALARM bits of
+channels that do not exist read 0.
 
 CTRL.enable
   While it is 0 the lanes ignore pilots, every open block is closed without
@@ -235,6 +238,22 @@ OSNR[ch]
   Written by the estimator once per complete block for each enabled channel.
   A packet read whose data word enters stage 2 at the edge at which the
   estimator writes the register returns the old value.
+
+THRESHOLD
+  The level below which a result raises its channel's alarm, in the format of
+  OSNR[ch]. Each result is compared with the value that THRESHOLD held just
+  before the edge at which the estimator writes it, so a THRESHOLD write that
+  takes effect at that edge applies from the next result on. A threshold of 0
+  raises no alarm.
+
+ALARM0, ALARM1
+  One bit per channel flags a result below THRESHOLD, so that a degraded
+  channel is found without reading every OSNR register. Bit ch is set at the
+  edge at which the estimator writes OSNR[ch] with a value strictly below
+  THRESHOLD. It stays set until a packet writes 1 to it (write one to clear),
+  and writing 0 leaves it as it is. When a set and a clear of the same bit take
+  effect at the same edge, the bit ends set, so no alarm is lost. CTRL.enable
+  and MASK leave the alarms as they are, and a reset clears them.
 
 Memories seen through MEM_ADDR
 ------------------------------
