@@ -20,7 +20,7 @@ endef
 # synthesis runs in the copy, since the file list names its sources from the root
 $(eval $(call eco_stamp,synth,$(ECO_BUILD)/sources.md5 $(LAYOUT_SDC) tools/synth.tcl tools/flow.mk tools/eco.mk))
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-lint
 eco-synth: $(ECO_SYNTH_DIR)/synth.done
 
 $(ECO_SYNTH_DIR)/synth.done: $(ECO_STAMPS)/synth.md5 $(ECO_BUILD)/sources.done
@@ -34,6 +34,14 @@ $(ECO_SYNTH_DIR)/synth.done: $(ECO_STAMPS)/synth.md5 $(ECO_BUILD)/sources.done
 	rm -rf $(ECO_SYNTH_DIR)/stages && mv $(ECO_SYNTH_DIR)/new/stages $(ECO_SYNTH_DIR)/stages
 	mv $(ECO_SYNTH_DIR)/new/osnr_monitor.v $(ECO_NETLIST)
 	touch $@
+
+# every warning of -Wall in the RTL fails. The kit's cell model is read for
+# the clock gate only, so its own warnings and the timescale that it brings
+# are switched off.
+eco-lint: $(ECO_BUILD)/sources.done
+	printf '`verilator_config\nlint_off -file "%s"\n' $(BENCH_CELL_MODELS) > $(ECO_BUILD)/lint.vlt
+	cd $(ECO_SOURCES) && $(VERILATOR) --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --assert --timing \
+	  --top-module osnr_monitor $(abspath $(ECO_BUILD)/lint.vlt) -f rtl/files.f -f models/files.f $(BENCH_CELL_MODELS)
 
 # equivalence of the ECO's netlists with the patched RTL, as equiv.mk does for
 # the release: the reference from the patched copy, the ECO synthesis run's
