@@ -1,0 +1,125 @@
+Alarm ECO
+=========
+
+The alarm ECO adds a per-channel OSNR alarm to the released block. A 24-bit
+THRESHOLD register at 0x06 and 40 write-one-to-clear ALARM bits at 0x0C and
+0x0D are added to the packet port's register file, and an alarm bit is set
+when the estimator writes a result below THRESHOLD. No port changes. The
+RTL change is the patch ``eco/01-rtl-alarm.patch``, and the interface notes
+describe the registers.
+
+The released RTL, constraints and flow scripts stay as they are, so that
+``make`` still rebuilds the released database. The ECO works on a copy of
+that database and writes its own.
+
+Build
+-----
+
+==========================  ====================================================
+Target                      Result
+==========================  ====================================================
+``make eco-sources``        the sources with every patch of ``eco/`` applied, in
+                            ``build/eco/src``
+``make eco-synth``          the ECO netlist, from the patched sources with the
+                            release's synthesis script and options
+``make eco``                the ECO's routed database, DEF, netlist and GDS in
+                            ``build/eco/flow/results/asap7/osnr_monitor/base``
+``make equiv-eco-final``    equivalence of the ECO's routed netlist with the
+                            patched RTL
+``make eco-frozen-except``  the removed gates under ``[frozen]`` of the sign-off
+                            configuration, from the cone report
+==========================  ====================================================
+
+The sign-off configuration of the ECO is ``signoff/osnr_monitor_alarm.toml``,
+with the same limits as the release.
+
+Steps
+-----
+
+Each step runs in a session of its own and leaves a database in
+``build/eco/db``. A step is redone when the content of its inputs changes.
+
+======  =======================  ================================================
+Step    Script                   What it does
+======  =======================  ================================================
+carry   ``cone_patch.py``,       copies the fan-in cones of the changed registers
+        ``cone_carry.tcl``       from the ECO netlist, reusing nets of the same
+                                 structure, and removes the gates left without
+                                 loads
+clock   ``clock_hookup.tcl``     puts each new flip-flop on a free clock leaf
+place   ``place_new.tcl``        places the new gates in free rows, start cells
+                                 locked
+scan    ``scan_insert.tcl``      inserts the new flip-flops into the chains
+groute  ``global_route.tcl``     removes the wires of the touched nets and routes
+                                 them globally
+repair  ``repair.tcl``           repairs hold at FF and setup at SS, start cells
+                                 held
+route   ``detailed_route.tcl``   routes the touched nets in detail
+fill    ``fill.tcl``             places fillers and decaps as the release does,
+                                 then the flow's final stage and stream-out
+======  =======================  ================================================
+
+Registers keep their names through synthesis, so a register of the ECO
+netlist is found in the database by name. Gate and net names do not match.
+A changed endpoint (register, SRAM or clock gate input) is one whose values
+under a shared set of random patterns differ from the database's, or one that
+reads a new register. Its cone is built from the ECO netlist down to nets
+whose structure the database already has.
+
+Clocking of the new flip-flops
+------------------------------
+
+A flip-flop behind a clock gate would miss every write whose enable the gate
+does not see, so every new flip-flop is clocked from a leaf buffer that the
+clock port reaches through buffers alone. The release has 106 such leaves,
+each driving 25 to 42 flip-flops (median 37). A leaf takes at most two new
+flip-flops and never more than 42 sinks, so its load grows by at most two
+flip-flop clock pins, which is within the spread of the leaves that the
+release already signed off. The new flip-flop is moved into the extent of its
+leaf's sinks before placement, and no clock tree cell moves.
+
+Scan
+----
+
+The 64 new flip-flops are SDFHx1 scan flip-flops like the rest. With 8,641
+flip-flops the eight chains hold 7 x 1,080 and 1 x 1,081, the longest chain
+of the release taking one more. Each new flip-flop is inserted at the link of
+a chain that adds the least wire, cheapest first, until every chain has its
+share. The chains invert at each flip-flop, and the scan shift simulation
+measures each chain's length and inversion.
+
+Plan
+----
+
+These figures were set before the recorded run (run record of the alarm ECO)
+and are the goals of the sign-off configuration. The cone figures come from
+the cone report of the edits, which depends only on the ECO netlist and the
+released database.
+
+=============================  ===========  ============================================
+Figure                         Expected     Basis
+=============================  ===========  ============================================
+new flip-flops                 64           24 THRESHOLD and 40 ALARM bits
+gates added by the cone edits  1,245        cone report
+gates removed                  1,002        cone report; the replaced read mux and its
+                                            decode
+buffers added by the repair    at most 300  a trial run on the same inputs needed 170
+                                            setup buffers and no hold buffer
+cells added                    at most      1,245 + 64 + 300
+                               1,609
+cells moved, cells resized     0            start cells are locked and held
+nets rerouted                  at most      3,331 nets touched by the edits, two for
+                               5,500        each repair buffer (600) and a third of the
+                                            touched nets moved by the router (1,110)
+clock leaves used              at least 32  two new flip-flops a leaf at most
+chain lengths                  7 x 1,080,   8,641 flip-flops in eight chains
+                               1 x 1,081
+hold at FF, setup at SS        at least 0   repair margins of 5 ps (hold) and 10 ps
+                                            (setup) on the router's timing
+=============================  ===========  ============================================
+
+The repair margins are set against the release, whose worst hold at FF was
+9.8 ps on the router's timing of extracted wires and 9.7 ps at sign-off. A
+hold margin of 5 ps leaves every release endpoint alone, and a setup margin
+of 10 ps lies below the release's worst setup slack on the same timing
+(15.0 ps), so that only the new paths are repaired.
