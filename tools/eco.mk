@@ -195,3 +195,8 @@ eco: $(ECO_RESULTS)/6_final.gds
 # after the cones are carried and the chains take the new flip-flops, and the final netlist
 $(eval $(call eco_equiv_job,scan,$(ECO_DB)/4_scan.odb))
 $(eval $(call eco_equiv_job,final,$(ECO_RESULTS)/6_final.odb))
+
+# the gates that the cone edits removed, listed under [frozen] of the ECO's sign-off configuration
+.PHONY: eco-frozen-except
+eco-frozen-except: $(ECO_DB)/1_carry.odb
+	python3 eco/frozen_except.py $(ECO_WORK)/cone_report.txt signoff/osnr_monitor_alarm.toml
