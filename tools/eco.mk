@@ -23,6 +23,9 @@ $(eval $(call eco_stamp,synth,$(ECO_BUILD)/sources.md5 $(LAYOUT_SDC) tools/synth
 .PHONY: eco-synth eco-lint
 eco-synth: $(ECO_SYNTH_DIR)/synth.done
 
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.done
+	@true
+
 $(ECO_SYNTH_DIR)/synth.done: $(ECO_STAMPS)/synth.md5 $(ECO_BUILD)/sources.done
 	@rm -rf $(ECO_SYNTH_DIR)/new && mkdir -p $(ECO_SYNTH_DIR)/new
 	cd $(ECO_SOURCES) && SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
