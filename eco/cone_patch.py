@@ -491,10 +491,20 @@ def main():
         print(f"removed {inst} {start.insts[inst][0]}", file=report)
     report.close()
 
+    # the database escapes the brackets of a register's name as its Verilog
+    # reader does; a new register named otherwise loses its parasitics when a
+    # SPEF is read back
+    def database_name(name):
+        if name in start.exact:
+            return start.exact[name]
+        if name in new_registers:
+            return name.replace("[", "\\[").replace("]", "\\]")
+        return name
+
     with open(args.edits, "w") as handle:
         for edit in edits:
-            if edit[0] in ("connect", "disconnect", "remove"):
-                edit = (edit[0], start.exact.get(edit[1], edit[1])) + tuple(edit[2:])
+            if edit[0] in ("register", "connect", "disconnect", "remove", "place"):
+                edit = (edit[0], database_name(edit[1])) + tuple(edit[2:])
             print("\t".join(str(field) for field in edit), file=handle)
 
 

@@ -9,6 +9,7 @@ foreach library $::env(ECO_FAST_LIBS) {
 }
 read_db $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
+set_dont_use $::env(ECO_DONT_USE)
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
