@@ -18,7 +18,7 @@ $(ECO_STAMPS)/$(1).md5: $(2) FORCE
 endef
 
 # synthesis runs in the copy, since the file list names its sources from the root
-$(eval $(call eco_stamp,synth,$(ECO_BUILD)/sources.md5 $(LAYOUT_SDC) tools/synth.tcl tools/flow.mk tools/eco.mk))
+$(eval $(call eco_stamp,synth,$(ECO_BUILD)/sources.md5 $(LAYOUT_SDC) tools/synth.tcl tools/flow.mk))
 
 .PHONY: eco-synth eco-lint
 eco-synth: $(ECO_SYNTH_DIR)/synth.done
@@ -103,7 +103,7 @@ ECO_FUNCTION_LIBS := $(foreach group,AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_
 ECO_ROUTING_ENV = ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) \
   ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT)
 ECO_TIMING_ENV = ECO_SLOW_LIBS="$(call view_libs,SS)" ECO_FAST_LIBS="$(call view_libs,FF)" \
-  ECO_SDC=constraints/layout.sdc ECO_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  ECO_DONT_USE="$(PLATFORM_DONT_USE) DFFHQx4*" ECO_SDC=constraints/layout.sdc ECO_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
   ECO_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # a session's log is shown in part when it fails
@@ -120,7 +120,8 @@ $(eval $(call eco_stamp,scan,$(ECO_STAMPS)/place.md5 eco/scan_insert.tcl))
 $(eval $(call eco_stamp,groute,$(ECO_STAMPS)/scan.md5 eco/global_route.tcl eco/layout_diff.py eco/settings.mk))
 $(eval $(call eco_stamp,repair,$(ECO_STAMPS)/groute.md5 eco/repair.tcl eco/start_cells.tcl eco/settings.mk $(LAYOUT_SDC)))
 $(eval $(call eco_stamp,route,$(ECO_STAMPS)/repair.md5 eco/detailed_route.tcl))
-$(eval $(call eco_stamp,fill,$(ECO_STAMPS)/route.md5 eco/fill.tcl tools/flow.mk))
+$(eval $(call eco_stamp,link_hold,$(ECO_STAMPS)/route.md5 eco/link_hold.tcl eco/start_cells.tcl eco/settings.mk))
+$(eval $(call eco_stamp,fill,$(ECO_STAMPS)/link_hold.md5 eco/fill.tcl tools/flow.mk))
 
 # the start database's netlist, and the edits that carry the changed cones
 $(ECO_DB)/1_carry.odb: $(ECO_STAMPS)/carry.md5 $(ECO_SYNTH_DIR)/synth.done
@@ -170,6 +171,13 @@ $(ECO_DB)/7_route.odb: $(ECO_STAMPS)/route.md5 $(ECO_DB)/6_repair.odb
 	  ECO_DRC_REPORT=$(ECO_WORK)/route_drc.rpt ECO_ODB=$@,eco/detailed_route.tcl,7_route)
 	grep -E "^detailed route|Number of violations" $(ECO_LOGS)/7_route.log | tail -2
 
+# a delay buffer on each new chain link that misses the release's hold after routing
+$(ECO_DB)/8_link_hold.odb: $(ECO_STAMPS)/link_hold.md5 $(ECO_DB)/7_route.odb
+	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/7_route.odb $(ECO_TIMING_ENV) $(ECO_ROUTING_ENV) ECO_WORK=$(ECO_WORK) \
+	  ECO_EDITS=$(ECO_WORK)/edits.tsv ECO_START_DUMP=$(ECO_WORK)/start.dump ECO_LINK_HOLD_MARGIN=$(ECO_LINK_HOLD_MARGIN) \
+	  ECO_LINK_DELAY_CELL=$(ECO_LINK_DELAY_CELL) ECO_DRC_REPORT=$(ECO_WORK)/link_hold_drc.rpt ECO_ODB=$@,eco/link_hold.tcl,8_link_hold)
+	grep -E "^(before|after|link hold):|Number of violations|^worst slack" $(ECO_LOGS)/8_link_hold.log | tail -7
+
 # fillers as in the release, then the flow's final stage and stream-out in a
 # flow folder of the ECO's own
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -181,16 +189,16 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(PLATFORM_DONT_USE) DFFHQx4*"
 ECO_FILL_CELLS = $(shell $(ECO_FLOW_MAKE) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/fill.md5 $(ECO_DB)/7_route.odb
+$(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/fill.md5 $(ECO_DB)/8_link_hold.odb
 	@mkdir -p $(ECO_RESULTS)
-	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/7_route.odb ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  ECO_ODB=$(ECO_DB)/8_fill.odb,eco/fill.tcl,8_fill)
-	cp $(ECO_DB)/8_fill.odb $(ECO_RESULTS)/6_1_fill.odb
+	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/8_link_hold.odb ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_ODB=$(ECO_DB)/9_fill.odb,eco/fill.tcl,9_fill)
+	cp $(ECO_DB)/9_fill.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_FLOW_MAKE) do-6_report > $(ECO_LOGS)/9_final.log 2>&1 || (tail -20 $(ECO_LOGS)/9_final.log; exit 1)
+	$(ECO_FLOW_MAKE) do-6_report > $(ECO_LOGS)/10_final.log 2>&1 || (tail -20 $(ECO_LOGS)/10_final.log; exit 1)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(ECO_FLOW_MAKE) do-gds > $(ECO_LOGS)/10_gds.log 2>&1 || (tail -20 $(ECO_LOGS)/10_gds.log; exit 1)
+	$(ECO_FLOW_MAKE) do-gds > $(ECO_LOGS)/11_gds.log 2>&1 || (tail -20 $(ECO_LOGS)/11_gds.log; exit 1)
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
@@ -203,3 +211,34 @@ $(eval $(call eco_equiv_job,final,$(ECO_RESULTS)/6_final.odb))
 .PHONY: eco-frozen-except
 eco-frozen-except: $(ECO_DB)/1_carry.odb
 	python3 eco/frozen_except.py $(ECO_WORK)/cone_report.txt signoff/osnr_monitor_alarm.toml
+
+# the ECO's hand-off views, made as the release's are, from the ECO's final database
+ECO_VIEW_DIR := $(ECO_BUILD)/views
+ECO_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/osnr_monitor_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(ECO_VIEW_DIR)/osnr_monitor_$(mode).sdc) \
+  $(ECO_VIEW_DIR)/osnr_monitor.lef $(ECO_VIEW_DIR)/osnr_monitor.gds
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEW_DIR)/osnr_monitor_%.lib: $(ECO_RESULTS)/6_final.odb flow/scripts/views.tcl $(VIEW_SDC_DIR)/func.sdc
+	@mkdir -p $(ECO_VIEW_DIR)
+	VIEW_CORNER=$* VIEW_DIR=$(ECO_VIEW_DIR) VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(call view_libs,$*)" \
+	VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc \
+	VIEW_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	$(ECO_LAYPNR) flow/scripts/views.tcl > $(ECO_VIEW_DIR)/views_$*.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/views_$*.log; exit 1)
+	grep "^worst slack" $(ECO_VIEW_DIR)/views_$*.log
+
+$(ECO_VIEW_DIR)/osnr_monitor.lef: $(ECO_VIEW_DIR)/osnr_monitor_SS.lib flow/scripts/abstract_obs.py
+	python3 flow/scripts/abstract_obs.py $(ECO_VIEW_DIR)/abstract/blanket.lef $(ECO_VIEW_DIR)/abstract/detail.lef \
+	  $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $@
+
+$(ECO_VIEW_DIR)/osnr_monitor.gds: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_VIEW_DIR)
+	cp $< $@
+
+$(ECO_VIEW_DIR)/osnr_monitor_%.sdc: $(ECO_RESULTS)/6_final.odb flow/scripts/view_sdc.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(ECO_VIEW_DIR)
+	VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(call view_libs,SS)" VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
+	VIEW_MODE_SDC=constraints/$*.sdc VIEW_SDC_OUT=$@ \
+	$(ECO_LAYPNR) flow/scripts/view_sdc.tcl > $(ECO_VIEW_DIR)/sdc_$*.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/sdc_$*.log; exit 1)
