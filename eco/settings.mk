@@ -17,5 +17,5 @@ ECO_SETUP_MARGIN = 10
 
 # after routing, a link of the chains that a new flip-flop starts or ends gets
 # a delay buffer where its hold at FF is under the release's worst (9.7 ps)
-ECO_LINK_HOLD_MARGIN = 20
+ECO_LINK_HOLD_MARGIN = 10
 ECO_LINK_DELAY_CELL = BUFx2_ASAP7_75t_R
