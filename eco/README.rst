@@ -55,6 +55,9 @@ groute  ``global_route.tcl``     removes the wires of the touched nets and route
 repair  ``repair.tcl``           repairs hold at FF and setup at SS, start cells
                                  held
 route   ``detailed_route.tcl``   routes the touched nets in detail
+hold    ``link_hold.tcl``        times the routed wires and puts a delay buffer
+                                 ahead of each chain link of a new flip-flop
+                                 whose hold at FF is under 10 ps
 fill    ``fill.tcl``             places fillers and decaps as the release does,
                                  then the flow's final stage and stream-out
 ======  =======================  ================================================

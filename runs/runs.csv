@@ -33,3 +33,4 @@ signoff_release_2,2ec7c0f,final,29.5,0.0,5.4,,0,8858,SIGNOFF PASS under the rele
 signoff_full_6,ce96fcb,final,28.2,0.0,9.7,,0,8829,SIGNOFF PASS; three scan delay buffers; IR drop VDD 1.40% and VSS 1.33% at the worst bump alignments; skew 15.7 ps; faults 10 of 10; own checks 10 of 10
 signoff_release_3,ce96fcb,final,28.2,0.0,9.7,,0,8829,SIGNOFF PASS under the release bars; 30 passed; record 16 of 16
 release_1_0,6290aa8,final,28.2,0.0,9.7,,0,8829,make signoff on a clean checkout; SIGNOFF PASS under the release bars; 29 passed (lock not applicable); faults 12 of 12; record 16 of 16; own checks 9 of 11 (Liberty clock pulse width and two view gaps listed)
+eco_alarm,b1a07d2,final,27.9,0.0,8.8,2,0,8957,alarm ECO on the release layout; sign-off frozen and timing and layout and power groups passed and the six ECO goals held; function checks not run; 1465 cells added and 1002 removed; 4708 nets rerouted; area from the flow's report (release 8892)

@@ -1,0 +1,178 @@
+Alarm ECO on the released layout
+================================
+
+The alarm ECO (THRESHOLD at 0x06, ALARM0 and ALARM1 at 0x0C and 0x0D) was
+built with ``make eco`` on the release's routed database, the layout of
+commit ce96fcb, whose final DEF was copied in unchanged. The plan's figures
+were committed first (ECO plan in ``eco/README.rst``, commit 742f135). The
+run recorded here is that of commit b1a07d2, on 4 threads. ``make eco``
+from an empty ``build/eco``, sources and synthesis included, took 52 s, and
+a second run from empty gave the same DEF and netlist byte for byte.
+
+What was run
+------------
+
+::
+
+    make eco ECO_THREADS=4
+    make equiv-eco-final ECO_THREADS=4
+    make check-scan SCAN_NETLIST=build/eco/flow/results/asap7/osnr_monitor/base/6_final.v CHECK_OUT=build/eco/checks
+    make equiv-final NUM_CORES=4
+    make eco-frozen-except
+    signoff run signoff/osnr_monitor_alarm.toml --only frozen,goals,parasitics,slack,electrical,clocks --out build/signoff/eco_slack -j 4
+    make eco-views ECO_THREADS=4
+    signoff run signoff/osnr_monitor_alarm.toml --only placement,macros,grid,routing,antenna,size,equiv,structure,crossings,corners,sdc,constrained,exceptions,drc,lvs --out build/signoff/eco_layout -j 4
+    signoff run signoff/osnr_monitor_alarm.toml --only power,ir --out build/signoff/eco_power -j 4
+
+Every check of these sign-off runs passed but antenna, which the kit does
+not judge, and goals (see below). DRC ran on 38 of the die's 190 windows and
+left 36,581 markers in the 15 rules that stock blocks break unjudged, against
+34,987 for the release. Power on the workload run is 46.1 mW (release 46.0)
+and the IR drop 1.40% on VDD and 1.33% on VSS, as in the release, both
+estimates because the SRAMs are black boxes.
+
+The release was also rebuilt from a clean export of commit b1a07d2 with
+``make final NUM_CORES=4`` in an empty build folder. Its routed DEF, its
+routed netlist and the synthesis netlist were byte for byte those of the
+release.
+
+Plan and result
+---------------
+
+The cone edits added 1,245 gates and 64 flip-flops and removed 1,002 gates,
+as the plan expected. They rebuilt 96 endpoints: the 64 new flip-flops and
+the 32 bits of ``u_cfg.stage2_data``, whose read multiplexer now reads the
+new registers. Setup repair added 156 buffers and sized 83 of the new cells.
+
+======================  ================  =========
+Figure                  Plan              Sign-off
+======================  ================  =========
+cells added             at most 1,609     1,465
+cells removed           1,002             1,002
+cells moved             0                 0
+cells resized           0                 0
+nets rerouted           at most 5,500     4,708
+repair buffers          at most 300       156
+======================  ================  =========
+
+The 64 new flip-flops hang on 33 free leaves: 31 leaves take two
+(``clkbuf_leaf_79`` to ``clkbuf_leaf_137`` of the tap tree) and
+``clkbuf_leaf_77`` and ``clkbuf_leaf_118`` take one. Those leaves drove 33
+to 41 flip-flops before, and none drives more than 42 now. Each new
+flip-flop moved 13 um on average (33 um at most) into its leaf's extent. The
+eight chains hold 7 x 1,080 and 1 x 1,081 flip-flops, and the scan shift
+simulation passed on the ECO's routed netlist:
+
+::
+
+    chain 7: 1081 flip-flops, inverting, 3527 bits shifted through
+    PASS osnr_scan_tb: 0 of 8 chains broken, seed 1
+
+Timing
+------
+
+The router's timing reads guides for the touched nets and extracted wires
+for the rest. On the release's own layout it gave +15.0 ps of setup and
++9.8 ps of hold, against sign-off's +28.2 and +9.7 ps.
+
+=====================================  ==========  ===============  ==============
+Figure                                 Release     ECO, before      ECO, final
+                                                   repair
+=====================================  ==========  ===============  ==============
+setup, router's timing                 +15.0 ps    -331.9 ps        +15.0 ps
+TNS, router's timing                   0           -5,267.7 ps      0
+hold, router's timing                  +9.8 ps     +8.5 ps          +9.1 ps
+setup at SS, sign-off                  +28.2 ps                     +27.9 ps
+hold at FF, sign-off                   +9.7 ps                      +8.8 ps
+clock skew, sign-off                   15.7 ps                      16.5 ps
+clock latency at SS, sign-off                                       225.8 ps
+port skew at SS, sign-off              5.0 ps                       5.0 ps
+=====================================  ==========  ===============  ==============
+
+Before repair 50 endpoints missed setup, the worst of them bits of
+``stage2_data`` behind the rebuilt read multiplexer. No hold repair was needed at the 5 ps margin.
+The worst hold at FF is now an old chain link whose leaves changed load:
+
+::
+
+    slack hold/func/FF pass 0.008789 ns (at least 0), u_chan.g_chan[1].result[4]$_SDFF_PP0_/QN to u_cfg.chan_mask[35]$_SDFFE_PP1P_/SI
+
+The worst new chain link reads +12.4 ps at FF in sign-off and +12.6 ps on
+the router's timing, so the link hold step padded none.
+
+Equivalence
+-----------
+
+``make equiv-eco-final`` proved the ECO's routed netlist equal to the
+patched RTL:
+
+::
+
+    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free (not paired one to one),
+    assuming inputs held at constants: scan_en=0; ... instances dropped: 0 in the golden, 45561 in the candidate
+    equiv-eco-final: exit 0 after 14 s
+
+Sign-off's own equiv check compared the ECO's routed netlist with the ECO
+netlist and passed, 6 of 6 items. The release's ``make equiv-final`` still
+passed (exit 0 after 13 s).
+
+Failures on the way
+-------------------
+
+The first cone edits reused database nets whose values under the random
+patterns matched those of the ECO netlist. The placed layout then failed
+equivalence:
+
+::
+
+    Found difference for PO: cfg_out_data[19] (index 0)
+    Verdict: NOT-EQUIVALENT (exit 1)
+
+A combinational comparison of every register input, with registers paired
+by name, showed that ``threshold[1]``, ``[3]`` and ``[10]`` were not
+written at address 0x06. Their write decode had taken database nets whose
+patterns alone matched, and the difference lay on too few patterns to
+show. Nets are now reused only where their structure
+matches. The check was seen to fail on a bad input.
+
+The new gates were first placed at the mean of their neighbours. The copied
+multiplexer then filled every site around the packet registers, and
+detailed routing stopped with 7,387 violations after eight rounds (DRT-9910).
+The placer now spreads the new gates over the free rows with the start cells
+and the new flip-flops held, and detailed routing ended with none.
+
+A hold repair at the flow's 10 ps margin padded 918 release endpoints that
+met hold by less (RSZ-9495), and one of its buffers cost
+``cfg_out_data[18]`` 30 ps of setup. The repair now mends missed ends only,
+at 5 ps.
+
+The new registers were first created with plain brackets in their names,
+where the database escapes them. Sign-off then found no parasitics for
+their nets (STA-1648) and read the new chain links at +6.4 ps of hold.
+Four links were padded on that reading before the cause was found. The
+names now follow the database, the parasitics check passes (0 of 34,594
+nets without parasitics) and the padding is gone.
+
+The repair session first ran without the flow's don't-use list and put in
+78 HB1xp67 cells. It now takes the same list as the flow.
+
+Not run or open
+---------------
+
+- The function checks (design, bench, coverage, mutants, gatesim, rtl) and
+  the faults were not run on this configuration. ``design`` still names the
+  released sources, so the rtl check would compare with the frozen RTL. The
+  configuration's function parts belong with the ECO's bench.
+- The ECO adds 65 um2 of cell area (8,892 to 8,957 um2 in the flow's
+  report).
+- The goals of the locked limits that the bench and layout checks measure
+  (pilots per kilocycle, pass-through, die area) were not measured in these
+  partial runs and show as errors of the goals check.
+- ``make eco-views`` wrote the ECO's netlist, LEF, GDS, SPEF, Liberty at
+  SS, TT and FF and the SDC of each mode in ``build/eco/views`` (16 s). None
+  of the release's own checks of the views (``check-views``,
+  ``check-liberty``, ``check-abutment``, ``check-pins``) was run on them.
+- A changed endpoint that reads no new register is found by random
+  patterns alone. A change behind a rare decode would then not be carried,
+  and only the equivalence check would show it.
+- Hold at FF fell from +9.7 to +8.8 ps, on a chain link of the release.
