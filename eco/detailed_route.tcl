@@ -22,7 +22,10 @@ foreach net [$block getNets] {
 }
 puts "detailed route: $unrouted nets without wires"
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
-detailed_route -check_only -output_drc $::env(ECO_DRC_REPORT)
+set violations [regexp -all -line {^violation type} [read [open $::env(ECO_DRC_REPORT)]]]
+if {$violations} {
+  error "detailed route left $violations violations, see $::env(ECO_DRC_REPORT)"
+}
 
 set open {}
 foreach net [$block getNets] {

@@ -91,6 +91,10 @@ foreach name $changed {
 global_route -end_incremental
 puts "link hold: [llength $padded] links padded, [llength $changed] nets changed: $padded"
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+set violations [regexp -all -line {^violation type} [read [open $::env(ECO_DRC_REPORT)]]]
+if {$violations} {
+  error "detailed route left $violations violations, see $::env(ECO_DRC_REPORT)"
+}
 
 time_routed
 report_links $links "after"

@@ -21,10 +21,11 @@ set_global_routing_layer_adjustment $::env(ECO_SIGNAL_LAYERS) $::env(ECO_LAYER_A
 define_process_corner -ext_model_index 0 X
 
 # guides price every net, then the extracted wires replace them where wires
-# are left; the new cells' pins still touch some old wires, so faults only warn
+# are left. Until detailed routing the new cells' pins touch some old wires,
+# and the extraction is told to accept that.
 proc time_design {block} {
   estimate_parasitics -global_routing
-  extract_parasitics -allow_connection_faults -ext_model_file $::env(ECO_RC_RULES)
+  extract_parasitics {*}$::env(ECO_EXTRACT_OPTIONS) -ext_model_file $::env(ECO_RC_RULES)
   write_spef $::env(ECO_WORK)/repair_all.spef
   set dropped [drop_unrouted $::env(ECO_WORK)/repair_all.spef $::env(ECO_WORK)/repair_routed.spef]
   read_spef $::env(ECO_WORK)/repair_routed.spef
@@ -52,8 +53,8 @@ foreach inst $locked {
   $inst setDoNotTouch 1
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_SETUP_OPTIONS)
 detailed_placement
 foreach inst $locked {
   $inst setDoNotTouch 0

@@ -104,13 +104,9 @@ Equivalence
 -----------
 
 ``make equiv-eco-final`` proved the ECO's routed netlist equal to the
-patched RTL:
-
-::
-
-    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free (not paired one to one),
-    assuming inputs held at constants: scan_en=0; ... instances dropped: 0 in the golden, 45561 in the candidate
-    equiv-eco-final: exit 0 after 14 s
+patched RTL (exit 0 after 14 s), with ``scan_en`` held at 0 and the scan
+outputs taken off both sides, as for the release. The 45,561 tap, fill and
+decap cells, which have no logic pin, were left out of the comparison.
 
 Sign-off's own equiv check compared the ECO's routed netlist with the ECO
 netlist and passed, 6 of 6 items. The release's ``make equiv-final`` still
@@ -121,15 +117,9 @@ Failures on the way
 
 The first cone edits reused database nets whose values under the random
 patterns matched those of the ECO netlist. The placed layout then failed
-equivalence:
-
-::
-
-    Found difference for PO: cfg_out_data[19] (index 0)
-    Verdict: NOT-EQUIVALENT (exit 1)
-
-A combinational comparison of every register input, with registers paired
-by name, showed that ``threshold[1]``, ``[3]`` and ``[10]`` were not
+equivalence (exit 1, not equivalent, first difference at the output
+``cfg_out_data[19]``). A combinational comparison of every register input with ABC's ``cec``,
+registers paired by name (a script that was not kept), showed that ``threshold[1]``, ``[3]`` and ``[10]`` were not
 written at address 0x06. Their write decode had taken database nets whose
 patterns alone matched, and the difference lay on too few patterns to
 show. Nets are now reused only where their structure
@@ -137,12 +127,12 @@ matches. The check was seen to fail on a bad input.
 
 The new gates were first placed at the mean of their neighbours. The copied
 multiplexer then filled every site around the packet registers, and
-detailed routing stopped with 7,387 violations after eight rounds (DRT-9910).
+detailed routing stopped with 7,387 violations after eight rounds.
 The placer now spreads the new gates over the free rows with the start cells
 and the new flip-flops held, and detailed routing ended with none.
 
-A hold repair at the flow's 10 ps margin padded 918 release endpoints that
-met hold by less (RSZ-9495), and one of its buffers cost
+A hold repair at the flow's 10 ps margin put 918 buffers on release
+endpoints that met hold by less than that, and one of them cost
 ``cfg_out_data[18]`` 30 ps of setup. The repair now mends missed ends only,
 at 5 ps.
 
