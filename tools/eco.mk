@@ -118,7 +118,7 @@ $(eval $(call eco_stamp,clock,$(ECO_STAMPS)/carry.md5 eco/clock_hookup.tcl eco/s
 $(eval $(call eco_stamp,place,$(ECO_STAMPS)/clock.md5 eco/place_new.tcl eco/start_cells.tcl eco/settings.mk))
 $(eval $(call eco_stamp,scan,$(ECO_STAMPS)/place.md5 eco/scan_insert.tcl))
 $(eval $(call eco_stamp,groute,$(ECO_STAMPS)/scan.md5 eco/global_route.tcl eco/layout_diff.py eco/settings.mk))
-$(eval $(call eco_stamp,repair,$(ECO_STAMPS)/groute.md5 eco/repair.tcl eco/start_cells.tcl eco/settings.mk $(LAYOUT_SDC)))
+$(eval $(call eco_stamp,repair,$(ECO_STAMPS)/groute.md5 eco/repair.tcl eco/start_cells.tcl eco/settings.mk tools/eco.mk $(LAYOUT_SDC)))
 $(eval $(call eco_stamp,route,$(ECO_STAMPS)/repair.md5 eco/detailed_route.tcl))
 $(eval $(call eco_stamp,link_hold,$(ECO_STAMPS)/route.md5 eco/link_hold.tcl eco/start_cells.tcl eco/settings.mk))
 $(eval $(call eco_stamp,fill,$(ECO_STAMPS)/link_hold.md5 eco/fill.tcl tools/flow.mk))
@@ -158,10 +158,18 @@ $(ECO_DB)/5_groute.odb: $(ECO_STAMPS)/groute.md5 $(ECO_DB)/4_scan.odb
 	  ECO_ODB=$@,eco/global_route.tcl,5_groute)
 	grep -E "GRT-0752|GRT-9010|^global route" $(ECO_LOGS)/5_groute.log
 
-# hold at FF and setup at SS on guides and extracted wires, start cells held
+# hold at FF and setup at SS on guides and extracted wires, start cells held.
+# laypnr's extraction refuses a layout whose new cells touch old wires unless
+# told otherwise; hold repair mends missed ends only, since padding the
+# release's narrow ends cost an output port 30 ps of setup; and no repair
+# moves cells, so that only the legaliser places the buffers
+ECO_EXTRACT_OPTIONS := -allow_connection_faults
+ECO_HOLD_OPTIONS := -hold_missed_only -skip_cell_moves
+ECO_SETUP_OPTIONS := -skip_cell_moves
 $(ECO_DB)/6_repair.odb: $(ECO_STAMPS)/repair.md5 $(ECO_DB)/5_groute.odb
 	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/5_groute.odb $(ECO_TIMING_ENV) $(ECO_ROUTING_ENV) ECO_WORK=$(ECO_WORK) \
 	  ECO_START_DUMP=$(ECO_WORK)/start.dump ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_EXTRACT_OPTIONS="$(ECO_EXTRACT_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" \
 	  ECO_ODB=$@,eco/repair.tcl,6_repair)
 	grep -E "^(before|after) repair|^worst slack|^tns|RSZ-00(32|40|51)|^repair:" $(ECO_LOGS)/6_repair.log
 
