@@ -7,7 +7,9 @@ commit ce96fcb, whose final DEF was copied in unchanged. The plan's figures
 were committed first (ECO plan in ``eco/README.rst``, commit 742f135). The
 run recorded here is that of commit b1a07d2, on 4 threads. ``make eco``
 from an empty ``build/eco``, sources and synthesis included, took 52 s, and
-a second run from empty gave the same DEF and netlist byte for byte.
+a second run from empty gave the same DEF and netlist byte for byte, as
+did commit 86aa068, which moved the router's own options into the make
+include.
 
 What was run
 ------------
