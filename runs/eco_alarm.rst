@@ -102,6 +102,32 @@ The worst hold at FF is now an old chain link whose leaves changed load:
 The worst new chain link reads +12.4 ps at FF in sign-off and +12.6 ps on
 the router's timing, so the link hold step padded none.
 
+The project's own checks
+------------------------
+
+The release's own checks were run on the ECO's routed DEF and netlist, with
+``PLACED_DEF``, ``ROUTED_DEF``, ``VIEWS`` and ``NETLIST`` pointed at the
+ECO's files and ``CHECK_OUT=build/eco/checks``. The benches are the
+release's.
+
+=============================  ======  ===================================================
+Check                          Result  Figures
+=============================  ======  ===================================================
+``check-scan``                 pass    8 chains shifted, 7 x 1,080 and 1 x 1,081
+``check-reset-netlist``        pass    control outputs known after reset, from X and from
+                                       a random start
+``check-pins``                 pass    35 of 35 packet pin pairs equal, edges clear
+``check-slvt``                 pass    SLVT 5.5% of 32,116 cells
+``check-layers``               pass    highest signal layer M6, 2,304 of 2,903 M7 tracks
+                                       free
+``check-clock-tree-routed``    pass    insertion 225.2 to 242.9 ps, skew 17.7 ps, 8,646
+                                       sinks (release 224.8 to 241.2 ps, 16.5 ps)
+``check-floorplan``            fail    16 of 17 items pass, chains and scan enables among
+                                       them; utilisation reads 55.7% against 52% within 2
+                                       points, as the release's routed DEF reads 55.3%,
+                                       since the item judges the placed layout
+=============================  ======  ===================================================
+
 Equivalence
 -----------
 
