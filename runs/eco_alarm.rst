@@ -3,7 +3,8 @@ Alarm ECO on the released layout
 
 The alarm ECO (THRESHOLD at 0x06, ALARM0 and ALARM1 at 0x0C and 0x0D) was
 built with ``make eco`` on the release's routed database, the layout of
-commit ce96fcb, whose final DEF was copied in unchanged. The plan's figures
+commit ce96fcb, whose flow results were copied into the build folder
+unchanged. The plan's figures
 were committed first (Alarm ECO, section Plan, in commit 742f135). The
 run recorded here is that of commit b1a07d2, on 4 threads. ``make eco``
 from an empty ``build/eco``, sources and synthesis included, took 52 s, and
