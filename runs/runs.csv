@@ -37,3 +37,4 @@ placement_units,2cb5486,place,,,,,,,make placement-units and make picture on the
 shift_constraints,ef3f9fc,final,28.2,0.0,9.7,,,,sign-off slack sdc constrained and exceptions only on the release layout; scan_en held at the scan flip-flops' SE pins in shift; shift setup at SS 2.567 ns (2.599 before); OpenSTA unconstrained endpoints in shift 4720 to 0 (constraints) and 4841 to 0 (view); check-views 55 of 56
 shift_constraints_whole,677a7bb,final,28.2,0.0,9.7,,0,,whole sign-off with --record on the first shift statement: SIGNOFF FAIL on electrical port_buffers (scan_en drives the eight scan-out ANDs unbuffered); statement reverted
 shift_logic_dc,677a7bb,final,28.2,0.0,9.7,,,,sign-off slack electrical constrained sdc exceptions clocks with scan_en held at the port and set_logic_dc on the 160 gate SE pins: constrained fails on those 160 pins; not used
+eco_alarm,b1a07d2,final,27.9,0.0,8.8,2,0,8957,alarm ECO on the release layout; sign-off frozen and timing and layout and power groups passed and the six ECO goals held; function checks not run; 1465 cells added and 1002 removed; 4708 nets rerouted; area from the flow's report (release 8892)
