@@ -14,8 +14,12 @@ CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 $(CHECK_OUT):
 	mkdir -p $@
 
+# every item, or only the group that FLOORPLAN_ITEMS names: floorplan (outline
+# to routing layers) or scan (flip-flops, chains and scan enable)
+FLOORPLAN_ITEMS ?=
+
 check-floorplan: | $(CHECK_OUT)
-	CHECK_DEF=$(PLACED_DEF) FLOW_SETTINGS="$(FLOW_SETTINGS)" CHAIN_REPORT=$(CHECK_OUT)/chains.txt \
+	CHECK_DEF=$(PLACED_DEF) $(if $(FLOORPLAN_ITEMS),CHECK_ITEMS="$(FLOORPLAN_ITEMS)" )FLOW_SETTINGS="$(FLOW_SETTINGS)" CHAIN_REPORT=$(CHECK_OUT)/chains.txt \
 	  $(CHECK_OPENROAD) checks/floorplan.tcl
 
 check-pins:

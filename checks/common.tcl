@@ -118,3 +118,29 @@ proc read_corner_libs {corner} {
     read_liberty [need_file $lib_dir/$macro.lib]
   }
 }
+
+# one-input, one-output cells: buffers and inverters
+proc is_repeater {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && ![$master isBlock]}]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
