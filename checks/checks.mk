@@ -36,12 +36,18 @@ check-layers:
 FUNC_SDC ?= constraints/func.sdc
 CLOCK_SPEF ?=
 
+# flip-flops added after the release (patterns such as u_cfg.alarm*), each
+# reported with its leaf and judged ungated, and how many there must be
+CLOCK_NEW_SINKS ?=
+CLOCK_NEW_SINK_COUNT ?=
+CLOCK_NEW_ENV = $(if $(CLOCK_NEW_SINKS),CHECK_NEW_SINKS="$(CLOCK_NEW_SINKS)" CHECK_NEW_SINK_COUNT=$(CLOCK_NEW_SINK_COUNT) )
+
 check-clock-tree:
-	CHECK_DEF=$(CTS_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CLOCK_SPEF) $(CHECK_OPENROAD) checks/clock_tree.tcl
+	CHECK_DEF=$(CTS_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CLOCK_SPEF) $(CLOCK_NEW_ENV)$(CHECK_OPENROAD) checks/clock_tree.tcl
 
 # the same on the routed layout with its extracted SS parasitics: the README's figures
 check-clock-tree-routed:
-	CHECK_DEF=$(ROUTED_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(VIEWS)/osnr_monitor_SS.spef $(CHECK_OPENROAD) checks/clock_tree.tcl
+	CHECK_DEF=$(ROUTED_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(VIEWS)/osnr_monitor_SS.spef $(CLOCK_NEW_ENV)$(CHECK_OPENROAD) checks/clock_tree.tcl
 
 # hand-off views: Liberty and SPEF at each corner, and the netlist
 VIEWS ?= build/views

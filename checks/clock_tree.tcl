@@ -112,6 +112,88 @@ if {$spef ne ""} {
 }
 puts "  SRAM clock pins: [join $sram_arrivals {, }] ps"
 
+# named new sinks: each on a leaf that the clock port reaches through buffers
+# and inverters alone, since a flip-flop behind a clock gate misses every
+# write that the gate's enable does not see
+set new_patterns [expr {[info exists ::env(CHECK_NEW_SINKS)] ? $::env(CHECK_NEW_SINKS) : ""}]
+if {$new_patterns ne ""} {
+  set new_count 0
+  set gated {}
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set matched 0
+    foreach pattern $new_patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    incr new_count
+    set net [[$inst findITerm CLK] getNet]
+    set leaf ""
+    set stages 0
+    set blocker ""
+    while {$blocker eq ""} {
+      if {$net eq "NULL"} {
+        set blocker "an open clock net"
+        break
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        break
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        set blocker "an undriven net [$net getName]"
+        break
+      }
+      set driver_inst [$driver getInst]
+      if {![is_repeater [$driver_inst getMaster]] || $stages > 64} {
+        set blocker "[string map {\\ {}} [$driver_inst getName]] ([[$driver_inst getMaster] getName])"
+        break
+      }
+      if {$leaf eq ""} {
+        set leaf "[string map {\\ {}} [$driver_inst getName]] ([[$driver_inst getMaster] getName])"
+      }
+      incr stages
+      set net NULL
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    set arrival [expr {[dict exists $arrivals $name] ? [format "%.1f ps" [dict get $arrivals $name]] : "no arrival"}]
+    if {$blocker ne ""} {
+      lappend gated "$name behind $blocker"
+      puts "  new sink $name: leaf [expr {$leaf eq {} ? {none} : $leaf}], behind $blocker, $arrival"
+    } else {
+      if {$leaf eq ""} {
+        set leaf "the clk port"
+      }
+      dict incr leaves $leaf
+      puts "  new sink $name: leaf $leaf, $stages buffers from clk, $arrival"
+    }
+  }
+  set expected [expr {[info exists ::env(CHECK_NEW_SINK_COUNT)] ? $::env(CHECK_NEW_SINK_COUNT) : ""}]
+  set count_ok [expr {$new_count > 0 && ($expected eq "" || $new_count == $expected)}]
+  check "new sinks found" $count_ok \
+    "$new_count flip-flops match [join $new_patterns { or }][expr {$expected eq {} ? {} : " ($expected expected)"}]"
+  check "new sinks ungated" [expr {$new_count > 0 && [llength $gated] == 0}] \
+    "[expr {$new_count - [llength $gated]}] of $new_count on [dict size $leaves] ungated leaves[expr {[llength $gated] ? "; [llength $gated] gated: [join [lrange $gated 0 3] {; }]" : ""}]"
+}
+
 # port registers: the registers that a port reaches, or that reach a port
 set port_registers {}
 set unregistered {}
