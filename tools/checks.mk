@@ -4,21 +4,26 @@ SIM_THREADS ?= 4
 NETLIST ?= build/synth/osnr_monitor.v
 RESET_SEED ?= 1
 
+# the RTL check reads rtl/, models/ and tests/ of the repository, or of a
+# patched copy that RESET_SOURCES names (build/eco/src); the file lists name
+# their files from that root, so the simulator runs there
+RESET_SOURCES ?=
 RESET_RTL = -f rtl/files.f -f models/files.f -v $(ICG_MODEL)
 RESET_NETLIST = -nospecify $(addprefix -v ,$(CELL_MODELS)) -f models/files.f rtl/osnr_pkg.sv $(NETLIST)
+RESET_LOGS = $(abspath $(CHECK_OUT))/reset
 
 # one run from unknown state, one from a random two-state start that shows registers the reset misses
 define reset_runs
-	mkdir -p $(CHECK_OUT)/reset
-	$(POPPY) sim --threads $(SIM_THREADS) $(2) tests/osnr_reset_tb.sv --top osnr_reset_tb \
-	  --seed $(RESET_SEED) +seed=$(RESET_SEED) > $(CHECK_OUT)/reset/$(1)_x.log 2>&1; \
-	  status=$$?; grep -E "^(ERROR|PASS|FAIL)" $(CHECK_OUT)/reset/$(1)_x.log | head -8; \
-	  test $$status -eq 0 && grep -q "^PASS" $(CHECK_OUT)/reset/$(1)_x.log
-	$(POPPY) sim --threads $(SIM_THREADS) --two-state=random:$(RESET_SEED) --two-state-module osnr_monitor \
+	mkdir -p $(RESET_LOGS)
+	$(if $(3),cd $(3) && )$(POPPY) sim --threads $(SIM_THREADS) $(2) tests/osnr_reset_tb.sv --top osnr_reset_tb \
+	  --seed $(RESET_SEED) +seed=$(RESET_SEED) > $(RESET_LOGS)/$(1)_x.log 2>&1; \
+	  status=$$?; grep -E "^(ERROR|PASS|FAIL)" $(RESET_LOGS)/$(1)_x.log | head -8; \
+	  test $$status -eq 0 && grep -q "^PASS" $(RESET_LOGS)/$(1)_x.log
+	$(if $(3),cd $(3) && )$(POPPY) sim --threads $(SIM_THREADS) --two-state=random:$(RESET_SEED) --two-state-module osnr_monitor \
 	  $(2) tests/osnr_reset_tb.sv --top osnr_reset_tb \
-	  --seed $(RESET_SEED) +seed=$(RESET_SEED) > $(CHECK_OUT)/reset/$(1)_random.log 2>&1; \
-	  status=$$?; grep -E "^(ERROR|PASS|FAIL)" $(CHECK_OUT)/reset/$(1)_random.log | head -8; \
-	  test $$status -eq 0 && grep -q "^PASS" $(CHECK_OUT)/reset/$(1)_random.log
+	  --seed $(RESET_SEED) +seed=$(RESET_SEED) > $(RESET_LOGS)/$(1)_random.log 2>&1; \
+	  status=$$?; grep -E "^(ERROR|PASS|FAIL)" $(RESET_LOGS)/$(1)_random.log | head -8; \
+	  test $$status -eq 0 && grep -q "^PASS" $(RESET_LOGS)/$(1)_random.log
 endef
 
 .PHONY: check-reset check-reset-rtl check-reset-netlist
@@ -26,7 +31,7 @@ endef
 check-reset: check-reset-rtl check-reset-netlist
 
 check-reset-rtl:
-	$(call reset_runs,rtl,$(RESET_RTL))
+	$(call reset_runs,rtl,$(RESET_RTL),$(RESET_SOURCES))
 
 check-reset-netlist: cell-models $(NETLIST)
 	$(call reset_runs,netlist,$(RESET_NETLIST))
