@@ -107,6 +107,110 @@ def sdc_source(text, script="constraints/clocks.sdc"):
     return text[:match.end()] + f"\nsource {script}" + text[match.end():]
 
 
+
+def net_spans(body):
+    # each net's name and the span of its connection list, up to its first + or ;
+    for match in re.finditer(r"\n\s*- (\S+)((?:\s*\( [^()]* \))*)", body):
+        yield match.group(1), match.start(2), match.end(2)
+
+
+def connections(body):
+    nets = {}
+    pins = {}
+    for name, start, end in net_spans(body):
+        members = re.findall(r"\( (\S+) (\S+) \)", body[start:end])
+        nets[name] = (start, end, members)
+        for member in members:
+            pins[member] = name
+    return nets, pins
+
+
+def rewrite_nets(text, edits):
+    # edits: net name to (pins removed, pins added), each pin as (instance, pin)
+    start, end = section(text, "NETS")
+    body = text[start:end]
+    nets, _ = connections(body)
+    for name in sorted(edits, key=lambda net: nets[net][0], reverse=True):
+        net_start, net_end, members = nets[name]
+        removed, added = edits[name]
+        for pin in removed:
+            members.remove(pin)
+        members.extend(added)
+        listed = "".join(f" ( {instance} {pin} )" for instance, pin in members)
+        body = body[:net_start] + listed + body[net_end:]
+    return text[:start] + body + text[end:]
+
+
+def gate_new_sink(text, sink=r"u_cfg.alarm\[0\]$_SDFF_PP0_"):
+    # the new flip-flop moves from its free leaf to a leaf behind the first clock gate
+    start, end = section(text, "COMPONENTS")
+    gate = re.search(r"^\s*- (\S+) ICG\w+", text[start:end], re.M).group(1)
+    start, end = section(text, "NETS")
+    nets, pins = connections(text[start:end])
+    leaf = pins[(gate, "GCLK")]
+    while not any(pin == "CLK" for _, pin in nets[leaf][2]):
+        buffer = next(instance for instance, pin in nets[leaf][2] if pin == "A")
+        leaf = pins[(buffer, "Y")]
+    free = pins[(sink, "CLK")]
+    return rewrite_nets(text, {free: ([(sink, "CLK")], []), leaf: ([], [(sink, "CLK")])})
+
+
+def scan_chains(text):
+    # each chain's flip-flops in order, and for each link whether the scan
+    # input sits on the previous flip-flop's output net itself
+    start, end = section(text, "COMPONENTS")
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+)", text[start:end], re.M))
+    start, end = section(text, "NETS")
+    nets, pins = connections(text[start:end])
+    chains = []
+    for chain in range(8):
+        net = pins[("PIN", f"scan_in[{chain}]")]
+        flops = []
+        while True:
+            reached = []
+            pending = [(net, True)]
+            while pending:
+                current, direct = pending.pop()
+                for instance, pin in nets[current][2]:
+                    master = masters.get(instance, "")
+                    if master.startswith("SDF") and pin == "SI":
+                        reached.append((instance, direct))
+                    elif pin == "A" and (re.match(r"(BUF|INV|HB)", master) or instance.startswith("scan_out_gate_")):
+                        pending.append((pins[(instance, "Y")], False))
+                    elif instance == "PIN" and pin.startswith("scan_out"):
+                        reached.append((None, direct))
+            if len(reached) != 1:
+                raise SystemExit(f"chain {chain}: {len(reached)} scan loads after {len(flops)} flip-flops")
+            flop, direct = reached[0]
+            if flop is None:
+                break
+            flops.append((flop, direct, net))
+            net = pins[(flop, "QN")]
+        chains.append(flops)
+    return chains
+
+
+def unbalance_chains(text):
+    # one flip-flop leaves a chain of the common length for another, two apart after
+    chains = scan_chains(text)
+    common = min(len(chain) for chain in chains)
+    short = [index for index, chain in enumerate(chains) if len(chain) == common]
+    if len(short) < 2:
+        raise SystemExit("fewer than two chains of the common length")
+    donor, taker = chains[short[0]], chains[short[1]]
+    position = next(index for index in range(1, len(donor) - 1) if donor[index][1] and donor[index + 1][1])
+    before, moved, after = donor[position - 1][0], donor[position][0], donor[position + 1][0]
+    moved_in, moved_out = donor[position][2], donor[position + 1][2]
+    link = next(index for index in range(1, len(taker)) if taker[index][1])
+    follower, taker_net = taker[link][0], taker[link][2]
+    edits = {
+        moved_in: ([(moved, "SI")], [(after, "SI")]),
+        moved_out: ([(after, "SI")], [(follower, "SI")]),
+        taker_net: ([(follower, "SI")], [(moved, "SI")]),
+    }
+    print(f"{moved} from chain {short[0]} to chain {short[1]} before {follower}")
+    return rewrite_nets(text, edits)
+
 FAULTS = {
     "move-pin": move_pin,
     "flip-macro": flip_macro,
@@ -117,6 +221,8 @@ FAULTS = {
     "slow-arc": slow_arc,
     "edge-strap": edge_strap,
     "sdc-source": sdc_source,
+    "gate-new-sink": gate_new_sink,
+    "unbalance-chains": unbalance_chains,
 }
 
 if __name__ == "__main__":
