@@ -29,3 +29,68 @@ $(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.md5
 
 # synthesis and lint of the copy
 -include tools/eco.mk
+
+# own checks of the ECO, each into a folder of its own under build/eco/checks:
+# the layout checks on the ECO's routed layout and views, the chain items of
+# the floorplan check on the ECO's layout and its floorplan items on the
+# release's placed layout, which the ECO leaves as it was (utilisation is
+# judged on placed cells), the scan shift on the ECO's netlist and the reset
+# check on the patched RTL
+ECO_CHECK_OUT := $(ECO_BUILD)/checks
+ECO_ROUTED_DEF = $(ECO_RESULTS)/6_final.def
+ECO_NEW_SINKS := u_cfg.threshold* u_cfg.alarm*
+ECO_NEW_SINK_COUNT := 64
+ECO_OWN_CHECKS := chains floorplan pins layers slvt clock-tree liberty abutment views scan reset
+
+ECO_CHECK = $(MAKE) --no-print-directory CHECK_OUT=$(ECO_CHECK_OUT)/$(1) CHECK_THREADS=4 SIM_THREADS=4
+
+.PHONY: eco-own-checks $(addprefix eco-check-,$(ECO_OWN_CHECKS))
+
+eco-own-checks: eco-views eco-sources
+	@passed=0; failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  mkdir -p $(ECO_CHECK_OUT)/$$check; \
+	  if $(MAKE) --no-print-directory eco-check-$$check > $(ECO_CHECK_OUT)/$$check/check.log 2>&1; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "eco-own-checks: $$check $$result"; \
+	  grep -E "^(  FAIL|PASS|FAIL|ERROR|chain [0-9]|new sinks)" $(ECO_CHECK_OUT)/$$check/check.log | cut -c1-240; \
+	done; \
+	echo "eco-own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+eco-check-chains:
+	$(call ECO_CHECK,chains) check-floorplan FLOORPLAN_ITEMS=scan PLACED_DEF=$(ECO_ROUTED_DEF)
+
+eco-check-floorplan:
+	$(call ECO_CHECK,floorplan) check-floorplan FLOORPLAN_ITEMS=floorplan
+
+eco-check-pins:
+	$(call ECO_CHECK,pins) check-pins ROUTED_DEF=$(ECO_ROUTED_DEF)
+
+eco-check-layers:
+	$(call ECO_CHECK,layers) check-layers ROUTED_DEF=$(ECO_ROUTED_DEF)
+
+eco-check-slvt:
+	$(call ECO_CHECK,slvt) check-slvt ROUTED_DEF=$(ECO_ROUTED_DEF)
+
+eco-check-clock-tree:
+	$(call ECO_CHECK,clock-tree) check-clock-tree-routed ROUTED_DEF=$(ECO_ROUTED_DEF) VIEWS=$(ECO_VIEW_DIR) \
+	  CLOCK_NEW_SINKS="$(ECO_NEW_SINKS)" CLOCK_NEW_SINK_COUNT=$(ECO_NEW_SINK_COUNT)
+
+eco-check-liberty:
+	$(call ECO_CHECK,liberty) check-liberty VIEWS=$(ECO_VIEW_DIR)
+
+eco-check-abutment:
+	$(call ECO_CHECK,abutment) check-abutment VIEWS=$(ECO_VIEW_DIR)
+
+eco-check-views:
+	$(call ECO_CHECK,views) check-views VIEWS=$(ECO_VIEW_DIR)
+
+eco-check-scan:
+	$(call ECO_CHECK,scan) check-scan SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
+
+eco-check-reset:
+	$(call ECO_CHECK,reset) check-reset-rtl RESET_SOURCES=$(ECO_SOURCES)
