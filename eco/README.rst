@@ -28,6 +28,8 @@ Target                      Result
                             patched RTL
 ``make eco-frozen-except``  the removed gates under ``[frozen]`` of the sign-off
                             configuration, from the cone report
+``make eco-own-checks``     the project's own checks on the ECO's layout, views
+                            and patched RTL, each in ``build/eco/checks``
 ==========================  ====================================================
 
 The sign-off configuration of the ECO is ``signoff/osnr_monitor_alarm.toml``,

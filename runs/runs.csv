@@ -35,3 +35,4 @@ signoff_release_3,ce96fcb,final,28.2,0.0,9.7,,0,8829,SIGNOFF PASS under the rele
 release_1_0,6290aa8,final,28.2,0.0,9.7,,0,8829,make signoff on a clean checkout; SIGNOFF PASS under the release bars; 29 passed (lock not applicable); faults 12 of 12; record 16 of 16; own checks 9 of 11 (Liberty clock pulse width and two view gaps listed)
 placement_units,2cb5486,place,,,,,,,make placement-units and make picture on the release layout; no unit's position costs slack or hold buffers or clock spread; packet stage 1 lies 71 um from its west pins and banks 1 and 2 lie 43 um from their SRAMs
 shift_constraints,ef3f9fc,final,28.2,0.0,9.7,,,,sign-off slack sdc constrained and exceptions only on the release layout; scan_en held at the scan flip-flops' SE pins in shift; shift setup at SS 2.567 ns (2.599 before); OpenSTA unconstrained endpoints in shift 4720 to 0 (constraints) and 4841 to 0 (view); check-views 55 of 56
+eco_own_checks,7caf6ea,final,,,,,,,make eco-own-checks on the alarm ECO built in this branch (ECO scripts of b1a07d2); 9 of 11 passed; Liberty clock pulse width and GDS SRAM cells fail as in the release; 64 new sinks on 33 ungated leaves; chains 7 x 1080 and 1 x 1081
