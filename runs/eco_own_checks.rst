@@ -42,9 +42,19 @@ Run
 ---
 
 The ECO was built in this branch by ``make eco`` and ``make eco-views``
-(4 threads) from the ECO scripts of commit b1a07d2, starting from the
-release's routed database. The checks of commit 7caf6ea ran on it by ``make
-eco-own-checks`` in 4 min 37 s, with 4 threads a session:
+(4 threads) from the ECO scripts of commit 20f26c9, starting from the
+release's routed database. Its routed DEF and netlist are byte for byte
+those of the ECO branch's own build of that commit. The checks
+of commit 7caf6ea ran on it by ``make eco-own-checks`` at commit 10b70c5 in
+5 min 22 s, with 4 threads a session. An earlier run on the ECO of commit
+b1a07d2 gave the same lines.
+
+::
+
+    make eco eco-views ECO_THREADS=4 NUM_CORES=4
+    make eco-own-checks
+
+The summary lines of each check:
 
 ::
 
@@ -104,7 +114,8 @@ utilisation, routed (not judged)              55.3%                       55.7%
 Checks seen to fail
 -------------------
 
-Each new or changed item was run once on a bad input:
+Each new or changed item was run once on a bad input, on the ECO of commit
+20f26c9:
 
 =======================================  ===============================================  =====================================
 Input                                    Command                                          Result
@@ -129,7 +140,7 @@ SPEF no longer matches the two nets. The three planted faults are
 ``[[fault]]`` entries of the ECO's sign-off configuration, each with its
 ``make eco-check-*`` target as the command. ``signoff run
 signoff/osnr_monitor_alarm.toml --only faults -j 4`` judged all three
-caught and passing on a clean copy (3 of 3 items, 91 s):
+caught and passing on a clean copy (3 of 3 items, 94 s):
 
 ::
 

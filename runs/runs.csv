@@ -36,4 +36,4 @@ release_1_0,6290aa8,final,28.2,0.0,9.7,,0,8829,make signoff on a clean checkout;
 placement_units,2cb5486,place,,,,,,,make placement-units and make picture on the release layout; no unit's position costs slack or hold buffers or clock spread; packet stage 1 lies 71 um from its west pins and banks 1 and 2 lie 43 um from their SRAMs
 shift_constraints,ef3f9fc,final,28.2,0.0,9.7,,,,sign-off slack sdc constrained and exceptions only on the release layout; scan_en held at the scan flip-flops' SE pins in shift; shift setup at SS 2.567 ns (2.599 before); OpenSTA unconstrained endpoints in shift 4720 to 0 (constraints) and 4841 to 0 (view); check-views 55 of 56
 eco_alarm,b1a07d2,final,27.9,0.0,8.8,2,0,8957,alarm ECO on the release layout; sign-off frozen and timing and layout and power groups passed and the six ECO goals held; function checks not run; 1465 cells added and 1002 removed; 4708 nets rerouted; area from the flow's report (release 8892)
-eco_own_checks,7caf6ea,final,,,,,,,make eco-own-checks on the alarm ECO built in this branch (ECO scripts of b1a07d2); 9 of 11 passed; Liberty clock pulse width and GDS SRAM cells fail as in the release; 64 new sinks on 33 ungated leaves; chains 7 x 1080 and 1 x 1081
+eco_own_checks,10b70c5,final,,,,,,,make eco-own-checks on the alarm ECO built in this branch (ECO scripts of 20f26c9; DEF and netlist equal to the ECO branch's build); 9 of 11 passed; Liberty clock pulse width and GDS SRAM cells fail as in the release; 64 new sinks on 33 ungated leaves; chains 7 x 1080 and 1 x 1081
