@@ -39,3 +39,4 @@ shift_constraints_whole,677a7bb,final,28.2,0.0,9.7,,0,,whole sign-off with --rec
 shift_logic_dc,677a7bb,final,28.2,0.0,9.7,,,,sign-off slack electrical constrained sdc exceptions clocks with scan_en held at the port and set_logic_dc on the 160 gate SE pins: constrained fails on those 160 pins; not used
 eco_alarm,b1a07d2,final,27.9,0.0,8.8,2,0,8957,alarm ECO on the release layout; sign-off frozen and timing and layout and power groups passed and the six ECO goals held; function checks not run; 1465 cells added and 1002 removed; 4708 nets rerouted; area from the flow's report (release 8892)
 eco_own_checks,10b70c5,final,,,,,,,make eco-own-checks on the alarm ECO built in this branch (ECO scripts of 20f26c9; DEF and netlist equal to the ECO branch's build); 9 of 11 passed; Liberty clock pulse width and GDS SRAM cells fail as in the release; 64 new sinks on 33 ungated leaves; chains 7 x 1080 and 1 x 1081
+release_1_1,4687641,final,28.2,0.0,9.7,,0,8829,make signoff on a clean checkout with the lock beside it; SIGNOFF PASS under the release bars; 30 passed; faults 12 of 12; record 16 of 16; own checks 9 of 11 (Liberty clock pulse width and two view gaps listed); 25 min 33 s
