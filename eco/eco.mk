@@ -27,5 +27,8 @@ $(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.md5
 	done
 	touch $@
 
+# a mode's constraints are the ECO's own where eco/ holds them, else the release's
+eco_mode_sdc = $(firstword $(wildcard eco/$(1).sdc) constraints/$(1).sdc)
+
 # synthesis and lint of the copy
 -include tools/eco.mk
