@@ -117,7 +117,8 @@ $(eval $(call eco_stamp,carry,$(ECO_START_ODB) $(ECO_NETLIST) $(ECO_SCRIPTS_CARR
 $(eval $(call eco_stamp,clock,$(ECO_STAMPS)/carry.md5 eco/clock_hookup.tcl eco/settings.mk))
 $(eval $(call eco_stamp,place,$(ECO_STAMPS)/clock.md5 eco/place_new.tcl eco/start_cells.tcl eco/settings.mk))
 $(eval $(call eco_stamp,scan,$(ECO_STAMPS)/place.md5 eco/scan_insert.tcl))
-$(eval $(call eco_stamp,groute,$(ECO_STAMPS)/scan.md5 eco/global_route.tcl eco/layout_diff.py eco/settings.mk))
+$(eval $(call eco_stamp,scan_enable,$(ECO_STAMPS)/scan.md5 eco/scan_enable.tcl))
+$(eval $(call eco_stamp,groute,$(ECO_STAMPS)/scan_enable.md5 eco/global_route.tcl eco/layout_diff.py eco/settings.mk))
 $(eval $(call eco_stamp,repair,$(ECO_STAMPS)/groute.md5 eco/repair.tcl eco/start_cells.tcl eco/settings.mk tools/eco.mk $(LAYOUT_SDC)))
 $(eval $(call eco_stamp,route,$(ECO_STAMPS)/repair.md5 eco/detailed_route.tcl))
 $(eval $(call eco_stamp,link_hold,$(ECO_STAMPS)/route.md5 eco/link_hold.tcl eco/start_cells.tcl eco/settings.mk))
@@ -150,13 +151,18 @@ $(ECO_DB)/4_scan.odb: $(ECO_STAMPS)/scan.md5 $(ECO_DB)/3_place.odb
 	  ECO_ODB=$@,eco/scan_insert.tcl,4_scan)
 	grep "^scan chain" $(ECO_LOGS)/4_scan.log
 
+# the scan-out gates onto the scan_en port buffer's output
+$(ECO_DB)/5_scan_enable.odb: $(ECO_STAMPS)/scan_enable.md5 $(ECO_DB)/4_scan.odb
+	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/4_scan.odb SCAN_CHAINS=8 ECO_ODB=$@,eco/scan_enable.tcl,5_scan_enable)
+	grep "^scan enable" $(ECO_LOGS)/5_scan_enable.log
+
 # wires of the touched nets off, new guides for them
-$(ECO_DB)/5_groute.odb: $(ECO_STAMPS)/groute.md5 $(ECO_DB)/4_scan.odb
-	$(call eco_session,ECO_DUMP_ODB=$(ECO_DB)/4_scan.odb ECO_DUMP=$(ECO_WORK)/scan.dump,eco/netlist_dump.tcl,5_scan_dump)
+$(ECO_DB)/6_groute.odb: $(ECO_STAMPS)/groute.md5 $(ECO_DB)/5_scan_enable.odb
+	$(call eco_session,ECO_DUMP_ODB=$(ECO_DB)/5_scan_enable.odb ECO_DUMP=$(ECO_WORK)/scan.dump,eco/netlist_dump.tcl,6_scan_dump)
 	python3 eco/layout_diff.py $(ECO_WORK)/start.dump $(ECO_WORK)/scan.dump --nets $(ECO_WORK)/touched_nets.txt
-	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/4_scan.odb $(ECO_ROUTING_ENV) ECO_TOUCHED_NETS=$(ECO_WORK)/touched_nets.txt \
-	  ECO_ODB=$@,eco/global_route.tcl,5_groute)
-	grep -E "GRT-0752|GRT-9010|^global route" $(ECO_LOGS)/5_groute.log
+	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/5_scan_enable.odb $(ECO_ROUTING_ENV) ECO_TOUCHED_NETS=$(ECO_WORK)/touched_nets.txt \
+	  ECO_ODB=$@,eco/global_route.tcl,6_groute)
+	grep -E "GRT-0752|GRT-9010|^global route" $(ECO_LOGS)/6_groute.log
 
 # hold at FF and setup at SS on guides and extracted wires, start cells held.
 # laypnr's extraction refuses a layout whose new cells touch old wires unless
@@ -166,25 +172,25 @@ $(ECO_DB)/5_groute.odb: $(ECO_STAMPS)/groute.md5 $(ECO_DB)/4_scan.odb
 ECO_EXTRACT_OPTIONS := -allow_connection_faults
 ECO_HOLD_OPTIONS := -hold_missed_only -skip_cell_moves
 ECO_SETUP_OPTIONS := -skip_cell_moves
-$(ECO_DB)/6_repair.odb: $(ECO_STAMPS)/repair.md5 $(ECO_DB)/5_groute.odb
-	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/5_groute.odb $(ECO_TIMING_ENV) $(ECO_ROUTING_ENV) ECO_WORK=$(ECO_WORK) \
+$(ECO_DB)/7_repair.odb: $(ECO_STAMPS)/repair.md5 $(ECO_DB)/6_groute.odb
+	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/6_groute.odb $(ECO_TIMING_ENV) $(ECO_ROUTING_ENV) ECO_WORK=$(ECO_WORK) \
 	  ECO_START_DUMP=$(ECO_WORK)/start.dump ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_EXTRACT_OPTIONS="$(ECO_EXTRACT_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" \
-	  ECO_ODB=$@,eco/repair.tcl,6_repair)
-	grep -E "^(before|after) repair|^worst slack|^tns|RSZ-00(32|40|51)|^repair:" $(ECO_LOGS)/6_repair.log
+	  ECO_ODB=$@,eco/repair.tcl,7_repair)
+	grep -E "^(before|after) repair|^worst slack|^tns|RSZ-00(32|40|51)|^repair:" $(ECO_LOGS)/7_repair.log
 
 # the touched nets routed in detail
-$(ECO_DB)/7_route.odb: $(ECO_STAMPS)/route.md5 $(ECO_DB)/6_repair.odb
-	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/6_repair.odb $(ECO_TIMING_ENV) $(ECO_ROUTING_ENV) \
-	  ECO_DRC_REPORT=$(ECO_WORK)/route_drc.rpt ECO_ODB=$@,eco/detailed_route.tcl,7_route)
-	grep -E "^detailed route|Number of violations" $(ECO_LOGS)/7_route.log | tail -2
+$(ECO_DB)/8_route.odb: $(ECO_STAMPS)/route.md5 $(ECO_DB)/7_repair.odb
+	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/7_repair.odb $(ECO_TIMING_ENV) $(ECO_ROUTING_ENV) \
+	  ECO_DRC_REPORT=$(ECO_WORK)/route_drc.rpt ECO_ODB=$@,eco/detailed_route.tcl,8_route)
+	grep -E "^detailed route|Number of violations" $(ECO_LOGS)/8_route.log | tail -2
 
 # a delay buffer on each new chain link that misses the release's hold after routing
-$(ECO_DB)/8_link_hold.odb: $(ECO_STAMPS)/link_hold.md5 $(ECO_DB)/7_route.odb
-	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/7_route.odb $(ECO_TIMING_ENV) $(ECO_ROUTING_ENV) ECO_WORK=$(ECO_WORK) \
+$(ECO_DB)/9_link_hold.odb: $(ECO_STAMPS)/link_hold.md5 $(ECO_DB)/8_route.odb
+	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/8_route.odb $(ECO_TIMING_ENV) $(ECO_ROUTING_ENV) ECO_WORK=$(ECO_WORK) \
 	  ECO_EDITS=$(ECO_WORK)/edits.tsv ECO_START_DUMP=$(ECO_WORK)/start.dump ECO_LINK_HOLD_MARGIN=$(ECO_LINK_HOLD_MARGIN) \
-	  ECO_LINK_DELAY_CELL=$(ECO_LINK_DELAY_CELL) ECO_DRC_REPORT=$(ECO_WORK)/link_hold_drc.rpt ECO_ODB=$@,eco/link_hold.tcl,8_link_hold)
-	grep -E "^(before|after|link hold):|Number of violations|^worst slack" $(ECO_LOGS)/8_link_hold.log | tail -7
+	  ECO_LINK_DELAY_CELL=$(ECO_LINK_DELAY_CELL) ECO_DRC_REPORT=$(ECO_WORK)/link_hold_drc.rpt ECO_ODB=$@,eco/link_hold.tcl,9_link_hold)
+	grep -E "^(before|after|link hold):|Number of violations|^worst slack" $(ECO_LOGS)/9_link_hold.log | tail -7
 
 # fillers as in the release, then the flow's final stage and stream-out in a
 # flow folder of the ECO's own
@@ -197,16 +203,16 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(PLATFORM_DONT_USE) DFFHQx4*"
 ECO_FILL_CELLS = $(shell $(ECO_FLOW_MAKE) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/fill.md5 $(ECO_DB)/8_link_hold.odb
+$(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/fill.md5 $(ECO_DB)/9_link_hold.odb
 	@mkdir -p $(ECO_RESULTS)
-	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/8_link_hold.odb ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  ECO_ODB=$(ECO_DB)/9_fill.odb,eco/fill.tcl,9_fill)
-	cp $(ECO_DB)/9_fill.odb $(ECO_RESULTS)/6_1_fill.odb
+	$(call eco_session,ECO_INPUT_ODB=$(ECO_DB)/9_link_hold.odb ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_ODB=$(ECO_DB)/10_fill.odb,eco/fill.tcl,10_fill)
+	cp $(ECO_DB)/10_fill.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_FLOW_MAKE) do-6_report > $(ECO_LOGS)/10_final.log 2>&1 || (tail -20 $(ECO_LOGS)/10_final.log; exit 1)
+	$(ECO_FLOW_MAKE) do-6_report > $(ECO_LOGS)/11_final.log 2>&1 || (tail -20 $(ECO_LOGS)/11_final.log; exit 1)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(ECO_FLOW_MAKE) do-gds > $(ECO_LOGS)/11_gds.log 2>&1 || (tail -20 $(ECO_LOGS)/11_gds.log; exit 1)
+	$(ECO_FLOW_MAKE) do-gds > $(ECO_LOGS)/12_gds.log 2>&1 || (tail -20 $(ECO_LOGS)/12_gds.log; exit 1)
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
@@ -245,8 +251,8 @@ $(ECO_VIEW_DIR)/osnr_monitor.gds: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(ECO_VIEW_DIR)
 	cp $< $@
 
-$(ECO_VIEW_DIR)/osnr_monitor_%.sdc: $(ECO_RESULTS)/6_final.odb flow/scripts/view_sdc.tcl $(wildcard constraints/*.sdc)
+$(ECO_VIEW_DIR)/osnr_monitor_%.sdc: $(ECO_RESULTS)/6_final.odb flow/scripts/view_sdc.tcl $(wildcard constraints/*.sdc eco/*.sdc)
 	@mkdir -p $(ECO_VIEW_DIR)
 	VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(call view_libs,SS)" VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
-	VIEW_MODE_SDC=constraints/$*.sdc VIEW_SDC_OUT=$@ \
+	VIEW_MODE_SDC=$(call eco_mode_sdc,$*) VIEW_SDC_OUT=$@ \
 	$(ECO_LAYPNR) flow/scripts/view_sdc.tcl > $(ECO_VIEW_DIR)/sdc_$*.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/sdc_$*.log; exit 1)
