@@ -28,6 +28,8 @@ Target                      Result
                             patched RTL
 ``make eco-frozen-except``  the removed gates under ``[frozen]`` of the sign-off
                             configuration, from the cone report
+``make eco-views``          the ECO's hand-off views in ``build/eco/views``, the
+                            shift SDC from the ECO's own shift constraints
 ==========================  ====================================================
 
 The sign-off configuration of the ECO is ``signoff/osnr_monitor_alarm.toml``,
@@ -50,6 +52,8 @@ clock   ``clock_hookup.tcl``     puts each new flip-flop on a free clock leaf
 place   ``place_new.tcl``        places the new gates in free rows, start cells
                                  locked
 scan    ``scan_insert.tcl``      inserts the new flip-flops into the chains
+enable  ``scan_enable.tcl``      moves the scan-out ANDs' ``scan_en`` pins from
+                                 the port to the output of its port buffer
 groute  ``global_route.tcl``     removes the wires of the touched nets and routes
                                  them globally
 repair  ``repair.tcl``           repairs hold at FF and setup at SS, start cells
@@ -91,6 +95,24 @@ a chain that adds the least wire, cheapest first, until every chain has its
 share. The chains invert at each flip-flop, and the scan shift simulation
 measures each chain's length and inversion.
 
+The release's stitching joined the B pins of the eight scan-out ANDs
+(``scan_out_gate_0`` to ``_7``) to the ``scan_en`` port after the port
+buffers were placed, so the port drives them with no buffer between. The
+scan enable step moves them to the output of the port buffer ``input220``,
+which lies 5 to 8 um from them. Every later stage of the scan enable tree
+inverts, so no other net of the tree carries ``scan_en`` in its own
+polarity. The port then meets its buffer alone, and ``scan_en`` may switch
+in shift.
+
+The ECO has shift constraints of its own (``eco/shift.sdc``). They hold
+``scan_en`` at 1 on the SE pins of the scan flip-flops and on the B pins of
+the scan-out ANDs, and not on the port, because OpenSTA with the kit's
+Liberty passes no rising edge through a clock gate whose SE is held at 1.
+Clocks and port budgets are sourced from the released constraints. The
+sign-off configuration's shift mode and the hand-off shift SDC of ``make
+eco-views`` read them. The released constraints stay as they are, because
+the release layout has no buffer in front of the scan-out ANDs.
+
 Plan
 ----
 
@@ -111,9 +133,10 @@ buffers added by the repair    at most 300  a trial run on the same inputs neede
 cells added                    at most      1,245 + 64 + 300
                                1,609
 cells moved, cells resized     0            start cells are locked and held
-nets rerouted                  at most      3,331 nets touched by the edits, two for
-                               5,500        each repair buffer (600) and a third of the
-                                            touched nets moved by the router (1,110)
+nets rerouted                  at most      3,333 nets touched by the edits (two of
+                               5,500        them by the scan enable step), two for each
+                                            repair buffer (600) and a third of the
+                                            touched nets moved by the router (1,111)
 clock leaves used              at least 32  two new flip-flops a leaf at most
 chain lengths                  7 x 1,080,   8,641 flip-flops in eight chains
                                1 x 1,081
