@@ -141,6 +141,93 @@ Sign-off's own equiv check compared the ECO's routed netlist with the ECO
 netlist and passed, 6 of 6 items. The release's ``make equiv-final`` still
 passed (exit 0 after 13 s).
 
+Scan enable of the scan-out gates
+---------------------------------
+
+In the release layout the ``scan_en`` port drives its port buffer
+``input220`` and, with no buffer between, the B pins of the eight scan-out
+ANDs. The released shift constraints hold the port at 1, which hides this
+from sign-off's electrical check, but OpenSTA then leaves the flip-flops
+behind the 160 clock gates untimed in shift (run record of the scan shift
+constraints). The ECO now moves the eight B pins to the output of
+``input220`` (net ``net220``) in a step of its own after scan insertion, and
+its shift constraints hold ``scan_en`` at the scan flip-flops' SE pins and
+the ANDs' B pins instead of the port. The step was seen to fail on a
+database where one gate was left on the port:
+
+::
+
+    scan enable: the port still meets 1 pins past its buffer: scan_out_gate_7/B
+
+The run of commit dd90a77 on 4 threads was:
+
+::
+
+    make eco ECO_THREADS=4
+    make equiv-eco-final ECO_THREADS=4
+    make check-scan SCAN_NETLIST=build/eco/flow/results/asap7/osnr_monitor/base/6_final.v CHECK_OUT=build/eco/checks SIM_THREADS=2
+    signoff run signoff/osnr_monitor_alarm.toml --only electrical,slack,constrained,sdc,exceptions,clocks,frozen,goals,parasitics,routing,drc --out build/signoff/eco_scan_en -j 4
+    make eco-views ECO_THREADS=4
+    make check-views VIEWS=build/eco/views CHECK_OUT=build/eco/checks CHECK_THREADS=4
+
+``make eco`` took 46 s. The step touched two nets (``scan_en`` and
+``net220``), so the edits touch 3,333 nets, which the ECO's route steps
+reroute. The routed ``net220`` has nine loads and 6.0 fF, and its slew at
+the ANDs is 15.6 ps at SS in OpenSTA on the view SPEF. Equivalence passed (exit 0 after
+12 s), and the scan shift simulation passed with 7 x 1,080 and 1 x 1,081
+flip-flops. Every sign-off check run passed but goals, whose three errors
+are the bench and die figures that these partial runs do not measure, as
+before. The six ECO goals held.
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  constrained  19 of 19 items passed
+    port_buffers: 0 ports meet logic with no buffer or pad between
+    endpoints/shift: 0 endpoints are unconstrained
+
+The paths from ``scan_en`` through the ANDs to ``scan_out`` now pass
+``input220`` and fell under the repair's 10 ps setup margin, because the
+layout constraints hold no pin constant. The repair put one buffer
+(``rebuffer4544``) behind ``input220``, in front of the long wire to the
+scan enable tree. After repair the five worst setup endpoints on the
+router's timing were ``scan_out`` outputs, and the worst setup after
+routing fell from +15.0 to +10.4 ps. Sign-off times none of these paths,
+because ``scan_en`` is held at the port in operation and at the B pins in
+shift. The repair's other choices changed too (53 cells resized, against
+83 before).
+
+OpenSTA figures are from the ``sdc-shift`` session of ``make check-views``
+(hand-off SDC) and from ``sta`` with the constraints sourced on the ECO's
+view netlist and SS SPEF. The hand-off figure before the change is that of
+the recorded run's views. Sign-off figures before the change are those of
+the recorded run.
+
+=============================================  ===============  ===============
+Figure                                         Recorded run     Commit dd90a77
+=============================================  ===============  ===============
+cells added                                    1,465            1,466
+repair buffers                                 156              157
+nets rerouted                                  4,708            4,709
+port_buffers (sign-off electrical)             pass, port held  pass
+unconstrained in shift, sign-off               0                0
+unconstrained in shift, OpenSTA, hand-off SDC  4,841            0
+unconstrained in shift, OpenSTA, constraints   4,720            0
+timed endpoints, sign-off                      35,650           35,810
+exceptions, sign-off                           2                3
+setup at SS, sign-off                          +27.9 ps         +27.9 ps
+hold at FF, sign-off                           +8.8 ps          +8.7 ps
+shift setup at SS, sign-off                    2.633 ns         2.532 ns
+setup, router's timing                         +15.0 ps         +10.4 ps
+=============================================  ===============  ===============
+
+The OpenSTA figure with the released constraints sourced (4,720) was taken
+on the new views. The 160 more timed endpoints are the clock gates' SE
+pins, and the worst shift setup is now ``scan_en`` to a gate's SE. The
+worst hold at FF is the same chain link as before. ``make check-views``
+passed 55 of 56 items, the failed one being the empty SRAM cells of the
+GDS. The whole sign-off run was not made.
+
 Failures on the way
 -------------------
 

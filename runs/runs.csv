@@ -38,3 +38,4 @@ shift_constraints,ef3f9fc,final,28.2,0.0,9.7,,,,sign-off slack sdc constrained a
 shift_constraints_whole,677a7bb,final,28.2,0.0,9.7,,0,,whole sign-off with --record on the first shift statement: SIGNOFF FAIL on electrical port_buffers (scan_en drives the eight scan-out ANDs unbuffered); statement reverted
 shift_logic_dc,677a7bb,final,28.2,0.0,9.7,,,,sign-off slack electrical constrained sdc exceptions clocks with scan_en held at the port and set_logic_dc on the 160 gate SE pins: constrained fails on those 160 pins; not used
 eco_alarm,b1a07d2,final,27.9,0.0,8.8,2,0,8957,alarm ECO on the release layout; sign-off frozen and timing and layout and power groups passed and the six ECO goals held; function checks not run; 1465 cells added and 1002 removed; 4708 nets rerouted; area from the flow's report (release 8892)
+eco_scan_en,dd90a77,final,27.9,0.0,8.7,,0,8957,alarm ECO with the scan-out ANDs behind the scan_en port buffer and scan_en held at the scan flip-flops' SE pins in shift; sign-off electrical slack constrained sdc exceptions clocks frozen parasitics routing drc passed and goals failed only on the unmeasured bench and die figures; port_buffers 0 ports; OpenSTA unconstrained endpoints in shift 4841 to 0 (view) and 4720 to 0 (constraints); 1466 cells added; 4709 nets rerouted

@@ -161,3 +161,18 @@ OpenSTA was run at SS and FF only, not at TT. No other timer than OpenSTA
 and sign-off read either statement. The first statement names the scan-out
 ANDs by the names that the stitching script gives them, so it reads only on
 a layout from after stitching.
+
+Closed in the ECO layout
+------------------------
+
+The alarm ECO, released as 1.2, moves the B pins of the eight scan-out ANDs
+to the output of the port buffer ``input220`` and has shift constraints of
+its own with the first statement. The released constraints are unchanged.
+On the ECO layout of commit dd90a77, sign-off's electrical check passed
+with port_buffers (0 ports), constrained found 0 unconstrained endpoints in
+shift, and sdc, exceptions, clocks and slack passed. In OpenSTA the
+unconstrained endpoints in shift went from 4,841 to 0 with the hand-off SDC
+(the ``sdc-shift`` session of ``make check-views``, which now passes) and
+from 4,720 to 0 with the constraints sourced. Sign-off timed 35,810
+endpoints against 35,650, and its worst shift setup at SS is 2.532 ns
+(run record of the alarm ECO, section Scan enable of the scan-out gates).
