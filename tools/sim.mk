@@ -2,15 +2,19 @@
 
 VERILATOR ?= verilator
 POPPY ?= poppy
-SIM_DIR := build/sim
+SIM_DIR ?= build/sim
 SIM_THREADS ?= 8
 PERIOD_NS ?= 0.984615
 
+# the released rtl/, models/ and tests/, or a patched copy of them (an ECO's) named by SIM_SOURCES
+SIM_SOURCES ?= .
+
 # the ASAP7 clock-gate cell's own model, read in place from the platform
 BENCH_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_FILES = $(shell sed -e 's://.*::' rtl/files.f models/files.f) $(BENCH_CELL_MODELS)
-BENCH_FILES := tests/osnr_model_pkg.sv tests/osnr_tb.sv
-CHAIN_FILES := tests/osnr_model_pkg.sv tests/osnr_chain_tb.sv
+SIM_FILES = $(addprefix $(SIM_SOURCES)/,$(shell sed -e 's://.*::' $(SIM_SOURCES)/rtl/files.f $(SIM_SOURCES)/models/files.f)) \
+  $(BENCH_CELL_MODELS)
+BENCH_FILES = $(SIM_SOURCES)/tests/osnr_model_pkg.sv $(SIM_SOURCES)/tests/osnr_tb.sv
+CHAIN_FILES = $(SIM_SOURCES)/tests/osnr_model_pkg.sv $(SIM_SOURCES)/tests/osnr_chain_tb.sv
 
 # one word a run, plusargs joined by commas
 BENCH_RUNS ?= test=workload test=packets test=review test=framing test=reset test=conflicts \
