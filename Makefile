@@ -74,13 +74,15 @@ bump-sources: final
 	python3 flow/scripts/set_sources.py signoff/osnr_monitor.toml build/ir/sources.toml signoff/osnr_monitor.toml
 
 # continuous integration: the function checks of sign-off on the RTL and bench,
-# the flow through placement, its equivalence with the RTL, the early sign-off
-# run and the floorplan check on the placed design
+# and on the alarm ECO's patched copy, the flow through placement, its
+# equivalence with the RTL, the early sign-off run and the floorplan check on
+# the placed design
 SIGNOFF_CONFIG := signoff/osnr_monitor.toml
+ALARM_CONFIG := signoff/osnr_monitor_alarm.toml
 SIGNOFF_THREADS ?= 8
-CI_STEPS := ci-function place equiv-place ci-early check-floorplan
+CI_STEPS := ci-function ci-function-alarm place equiv-place ci-early check-floorplan
 
-.PHONY: ci ci-function ci-early signoff signoff-whole own-checks
+.PHONY: ci ci-function ci-function-alarm ci-early signoff signoff-whole own-checks
 
 # the project's own checks of what sign-off does not measure, on the built layout
 OWN_CHECKS := check-floorplan check-pins check-slvt check-layers check-clock-tree-routed \
@@ -113,6 +115,10 @@ own-checks:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(SIGNOFF_THREADS)
 
+# the same on the alarm ECO's patched copy; its coverage comes with its layout
+ci-function-alarm: eco-sources
+	signoff run $(ALARM_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function_alarm -j $(SIGNOFF_THREADS)
+
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early -j $(SIGNOFF_THREADS)
 
@@ -131,3 +137,14 @@ pin-table: final
 	PIN_TABLE_LEFS="$(PICTURE_LEFS)" PIN_TABLE_DEF=$(ROUTED_DEF) PIN_TABLE_OUT=doc/pin_table.rst \
 	  $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/pin_table.tcl > build/pin_table.log 2>&1 || (tail -5 build/pin_table.log; exit 1)
 	tail -1 build/pin_table.log
+
+# the alarm ECO's testbench runs and reset check, on the patched copy
+ALARM_RUNS = $(BENCH_RUNS) test=alarms test=alarm_reset test=alarm_meet
+ECO_SIM = SIM_SOURCES=$(ECO_SOURCES) SIM_DIR=$(ECO_BUILD)/sim BENCH_RUNS="$(ALARM_RUNS)"
+
+.PHONY: eco-bench eco-bench-4state eco-check-reset-rtl
+eco-bench eco-bench-4state: eco-sources
+	@$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_SIM)
+
+eco-check-reset-rtl: eco-sources
+	@$(MAKE) --no-print-directory check-reset-rtl SIM_SOURCES=$(ECO_SOURCES) CHECK_OUT=$(ECO_BUILD)/checks
