@@ -115,3 +115,52 @@ Second review
      - An early strobe just after a complete block overwrote the sums of channels not yet written
      - A pending bit per channel: the old sums are written on the channel's next load, and the estimator starts after the last pending write
      - bench run ``framing``: early strobe three valid cycles after a complete block
+
+Review of the alarm ECO
+-----------------------
+
+The per-channel alarm (THRESHOLD, ALARM0 and ALARM1) was added as an ECO on
+the released layout. The findings below concern the ECO's plan, and each is
+given with its fix and the test or run that covers it. The ECO's records
+are the run records of the alarm ECO and of its own checks, and its bench
+runs are listed in the ECO's notes (``eco/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - major
+     - A new flip-flop clocked from a leaf behind a channel's result clock gate sets once and then misses every clear, and a THRESHOLD flip-flop there never loads
+     - Every new flip-flop hangs on a leaf buffer that the clock port reaches through buffers alone, at most two new sinks a leaf and at most 42 sinks on any leaf, and no tree cell moves
+     - the ECO's clock tree check, which names the 64 new sinks and their leaves and fails on a sink behind a gate (seen to fail on a planted one, sign-off fault ``eco_clock_new_sink_on_gated_leaf``); sign-off's ``frozen`` check on the clock tree; bench runs ``alarms`` and ``alarm_reset`` (clears and threshold writes)
+   * - E2
+     - major
+     - New scan links and leaf loads move hold at FF, where the release keeps +9.7 ps
+     - Hold is repaired at FF on extracted parasitics after the ECO's routing, on failing endpoints only, with the start cells locked, and every new chain link is padded to the release's worst hold
+     - sign-off's hold at FF on the ECO's layout (run record of the alarm ECO)
+   * - E3
+     - minor
+     - The floorplan check's utilization item fails on any routed layout (55.3% routed against 52 +/- 2%)
+     - The floorplan check's utilization and keep-out items are judged on the release's placed layout, which the ECO does not change, and its chain items on the ECO's layout
+     - ``make eco-own-checks`` (run record of the ECO's own checks)
+   * - E4
+     - minor
+     - Seven new bench runs would exceed sign-off's twelve
+     - The alarm cases are gathered into three runs, ``alarms``, ``alarm_reset`` and ``alarm_meet``, after the nine released runs
+     - sign-off's ``bench`` check on the patched copy, twelve runs
+   * - E5
+     - minor
+     - The set and the clear meeting at one edge can't be aimed from the ports unless the model predicts the write edge, so a run could check nothing and a mutant in which the clear wins would survive
+     - ``alarm_meet`` measures each channel's result edge from the ports and aims clears at it, and fails when no meeting is counted; the patched RTL asserts that a bit met by a set and a clear ends set
+     - bench run ``alarm_meet`` from the ports (10 meetings counted); sign-off's ``mutants`` on the patched copy; the RTL assertion as a second cover
+   * - E6
+     - minor
+     - The ECO configuration has no rows in the sign-off record, so its release run fails the record check; the scan shift simulation, the four-state reset check and a first-cycle read of the new registers were not named
+     - The ECO's figures are recorded with ``--record`` before its release run; the ECO's own checks include the scan shift simulation and the four-state reset check on the patched RTL; ``alarm_reset`` reads THRESHOLD, ALARM0 and ALARM1 in the first accepted cycle after reset
+     - sign-off's ``record`` check of the ECO configuration; ``make eco-own-checks``; bench run ``alarm_reset``
