@@ -16,8 +16,9 @@ ROUTED_DEF := $(DEF_DIR)/6_final.def
 .DEFAULT_GOAL := all
 .PHONY: all synth synth-units floorplan place picture cts clock-report route final gds views clean
 
-# every result from the committed files: the streamed layout and the views
-all: gds views
+# every result from the committed files: the released layout and its views,
+# then the alarm ECO's layout and views, which are the hand-off views
+all: gds views eco eco-views
 
 synth: $(NETLIST)
 
@@ -97,18 +98,19 @@ ALARM_CONFIG := signoff/osnr_monitor_alarm.toml
 SIGNOFF_THREADS ?= 8
 CI_STEPS := ci-function ci-function-alarm place equiv-place ci-early check-floorplan
 
-.PHONY: ci ci-function ci-function-alarm ci-early signoff signoff-whole own-checks
+.PHONY: ci ci-function ci-function-alarm ci-early signoff signoff-whole signoff-eco-whole own-checks
 
 # the project's own checks of what sign-off does not measure, on the built layout
 OWN_CHECKS := check-floorplan check-pins check-slvt check-layers check-clock-tree-routed \
   check-liberty check-abutment check-views check-reset check-scan chain
 
-# sign-off of the layout rebuilt from the committed files: the whole sign-off
-# run, then every own check; each step's pass or failure is counted
+# sign-off of the layouts rebuilt from the committed files: the released
+# layout's whole sign-off run and own checks, then the alarm ECO's; each
+# step's pass or failure is counted
 signoff:
-	@$(MAKE) --no-print-directory all || exit 1; \
+	@$(MAKE) --no-print-directory all eco-sources || exit 1; \
 	passed=0; failed=0; \
-	for step in signoff-whole $(OWN_CHECKS); do \
+	for step in signoff-whole $(OWN_CHECKS) signoff-eco-whole eco-own-checks; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
@@ -118,6 +120,10 @@ signoff:
 # under the release bars: nothing may be open, and the figures must match runs/signoff.csv
 signoff-whole: all
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/full -j $(SIGNOFF_THREADS)
+
+# the alarm ECO's configuration, also under the release bars
+signoff-eco-whole: all eco-sources
+	signoff run $(ALARM_CONFIG) --release --out build/signoff/eco -j $(SIGNOFF_THREADS)
 
 own-checks:
 	@passed=0; failed=0; \
