@@ -13,3 +13,18 @@ osnr_monitor,setup_slack_ns,0.028192
 osnr_monitor,synth_cells,27360
 osnr_monitor,timed_endpoints,35394
 osnr_monitor,wire_length_um,186904
+osnr_monitor_alarm,bench_passthrough_cycles,3
+osnr_monitor_alarm,bench_pilots_per_kcycle,4000
+osnr_monitor_alarm,cell_area_um2,5724.25
+osnr_monitor_alarm,core_area_um2,16068.3
+osnr_monitor_alarm,die_area_um2,17253.4
+osnr_monitor_alarm,excepted_endpoints,0
+osnr_monitor_alarm,exceptions,3
+osnr_monitor_alarm,hold_slack_ns,0.008651
+osnr_monitor_alarm,period_ns,0.984615
+osnr_monitor_alarm,power_mw,46.1078
+osnr_monitor_alarm,repair_buffers,157
+osnr_monitor_alarm,setup_slack_ns,0.027941
+osnr_monitor_alarm,synth_cells,27709
+osnr_monitor_alarm,timed_endpoints,35810
+osnr_monitor_alarm,wire_length_um,202936
