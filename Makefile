@@ -115,7 +115,7 @@ own-checks:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j $(SIGNOFF_THREADS)
 
-# the same on the alarm ECO's patched copy; its coverage comes with its layout
+# lock, design, bench and mutants on the alarm ECO's patched copy
 ci-function-alarm: eco-sources
 	signoff run $(ALARM_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function_alarm -j $(SIGNOFF_THREADS)
 
