@@ -109,9 +109,12 @@ the south-west corner along the pin's edge, to the pin's centre.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the
-routed database. Each Liberty model and SPEF is written in a session of its
-own, with only its corner's libraries loaded.
+The hand-off views are those of the alarm ECO's layout, which ``make
+eco-views`` writes into ``build/eco/views`` with the same scripts and
+files as ``make views`` writes for the released layout into
+``build/views``. Each Liberty model and SPEF is written in a session of its
+own, with only its corner's libraries loaded. The ECO keeps the outline,
+the pins and their order, so the LEF and the pin table below hold for both.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +156,9 @@ own, with only its corner's libraries loaded.
      - functional, scan shift
      - each mode's clock, uncertainties, port delays, input driving cells,
        output loads and the case analysis of ``scan_en`` as read on the routed
-       layout at SS, written out as numbers
+       layout at SS, written out as numbers; the ECO's shift SDC holds
+       ``scan_en`` at the scan flip-flops' SE pins and the scan-out gates,
+       not at the port
      - the chip's own clock latency and its derates
 
 The Liberty models carry nominal delays. The views session removes every
@@ -171,17 +176,20 @@ flip-flop's two conditional pulse width requirements, where OpenSTA reads
 the last one in the library. More than 420 ps of pulse width slack remain
 at every corner (run record of the Liberty models).
 
-Two views carry a known gap. The GDS holds the SRAMs as empty cells by
-name, because the kit's SRAM macros come as LEF and Liberty only, so their
-layout must be merged by the chip. In OpenSTA the shift-mode SDC leaves
-the 4,841 registers behind clock gates untimed (4,727 scan inputs, 113 data
-inputs and ``scan_out[4]``): with ``scan_en`` held at 1 by case analysis,
-the timer disables the clock gate's only arc that passes a rising edge.
-Sign-off times those registers in shift, where no endpoint is unconstrained,
-and a chip timer that propagates the clock through an open gate will do
-the same. A chip's OpenSTA on the kit's Liberty times them if its shift
-constraints hold ``scan_en`` at 1 on the scan flip-flops' SE pins rather
-than on the block's port (run record of the scan shift constraints). The read-back of each view is in the run record of the views.
+The GDS holds the SRAMs as empty cells by name, because the kit's SRAM
+macros come as LEF and Liberty only, so their layout must be merged by the
+chip. With the kit's Liberty, OpenSTA passes no rising edge through a clock
+gate whose SE is held at 1, so shift constraints that hold ``scan_en`` at 1
+on the block's port leave the flip-flops behind the gates untimed. The
+released layout's shift SDC does so and leaves 4,841 registers untimed in
+OpenSTA, because its scan-out gates take ``scan_en`` from the port and a
+switching ``scan_en`` would meet them unbuffered. The ECO moves those gates
+behind the port buffer, and its shift SDC holds ``scan_en`` at the scan
+flip-flops' SE pins and the scan-out gates instead, so OpenSTA times every
+endpoint in shift (run records of the scan shift constraints and of the
+alarm ECO). A chip that times the block in shift must keep ``scan_en``
+free at the block's port in the same way. The read-back of each view is in
+the run records of the views and of the ECO's own checks.
 
 The port delays of the constraints are counted from the mean clock arrival
 at the block's registers, so the SDC names one register's clock pin as the
