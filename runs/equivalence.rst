@@ -9,17 +9,12 @@ three array reads past the end (``t_prev``, ``pending`` and ``sums``, whose
 index can reach 10 to 15 for 10 entries), so an unknown value of the
 reference may take any value in the netlist.
 
-Both passed on every layout of this series, the last on commit be055c6:
-
-::
-
-    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free (not paired one to one),
-    assuming inputs held at constants: scan_en=0; ... boxes, compared at their pins alone: 5;
-    instances dropped: 0 in the golden, 2144 in the candidate
-    equiv-place: exit 0 after 9 s
-    equiv-final: exit 0 after 9 s
-
-The dropped instances are the tap cells, which have no pins. The check was
+Both passed on every layout of this series, the last on commit be055c6.
+Both proved the netlists equivalent with exit 0 after 9 s each, with registers matched
+freely rather than one to one, ``scan_en`` held at 0 and the five SRAMs
+compared at their pins. The tool's own verdict lines are kept with its
+notes in ``tools/README.rst``. The 2,144 instances that the netlist side
+drops are the tap cells, which have no pins. The check was
 seen to fail once on a bad input: an AND2 swapped for an OR2 in the placed
 netlist gave exit 1 (not equivalent), with the first difference at
 ``g_lane[3].u_hist.u_ram.addr_in[1]``.
@@ -32,7 +27,7 @@ Compare points
 --------------
 
 The placed and the routed layout of commit 2ec7c0f were compared again with ``make
-equiv-place`` and ``make equiv-final``. Both ended ``EQUIVALENT (exit 0)``
+equiv-place`` and ``make equiv-final``. Both proved equivalence (exit 0)
 with a checked certificate, and the report of each (``report.json``) lists
 889 compare points of the reference, all compared, with none open, none
 broken and none agreed open. The routed netlist drops 45,776 instances, the
