@@ -11,21 +11,29 @@ instances from west to east. The block is hardened on ASAP7 at 1.015625 GHz
 (984.6 ps) at the SS corner, with five SRAM macros, and handed to chip
 integration with its views.
 
-This is **release 1.1**. Its figures come from `make signoff` on a clean
-checkout of commit 4687641 with an empty build folder and the locked files
-beside it (run record `runs/release_1_1.rst`, 8 threads, 25 min 33 s),
-which gave **SIGNOFF PASS** under the release bars: 30 checks passed with
-the lock check, faults 12 of 12 and record 16 of 16. Of the 11 own checks,
-9 passed, and the failures are misses that stand in `signoff/pending`: the
-Liberty models' clock pulse width is up to 13.1 ps more pessimistic than
-the extracted layout's at SS after three attempts, and two views carry a
-known gap (see the open items). The layout is that of release 1.0 (commit
-ce96fcb), rebuilt byte for byte. Release 1.1 changed the Liberty models'
-clock pulse width and the documents.
+This is **release 1.2**. It adds a per-channel OSNR alarm (THRESHOLD at
+0x06, write-one-to-clear ALARM0 and ALARM1 at 0x0C and 0x0D, set when the
+estimator writes a result below the threshold; `doc/interface.rst`) as an
+ECO on the routed layout of release 1.1, whose RTL is frozen. The ECO is a
+set of patches in `eco/` that `make` applies to a copy, and a scripted
+stage on the released routed database (`eco/README.rst`,
+`runs/eco_alarm.rst`). The hand-off views of release 1.2 are the ECO's
+(`build/eco/views`). `make` still rebuilds the released layout byte for
+byte, and the ECO from it.
 
-The alarm ECO under `eco/` (per-channel OSNR alarm, THRESHOLD and ALARM
-registers) is being built on this layout and is not part of release 1.1,
-although `doc/interface.rst` already describes its registers.
+The figures come from `make signoff` on a clean checkout of commit 6deb205
+with an empty build folder and the locked files beside it (run record
+`runs/release_1_2.rst`, 8 threads, 42 min), which gave **SIGNOFF PASS**
+under the release bars for both configurations: the released layout
+(`signoff/osnr_monitor.toml`, 30 passed) and the alarm ECO
+(`signoff/osnr_monitor_alarm.toml`, 31 passed, with no start cell moved and
+the change within the goals of its plan). Of the own checks, 9 of 11
+passed on each layout, and the failures are misses that stand in
+`signoff/pending`: the Liberty models' clock pulse width is up to 13.1 ps
+more pessimistic than the extracted layout's at SS after three attempts,
+and the GDS holds the SRAMs as empty cells (see the open items). Release
+1.1 (commit 4687641, `runs/release_1_1.rst`) changed the Liberty models'
+clock pulse width and the documents of the same layout.
 
 <img src="doc/images/routed.png" alt="routed layout" width="520">
 
@@ -34,35 +42,38 @@ four lanes below it, the packet pins on the west and east edges.
 
 ## Results
 
-| Item | Target (specification) | Measured |
-|---|---|---|
-| clock, SS | 984.6 ps | setup slack +28.2 ps func, +2.60 ns shift; TNS 0 |
-| setup slack, TT / FF | at least 0 | +126.7 / +169.2 ps |
-| hold slack, SS / TT / FF | at least 0 | +30.1 / +19.7 / +9.7 ps |
-| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.8 to 241.2 ps (routed, extracted) |
-| clock skew, same | at most 80 ps | 16.5 ps (same); sign-off 15.7 ps over registers |
-| port registers' clock window | reported | 226.8 to 236.3 ps, spread 9.4 ps (same); sign-off port skew 5.0 ps |
-| IR drop, each rail, every alignment of the assumed 50 um bump array | at most 2% | VDD 1.40% (9.8 mV), VSS 1.33% (9.3 mV) at the worst alignment of each; estimate |
-| power, TT | reported | 46.0 mW, of which SRAMs 32.3 mW (estimate) |
-| cells | about 50,000 placed, at most 64,000 | 27,360 synthesized, 31,653 placed |
-| `CHANNELS` | 24 to 40 | 40 |
-| die outline | 2:1, frozen with the RTL, at most 17,253.4 um2 | 185.76 x 92.88 um = 17,253.4 um2 |
-| utilisation | 52% at the start | 53.3% placed, 55.3% routed |
-| SLVT share | at most 35% of cells | 4.6% |
-| routing layers | signals on M1 to M6, M7 pads only | highest signal layer M6; 2,304 of 2,903 M7 tracks free |
-| router violations, DRC, LVS | 0, 0, clean | 0, 0 judged, clean (see open items) |
-| pass-through | three cycles | 3 cycles, 12 across four instances |
-| pilots per kilocycle | at least 4,000 | 4,000 |
-| STATUS counts after the closing strobe | within 8 cycles | 5 cycles (bench run `framing`) |
-| line and branch coverage | at least 90% | 100% lines, 99.5% branches |
-| mutants killed | all | 30 of 30, control 20 of 20 |
-| scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops |
-| packet pins, west against east | same offsets | 35 of 35 pairs equal in edge, layer and extent; no other shape within half a spacing of either edge |
-| abutment timing, four copies, 40 ps clock window | no miss | SS setup +561.1 / hold +243.4 ps, FF +746.0 / +97.0 ps |
-| Liberty against the extracted layout | within 5 ps | port arcs 2.35 ps at worst (784 arcs a corner); clock pulse width 13.07 ps at SS (missed after three attempts, listed) |
+| Item | Target (specification) | Release 1.1 layout | Alarm ECO, release 1.2 |
+|---|---|---|---|
+| clock, SS | 984.6 ps | setup slack +28.2 ps func, +2.60 ns shift; TNS 0 | +27.9 ps func, +2.53 ns shift; TNS 0 |
+| setup slack, TT / FF | at least 0 | +126.7 / +169.2 ps | +127.6 / +170.2 ps |
+| hold slack, SS / TT / FF | at least 0 | +30.1 / +19.7 / +9.7 ps | +30.7 / +19.7 / +8.7 ps |
+| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.8 to 241.2 ps (routed, extracted) | 225.1 to 242.8 ps |
+| clock skew, same | at most 80 ps | 16.5 ps (same); sign-off 15.7 ps over registers | 17.6 ps; sign-off 16.6 ps |
+| port registers' clock window | reported | 226.8 to 236.3 ps, spread 9.4 ps (same); sign-off port skew 5.0 ps | sign-off port skew 5.2 ps |
+| IR drop, each rail, worst alignment of the assumed 50 um bump array | at most 2% | VDD 1.40% (9.8 mV), VSS 1.33% (9.3 mV); estimate | VDD 1.40%, VSS 1.33% at the same alignment; estimate |
+| power, TT | reported | 46.0 mW, of which SRAMs 32.3 mW (estimate) | 46.1 mW (estimate) |
+| cells | about 50,000 placed, at most 64,000 | 27,360 synthesized, 31,653 placed | 27,709 synthesized, 32,117 placed; 1,466 added, 1,002 removed, 0 moved |
+| `CHANNELS` | 24 to 40 | 40 | same |
+| die outline | 2:1, frozen with the RTL, at most 17,253.4 um2 | 185.76 x 92.88 um = 17,253.4 um2 | same |
+| utilisation | 52% at the start | 53.3% placed, 55.3% routed | 55.7% routed |
+| SLVT share | at most 35% of cells | 4.6% | 5.5% |
+| routing layers | signals on M1 to M6, M7 pads only | highest signal layer M6; 2,304 of 2,903 M7 tracks free | same |
+| router violations, DRC, LVS | 0, 0, clean | 0, 0 judged, clean (see open items) | same |
+| pass-through | three cycles | 3 cycles, 12 across four instances | same |
+| pilots per kilocycle | at least 4,000 | 4,000 | same |
+| STATUS counts after the closing strobe | within 8 cycles | 5 cycles (bench run `framing`) | same |
+| line and branch coverage | at least 90% | 100% lines, 99.5% branches | same |
+| mutants killed | all | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 on the patched copy |
+| scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops | 7 x 1,080 and 1 x 1,081 |
+| packet pins, west against east | same offsets | 35 of 35 pairs equal in edge, layer and extent; no other shape within half a spacing of either edge | same |
+| abutment timing, four copies, 40 ps clock window | no miss | SS setup +561.1 / hold +243.4 ps, FF +746.0 / +97.0 ps | SS +563.9 / +242.4 ps, FF +747.4 / +96.7 ps |
+| Liberty against the extracted layout | within 5 ps | port arcs 2.35 ps at worst (784 arcs a corner); clock pulse width 13.07 ps at SS (missed after three attempts, listed) | clock pulse width 13.06 ps at SS (listed) |
 
 The Liberty models against the extracted layout, by corner
-(`make check-liberty` in the release run; `runs/liberty_models.rst`):
+(`make check-liberty` on the released layout in the release run;
+`runs/liberty_models.rst`; the ECO's models give 13.06 ps at SS and
+5.50 ps at TT and 2.65 ps at FF for the clock pin, and their port arcs a worst of
+2.35 ps):
 
 | Corner | Figures compared | Worst port arc | Worst clock pin figure |
 |---|---|---|---|
@@ -94,6 +105,7 @@ largest drop (`runs/power_grid_alignment.rst`).
 | `doc/integration.rst` | array, boundary timing, pins and edges, reset, supply, the views |
 | `doc/design_review.rst` | the review table: each finding, its fix and the test or run that covers it |
 | `tests/README.rst` | the testbenches and their runs |
+| `eco/README.rst` | the alarm ECO: patches, bench runs, ECO stage, its plan and what it leaves open |
 | `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each deciding run |
 | `tools/README.rst` | the design tools, their versions and which runs each step |
 
@@ -127,7 +139,22 @@ Closed, with the run that shows it:
   setup and hold paths are named in the release record.
 - The project's own checks, each seen to fail on a planted fault (sign-off's
   `faults`, 12 of 12); equivalence of the placed and routed netlists with
-  the RTL (`runs/equivalence.rst`); RTL frozen at 18a50ed.
+  the RTL (`runs/equivalence.rst`); RTL frozen at 18a50ed and locked.
+- The alarm ECO (release 1.2): the RTL, model and bench patches in `eco/`,
+  three new bench runs (`alarms`, `alarm_reset`, `alarm_meet`, the last
+  aiming a clear at the edge of a result write from the ports, 10 meetings
+  counted), the review findings E1 to E6 each with its cover
+  (`doc/design_review.rst`), the scripted ECO stage on the released routed
+  database (`make eco`, about a minute on 4 threads, byte for byte
+  repeatable), the ECO's routed netlist proved equal to the patched RTL
+  (`make equiv-eco-final`), sign-off's frozen check with no start cell
+  moved, the ECO's own checks with its 64 new flip-flops on leaves that no
+  clock gate drives, and its function checks in CI.
+- Shift timing in a chip's timer, for the hand-off views: the ECO moves the
+  scan-out gates behind the `scan_en` port buffer, and its shift SDC holds
+  `scan_en` at the scan flip-flops' SE pins, so OpenSTA leaves no endpoint
+  unconstrained in shift (4,841 before) and sign-off passes
+  (`runs/shift_constraints.rst`, `runs/eco_alarm.rst`).
 
 Open, each with its reason:
 
@@ -141,16 +168,16 @@ Open, each with its reason:
   `make check-liberty` fails on it, and it is listed in `signoff/pending`.
 - The GDS holds the SRAMs as empty cells, because the kit's SRAM macros come
   as LEF and Liberty only. The chip must merge their layout.
-- In OpenSTA the shift-mode SDC leaves the 4,841 registers behind clock
-  gates untimed, because the timer disables the gate's rising clock arc
+- For the released layout only: in OpenSTA its shift-mode SDC leaves the
+  4,841 registers behind clock gates untimed, because the timer disables the gate's rising clock arc
   when `scan_en` is held at 1. Sign-off times them (no unconstrained
   endpoint in shift). Holding `scan_en` at the scan flip-flops' SE pins
   instead closes the gap in OpenSTA, but then `scan_en` switches in shift
   and sign-off finds its port driving the eight scan-out gates with no
   buffer, and marking the gates' SE pins unknown leaves them unconstrained
   (`runs/shift_constraints.rst`). The fix is a port buffer in front of the
-  scan-out gates, a change of the layout. `make check-views` fails on this
-  and the GDS item, listed in `signoff/pending`.
+  scan-out gates, which the alarm ECO makes. On the released layout `make
+  check-views` fails on this and the GDS item, listed in `signoff/pending`.
 - The SRAMs are black boxes with typical-only timing views, so timing
   through them is an estimate, and their power is the Liberty's and the
   specification's figures, so power and IR drop are estimates.
@@ -161,7 +188,9 @@ Open, each with its reason:
   them at the cuts of the M6 to M8 via stacks (`runs/signoff_first.rst`).
   The LVS traces metal to pins and extracts no device. The flow's own LVS
   target was not run.
-- Hold at FF has 9.7 ps to spare inside the block, at a pilot input
+- Hold at FF has 8.7 ps to spare in the ECO, on a scan link into
+  `u_cfg.chan_mask[35]` whose leaf took new flip-flops, and 9.7 ps in the
+  released layout, at a pilot input
   (`pilot_i[24]` into its lane's pin register), and the four worst hold
   paths after it are scan links at 9.9 to 10.2 ps, near the repair margin
   of 10 ps. No flat timing of a chip top was run. The array's own figure is
@@ -182,6 +211,25 @@ Open, each with its reason:
   pattern.
 - `constraints/ports.sdc` sources the port-budget helper of the sign-off
   command from its install path, as its help gives it.
+- The ECO's bench: sign-off's mutant draw put one of its 30 mutants into
+  the alarm logic, so nine faults were put into it by hand, and each failed
+  at least one alarm run in the four-state simulator; they are not
+  committed (`eco/README.rst`). The aimed meeting of a set and a clear
+  rests on the estimator's timing repeating from pass to pass, which the
+  interface does not promise, and the RTL's assertion covers that edge
+  besides. A threshold write during a pass is checked only at a measured
+  result edge.
+- In Verilator the released reference model does not record the old value
+  of its tracked registers, so reads that the interface lets return the
+  old value are not checked there (the four-state simulator checks them).
+  It is left as released so that the released runs check what they did.
+- The ECO's cone carry judges an endpoint unchanged from random patterns
+  when it reads no new register; only the equivalence run would catch a
+  change hidden behind a rare decode, as it did once during the ECO's
+  development (`runs/eco_alarm.rst`).
+- The clock trunk script (`flow/scripts/clock_trunk.tcl`) holds one routing
+  command of the router's own beside OpenROAD's, outside `tools/`. Moving
+  it would change a released flow script, so it was left.
 
 ## Running
 
@@ -190,22 +238,25 @@ The test command is
     make ci
 
 which `.ci/run` calls on a clean checkout after installing what it needs.
-It runs sign-off's function checks (lock, design, bench, coverage, mutants),
-synthesis and the flow through placement, the equivalence of the placed
-netlist with the RTL, sign-off's early run on the placed layout, and the
-floorplan check, and prints `ci: N passed, M failed`. It took about 3.5
-minutes in CI.
+It runs sign-off's function checks (lock, design, bench, coverage, mutants)
+on the released design and (lock, design, bench, mutants) on the alarm
+ECO's patched copy, synthesis and the flow through placement, the
+equivalence of the placed netlist with the RTL, sign-off's early run on the
+placed layout, and the floorplan check, and prints `ci: N passed, M
+failed`. It took 5 min 16 s on a clean clone of commit fd59237 with an
+empty HOME.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | every result from the committed files: GDS and the views |
-| `make signoff` | `make`, the whole sign-off run under the release bars, then every own check; prints `signoff: N passed, M failed` |
+| `make` | every result from the committed files: the released layout's GDS and views, then the alarm ECO's |
+| `make signoff` | `make`, the whole sign-off run of the released layout under the release bars and every own check, then the same for the alarm ECO; prints `signoff: N passed, M failed` |
 | `make signoff-whole` / `make own-checks` | either half of that |
 | `make bench`, `make bench-4state`, `make chain` | the testbenches |
 | `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | one stage; each is redone when its inputs' content changes |
 | `make check-...` | one own check (`checks/checks.mk`, `tools/checks.mk`) |
+| `make eco-sources`, `eco`, `eco-views`, `eco-own-checks`, `eco-bench`, `equiv-eco-final` | the alarm ECO: patched copy, layout, views, own checks, bench, equivalence (`eco/README.rst`) |
 | `make picture` | the pictures of the placed layout by unit, the routed layout and two abutted copies |
 | `make placement-units` | each unit's cells, position and distance to its pins and SRAMs, placed and routed |
 | `make clock-split` | the clock tree's trunk, tree and leaf figures and the outline's area, for the design plan |
