@@ -126,7 +126,8 @@ Closed, with the run that shows it:
   either edge (`make check-pins`, pin report in `runs/release_1_0.rst`); a
   picture of two abutted copies and the pin table are in the integration
   notes. Four abutted copies meet timing with the 40 ps clock window.
-- The hand-off views (`make views`): GDS, the abstract LEF with M7 left to
+- The hand-off views (`make eco-views` for release 1.2, `make views` for the
+  released layout): GDS, the abstract LEF with M7 left to
   the chip but for the grid's landing pads, the netlist, SPEF and Liberty at
   SS, TT and FF, and the SDC of each mode, read back each in a session of
   its own (`runs/views_readback.rst`).
