@@ -40,7 +40,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
-  DONT_USE_CELLS="$(PLATFORM_DONT_USE) DFFHQx4*"
+  DONT_USE_CELLS="$(PLATFORM_DONT_USE) DFFHQx4*" \
+  CLOCK_TRUNK_LAYERS_TCL=$(abspath tools/clock_trunk_layers.tcl)
 
 # a stage is redone when the sum over its inputs' contents changes
 define content_stamp
@@ -53,7 +54,7 @@ endef
 LAYOUT_SDC := constraints/clocks.sdc constraints/ports.sdc constraints/layout.sdc
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl post_pdn.tcl floorplan_check.tcl upper_metal_rc.tcl write_def.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl place_check.tcl)
-CTS_SCRIPTS := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl)
+CTS_SCRIPTS := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl) tools/clock_trunk_layers.tcl
 $(eval $(call content_stamp,synth,$(RTL_LIST) $(RTL_FILES) $(LAYOUT_SDC) tools/synth.tcl tools/flow.mk))
 $(eval $(call content_stamp,floorplan,$(STAMPS)/synth.md5 $(NETLIST) $(LAYOUT_SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) tools/flow.mk))
 $(eval $(call content_stamp,place,$(STAMPS)/floorplan.md5 $(PLACE_SCRIPTS)))
