@@ -61,12 +61,18 @@ for {set index 0} {$index < [llength $stops]} {incr index} {
 
 # the trunk keeps its cells and runs on M5 and M6 at double width and spacing
 create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
-foreach name [concat [$clock_net getName] [lrange $names 0 end-1]] {
+set trunk_nets [concat [$clock_net getName] [lrange $names 0 end-1]]
+foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
-  set_net_routing -layers M5-M6 [get_nets $name]
 }
+
+# the router keeps these nets to a layer range by a command of its own, which
+# the hook named in the tool setup gives
+set trunk_layers M5-M6
+source $::env(CLOCK_TRUNK_LAYERS_TCL)
+
 set_dont_touch [get_cells clock_trunk_buffer_*]
-set_dont_touch [get_nets [concat [$clock_net getName] [lrange $names 0 end-1]]]
+set_dont_touch [get_nets $trunk_nets]
 set_wire_rc -clock -layer M5
 
 # leaf buffers behind each gate first, since a gate alone leaves its 39
