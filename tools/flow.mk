@@ -190,3 +190,12 @@ tools-present:
 	@for command in gatesyn laypnr poppy eqcheck signoff openroad sta verilator yosys; do \
 	  command -v $$command >/dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
 	done; echo "tools: all present"
+
+# the four programs' names, commands, options and messages stay in this folder
+CONFINED_REVISION ?=
+.PHONY: tools-confined
+tools-confined:
+	@git grep -n -i -w -E -f tools/own_names.txt $(CONFINED_REVISION) -- . ':!tools'; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "tools: none of tools/own_names.txt outside tools/"; \
+	elif [ $$status -eq 0 ]; then echo "tools: FAIL  names of the design tools outside tools/"; exit 1; \
+	else echo "tools: FAIL  the search did not run (exit $$status)"; exit 1; fi
