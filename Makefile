@@ -101,7 +101,7 @@ CI_STEPS := ci-function ci-function-alarm place equiv-place ci-early check-floor
 .PHONY: ci ci-function ci-function-alarm ci-early signoff signoff-whole signoff-eco-whole own-checks
 
 # the project's own checks of what sign-off does not measure, on the built layout
-OWN_CHECKS := check-floorplan check-pins check-slvt check-layers check-clock-tree-routed \
+OWN_CHECKS := tools-confined check-floorplan check-pins check-slvt check-layers check-clock-tree-routed \
   check-liberty check-abutment check-views check-reset check-scan chain
 
 # sign-off of the layouts rebuilt from the committed files: the released
