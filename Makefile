@@ -48,6 +48,22 @@ placement-units:
 	  echo "== $$stage"; cat build/units/$$stage.txt; \
 	done
 
+# cells of the flow's size bars (*xp* and *x1p*) by master, in the synthesized
+# netlist and in each stage's DEF; fill cells are counted apart
+DONT_USE_PATTERNS := $(filter %_ASAP7*,$(PLATFORM_DONT_USE))
+DONT_USE_NETLIST ?= $(NETLIST)
+DONT_USE_DEFS ?= $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(DEF_DIR)/$(stage).def)
+
+.PHONY: dont-use-count dont-use-count-eco
+dont-use-count:
+	python3 flow/scripts/dont_use_count.py --netlist $(DONT_USE_NETLIST) \
+	  $(foreach pattern,$(DONT_USE_PATTERNS),--pattern '$(pattern)') --fill 'FILLER*' $(DONT_USE_DEFS)
+
+# the alarm ECO's routed layout against the released one, with the ECO's netlist
+dont-use-count-eco:
+	@$(MAKE) --no-print-directory dont-use-count DONT_USE_NETLIST=$(ECO_NETLIST) \
+	  DONT_USE_DEFS="release=$(ROUTED_DEF) eco=$(ECO_ROUTED_DEF)"
+
 PYTHON_EXE ?= python3
 doc/images/boundary.png: build/views/osnr_monitor.gds flow/scripts/boundary_picture.py
 	BOUNDARY_GDS=build/views/osnr_monitor.gds BOUNDARY_PNG=$@ $(PYTHON_EXE) flow/scripts/boundary_picture.py
