@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--pattern", action="append", required=True)
     parser.add_argument("--fill", action="append", default=[])
     parser.add_argument("--netlist")
+    parser.add_argument("--by-input", action="store_true", help="one row an input, totals only")
     parser.add_argument("layouts", nargs="+", help="DEF files, each as LABEL=PATH or PATH")
     args = parser.parse_args()
 
@@ -67,6 +68,7 @@ def main():
     counts = []
     fills = []
     added = []
+    removed = []
     previous = None
     for label, path, reader in inputs:
         cells = reader(path)
@@ -81,11 +83,24 @@ def main():
         # a cell is new where its name had another master, or was absent, before
         if previous is None:
             added.append(None)
+            removed.append(None)
         else:
             added.append(sum(1 for name, master in barred.items() if previous.get(name) != master))
+            removed.append(sum(1 for name, master in previous.items() if barred.get(name) != master))
         previous = barred
 
     labels = [label for label, _, _ in inputs]
+    print("patterns: " + " ".join(args.pattern)
+          + (" (fill cells " + " ".join(args.fill) + " apart)" if args.fill else ""))
+    if args.by_input:
+        width = max(len(label) for label in labels + ["input"])
+        print(f"{'input'.ljust(width)}  {'total':>6}  {'new':>6}  {'gone':>6}  {'fill':>6}")
+        for label, count, new, gone, fill in zip(labels, counts, added, removed, fills):
+            new = "-" if new is None else new
+            gone = "-" if gone is None else gone
+            print(f"{label.ljust(width)}  {sum(count.values()):>6}  {new:>6}  {gone:>6}  {fill:>6}")
+        return
+
     masters = sorted({master for count in counts for master in count},
                      key=lambda master: (-max(count.get(master, 0) for count in counts), master))
     names = ["master", "new against the column before", "fill cells"] + masters
@@ -96,8 +111,6 @@ def main():
         cells = [str(value).rjust(column) for value, column in zip(values, columns)]
         return name.ljust(width) + "  " + "  ".join(cells)
 
-    print("patterns: " + " ".join(args.pattern)
-          + (" (fill cells " + " ".join(args.fill) + " apart)" if args.fill else ""))
     print(row("master", labels))
     for master in masters:
         print(row(master, [count.get(master, 0) for count in counts]))
