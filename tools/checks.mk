@@ -47,3 +47,24 @@ check-scan: cell-models $(SCAN_NETLIST)
 	  tests/osnr_scan_tb.sv --top osnr_scan_tb --seed $(RESET_SEED) +seed=$(RESET_SEED) > $(CHECK_OUT)/scan/shift.log 2>&1; \
 	  status=$$?; grep -E "^(ERROR|PASS|FAIL|chain)" $(CHECK_OUT)/scan/shift.log | head -12; \
 	  test $$status -eq 0 && grep -q "^PASS" $(CHECK_OUT)/scan/shift.log
+
+# don't-use cells after every step of the layout and of the alarm ECO, from a
+# DEF that laypnr writes of each step's database
+LAYOUT_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts \
+  5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
+ECO_STEPS := 1_carry 2_clock 3_place 4_scan 5_scan_enable 6_groute 7_repair 8_route 9_link_hold 10_fill
+STEP_DEF_DIR := $(BUILD)/dont_use/steps
+
+.PHONY: dont-use-count-steps
+dont-use-count-steps:
+	@mkdir -p $(STEP_DEF_DIR)
+	@for odb in $(foreach step,$(LAYOUT_STEPS),$(RESULTS)/$(step).odb) $(foreach step,$(ECO_STEPS),$(ECO_DB)/$(step).odb); do \
+	  test -f $$odb || { echo "dont-use-count-steps: no $$odb"; exit 1; }; \
+	  name=$$(basename $$(dirname $$odb))_$$(basename $$odb .odb); \
+	  ODB=$$odb DEF=$(abspath $(STEP_DEF_DIR))/$$name.def $(LAYPNR) -exit -no_init -threads 4 flow/scripts/write_def.tcl \
+	    > $(STEP_DEF_DIR)/$$name.log 2>&1 || { tail -5 $(STEP_DEF_DIR)/$$name.log; exit 1; }; \
+	done
+	python3 flow/scripts/dont_use_count.py --by-input $(foreach pattern,$(DONT_USE_PATTERNS),--pattern '$(pattern)') --fill 'FILLER*' \
+	  $(foreach step,$(LAYOUT_STEPS),$(step)=$(STEP_DEF_DIR)/base_$(step).def) \
+	  $(foreach step,$(ECO_STEPS),eco_$(step)=$(STEP_DEF_DIR)/db_$(step).def)
