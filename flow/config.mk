@@ -27,6 +27,10 @@ export FLOORPLAN_ASPECT = 2
 export CORE_AREA = 2.16 2.16 183.6 90.72
 export DIE_AREA = 0 0 185.76 92.88
 export PRE_FLOORPLAN_TCL = $(FLOW_SETTINGS_DIR)/scripts/outline.tcl
+# 1 keeps the floorplan's setup repair off the don't-use cells (outline.tcl
+# sets the list), as every later stage is. Release 1.2 and its ECO were built
+# with 0 and rebuild byte for byte only so, and a new layout sets 1.
+export FLOORPLAN_DONT_USE = 0
 export FOOTPRINT_TCL = $(FLOW_SETTINGS_DIR)/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS_DIR)/scripts/macros.tcl

@@ -30,3 +30,9 @@ if {![info exists ::env(CORE_AREA)] || $::env(CORE_AREA) eq ""} {
   set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
   puts [format "outline: cells and macros %.0f um2, core %.2f x %.2f um" $area $width $height]
 }
+
+# the stock floorplan step sizes cells for setup before any stage has read the
+# don't-use list, so the list is set here when the settings ask for it
+if {$::env(FLOORPLAN_DONT_USE)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
