@@ -64,6 +64,21 @@ dont-use-count-eco:
 	@$(MAKE) --no-print-directory dont-use-count DONT_USE_NETLIST=$(ECO_NETLIST) \
 	  DONT_USE_DEFS="release=$(ROUTED_DEF) eco=$(ECO_ROUTED_DEF)"
 
+# drive, worst slew and load against their limits, and the setup and hold
+# slack through the size-barred cells of the routed layout, at SS and FF on
+# the views' extracted parasitics
+HARM_DIR := build/dont_use
+.PHONY: dont-use-harm
+dont-use-harm:
+	@mkdir -p $(HARM_DIR)
+	@for corner in SS FF; do \
+	  HARM_CORNER=$$corner HARM_PATTERNS="$(DONT_USE_PATTERNS)" HARM_DEF=$(ROUTED_DEF) \
+	  HARM_SPEF=$(VIEW_DIR)/osnr_monitor_$$corner.spef HARM_SDC=constraints/func.sdc \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/dont_use_harm.tcl > $(HARM_DIR)/harm_$$corner.log 2>&1 \
+	    || { tail -5 $(HARM_DIR)/harm_$$corner.log; exit 1; }; \
+	  echo "== $$corner"; grep -v "^\[" $(HARM_DIR)/harm_$$corner.log; \
+	done
+
 PYTHON_EXE ?= python3
 doc/images/boundary.png: build/views/osnr_monitor.gds flow/scripts/boundary_picture.py
 	BOUNDARY_GDS=build/views/osnr_monitor.gds BOUNDARY_PNG=$@ $(PYTHON_EXE) flow/scripts/boundary_picture.py
