@@ -56,7 +56,7 @@ DONT_USE_DEFS ?= $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(DEF
 
 .PHONY: dont-use-count dont-use-count-eco
 dont-use-count:
-	python3 flow/scripts/dont_use_count.py --netlist $(DONT_USE_NETLIST) \
+	python3 flow/scripts/dont_use_count.py --origin --netlist $(DONT_USE_NETLIST) \
 	  $(foreach pattern,$(DONT_USE_PATTERNS),--pattern '$(pattern)') --fill 'FILLER*' $(DONT_USE_DEFS)
 
 # the alarm ECO's routed layout against the released one, with the ECO's netlist

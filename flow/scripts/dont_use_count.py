@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--fill", action="append", default=[])
     parser.add_argument("--netlist")
     parser.add_argument("--by-input", action="store_true", help="one row an input, totals only")
+    parser.add_argument("--origin", action="store_true", help="what each new cell was in the input before")
     parser.add_argument("layouts", nargs="+", help="DEF files, each as LABEL=PATH or PATH")
     args = parser.parse_args()
 
@@ -69,7 +70,9 @@ def main():
     fills = []
     added = []
     removed = []
+    origins = []
     previous = None
+    previous_cells = None
     for label, path, reader in inputs:
         cells = reader(path)
         barred = {name: master for name, master in cells.items()
@@ -87,7 +90,11 @@ def main():
         else:
             added.append(sum(1 for name, master in barred.items() if previous.get(name) != master))
             removed.append(sum(1 for name, master in previous.items() if barred.get(name) != master))
+            for name, master in barred.items():
+                if previous.get(name) != master:
+                    origins.append((label, previous_cells.get(name, "(none)"), master))
         previous = barred
+        previous_cells = cells
 
     labels = [label for label, _, _ in inputs]
     print("patterns: " + " ".join(args.pattern)
@@ -118,6 +125,13 @@ def main():
     print(row(names[1], ["-" if value is None else value for value in added]))
     if args.fill:
         print(row(names[2], fills))
+    if args.origin:
+        pairs = {}
+        for pair in origins:
+            pairs[pair] = pairs.get(pair, 0) + 1
+        print("new cells by the master that they had before:")
+        for (label, before, after), count in sorted(pairs.items(), key=lambda item: (item[0][0], -item[1], item[0])):
+            print(f"  {label}: {count} {before} -> {after}")
 
 
 if __name__ == "__main__":
