@@ -53,15 +53,17 @@ placement-units:
 DONT_USE_PATTERNS := $(filter %_ASAP7*,$(PLATFORM_DONT_USE))
 DONT_USE_NETLIST ?= $(NETLIST)
 DONT_USE_DEFS ?= $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(DEF_DIR)/$(stage).def)
+DONT_USE_ORIGIN ?= --origin
 
 .PHONY: dont-use-count dont-use-count-eco
 dont-use-count:
-	python3 flow/scripts/dont_use_count.py --origin --netlist $(DONT_USE_NETLIST) \
+	python3 flow/scripts/dont_use_count.py $(DONT_USE_ORIGIN) --netlist $(DONT_USE_NETLIST) \
 	  $(foreach pattern,$(DONT_USE_PATTERNS),--pattern '$(pattern)') --fill 'FILLER*' $(DONT_USE_DEFS)
 
-# the alarm ECO's routed layout against the released one, with the ECO's netlist
+# the alarm ECO's routed layout against the released one, with the ECO's
+# netlist, whose cell names are its own
 dont-use-count-eco:
-	@$(MAKE) --no-print-directory dont-use-count DONT_USE_NETLIST=$(ECO_NETLIST) \
+	@$(MAKE) --no-print-directory dont-use-count DONT_USE_NETLIST=$(ECO_NETLIST) DONT_USE_ORIGIN= \
 	  DONT_USE_DEFS="release=$(ROUTED_DEF) eco=$(ECO_ROUTED_DEF)"
 
 # drive, worst slew and load against their limits, and the setup and hold
