@@ -14,14 +14,26 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef $out/osnr_monitor_$corner.spef
+# the shift models are timed on the parasitics that the functional session of
+# the same corner extracted, and are named apart from the functional ones
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+}
+if {$mode eq "func"} {
+  set name osnr_monitor_$corner
+  extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
+  write_spef $out/osnr_monitor_$corner.spef
+} else {
+  set name osnr_monitor_${mode}_$corner
+}
 read_spef $out/osnr_monitor_$corner.spef
+
 # the models carry nominal delays, since the chip applies its own derates to
 # every instance it times
 unset_timing_derate
-set model $out/osnr_monitor_$corner.lib
-write_timing_model -library_name osnr_monitor_$corner $model
+set model $out/$name.lib
+write_timing_model -library_name $name -cell_name osnr_monitor $model
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -32,7 +44,7 @@ report_worst_slack -min -digits 1
 set clock [lindex [all_clocks] 0]
 set half_period [expr {[get_property $clock period] / 2.0}]
 file mkdir $out/pulse_width
-set pulse_report $out/pulse_width/$corner.rpt
+set pulse_report $out/pulse_width/[string map {osnr_monitor_ {}} $name].rpt
 report_check_types -min_pulse_width -max_count 1000000 -no_line_splits -digits 3 > $pulse_report
 set channel [open $pulse_report]
 set lines [split [read $channel] "\n"]
@@ -106,7 +118,7 @@ set channel [open $model w]
 puts -nonewline $channel $text
 close $channel
 
-if {$corner eq "SS"} {
+if {$mode eq "func" && $corner eq "SS"} {
   # two abstracts, joined into the hand-off LEF by abstract_obs.py: one with
   # every used layer blocked, one with the block's own shapes for M7
   file mkdir $out/abstract
