@@ -56,9 +56,15 @@ VIEW_NETLIST ?= $(VIEWS)/osnr_monitor.v
 # LIBERTY_JUDGE=ports judges the port arcs alone and reports the clock pin's figures
 LIBERTY_JUDGE ?= all
 
+# LIBERTY_MODE=shift compares the scan shift models (osnr_monitor_shift_SS.lib
+# and so on) under the shift SDC view, on the same SPEF
+LIBERTY_MODE ?= func
+LIBERTY_STEM = osnr_monitor_$(if $(filter func,$(LIBERTY_MODE)),,$(LIBERTY_MODE)_)
+LIBERTY_WORK = $(CHECK_OUT)/liberty$(if $(filter func,$(LIBERTY_MODE)),,_$(LIBERTY_MODE))
+
 check-liberty: | $(CHECK_OUT)
-	python3 checks/liberty_vs_layout.py --judge $(LIBERTY_JUDGE) --netlist $(VIEW_NETLIST) --sdc $(VIEWS)/osnr_monitor_func.sdc --work $(CHECK_OUT)/liberty \
-	  $(foreach corner,ss tt ff,--lib-$(corner) $(VIEWS)/osnr_monitor_$(shell echo $(corner) | tr a-z A-Z).lib \
+	python3 checks/liberty_vs_layout.py --judge $(LIBERTY_JUDGE) --netlist $(VIEW_NETLIST) --sdc $(VIEWS)/osnr_monitor_$(LIBERTY_MODE).sdc --work $(LIBERTY_WORK) \
+	  $(foreach corner,ss tt ff,--lib-$(corner) $(VIEWS)/$(LIBERTY_STEM)$(shell echo $(corner) | tr a-z A-Z).lib \
 	  --spef-$(corner) $(VIEWS)/osnr_monitor_$(shell echo $(corner) | tr a-z A-Z).spef)
 
 check-abutment: | $(CHECK_OUT)
@@ -87,10 +93,12 @@ $(CHECK_OUT)/cells/asap7_slvt.v: $(CELL_MODELS_RVT)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $^ > $@
 
 # every hand-off view read back in a session of its own, or only the sessions
-# that VIEW_SESSIONS names (gds, lef, spef-SS, liberty-TT, sdc-func and the like)
+# that VIEW_SESSIONS names (gds, lef, spef-SS, liberty-TT, liberty-shift-TT,
+# sdc-func and the like); VIEW_LIBERTY_MODES="func shift" adds the shift models
 VIEW_SESSIONS ?=
+VIEW_LIBERTY_MODES ?= func
 
 .PHONY: check-views
 check-views: | $(CHECK_OUT)
 	python3 checks/views.py check --views $(VIEWS) --work $(CHECK_OUT)/views --settings "$(FLOW_SETTINGS)" \
-	  --jobs $(CHECK_THREADS) $(if $(VIEW_SESSIONS),--only $(VIEW_SESSIONS))
+	  --jobs $(CHECK_THREADS) --liberty-modes $(VIEW_LIBERTY_MODES) $(if $(VIEW_SESSIONS),--only $(VIEW_SESSIONS))

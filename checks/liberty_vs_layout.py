@@ -79,6 +79,29 @@ def clock_settings(sdc):
     return periods[0], uncertainties[0]
 
 
+def case_analysis(sdc, work):
+    # the mode's constants, split into port lines for both sides and pin lines for the layout
+    ports = []
+    pins = []
+    with open(sdc) as handle:
+        for line in handle:
+            if not line.startswith("set_case_analysis"):
+                continue
+            match = re.fullmatch(r"set_case_analysis ([01]) \[get_(ports|pins) \{([^{}\s]+)\}\]", line.strip())
+            if not match:
+                fail(f"unparsed case analysis in {sdc}: {line.strip()}")
+            (ports if match.group(2) == "ports" else pins).append(line)
+    if not ports and not pins:
+        fail(f"no case analysis in {sdc}")
+    layout = os.path.join(work, "case_layout.sdc")
+    model = os.path.join(work, "case_model.sdc")
+    with open(layout, "w") as handle:
+        handle.writelines(ports + pins)
+    with open(model, "w") as handle:
+        handle.writelines(ports)
+    return layout, model, len(ports), len(pins)
+
+
 def clock_pin_groups(liberty):
     with open(liberty) as handle:
         text = handle.read()
@@ -232,8 +255,10 @@ def main():
     wrapper = os.path.join(arguments.work, "wrapper.v")
     write_wrapper(arguments.netlist, wrapper)
     clock = clock_settings(arguments.sdc)
-    print(f"  clk period {float(clock[0]):g} ps; the minimum period is taken on both sides under the functional "
-          f"mode's {float(clock[1]):g} ps setup uncertainty")
+    case_layout, case_model, case_ports, case_pins = case_analysis(arguments.sdc, arguments.work)
+    print(f"  {os.path.basename(arguments.sdc)}: clk period {float(clock[0]):g} ps; the minimum period is taken on "
+          f"both sides under the mode's {float(clock[1]):g} ps setup uncertainty; case analysis on {case_ports} ports "
+          f"for both sides and {case_pins} pins for the layout")
 
     rows = []
     worst_overall = 0.0
@@ -242,9 +267,10 @@ def main():
         lower = corner.lower()
         base = os.path.join(arguments.work, lower)
         layout, constants = port_figures(corner, wrapper, clock, f"{base}_layout.txt", f"{base}_layout.log",
-                                         netlist=arguments.netlist, spef=getattr(arguments, f"spef_{lower}"))
+                                         netlist=arguments.netlist, spef=getattr(arguments, f"spef_{lower}"),
+                                         case_sdc=case_layout)
         model, _ = port_figures(corner, wrapper, clock, f"{base}_model.txt", f"{base}_model.log",
-                                liberty=getattr(arguments, f"lib_{lower}"))
+                                liberty=getattr(arguments, f"lib_{lower}"), case_sdc=case_model)
         groups = clock_pin_groups(getattr(arguments, f"lib_{lower}"))
         absent = sorted({group for group in CLOCK_GROUPS.values() if group not in groups})
         for key in model:
@@ -287,7 +313,7 @@ def main():
             groups.setdefault((" and ".join(sorted(kinds)), constants[port]), []).append(port)
         if groups:
             print(f"          {skipped} arcs left out, with no arc on either side: " + "; ".join(
-                f"{port_groups(ports)} {kinds}, constant {value} under the case analysis on scan_en"
+                f"{port_groups(ports)} {kinds}, constant {value} under the mode's case analysis"
                 for (kinds, value), ports in sorted(groups.items())))
         else:
             print("          no arcs left out")
@@ -298,7 +324,6 @@ def main():
 
     if arguments.judge == "ports":
         print("  the clock pin's figures were reported and not judged (--judge ports)")
-    print("  the views carry the functional mode only, so the shift mode's scan_en and scan_out arcs are in no model")
     with open(summary, "w") as handle:
         handle.write("corner arcs worst_ps port arc result\n")
         handle.write("\n".join(rows) + "\n")

@@ -29,7 +29,10 @@ set_output_delay 0 -clock clk [all_outputs]
 # the clock edge is ideal at the port, as the views are written; data inputs get the specification's driver
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 set_load 4 [all_outputs]
-set_case_analysis 0 [get_ports scan_en]
+# the mode's case analysis, as the SDC view holds it; a model gets its port lines only
+if {[catch {read_sdc [need_file [need_env CHECK_CASE_SDC]]} message]} {
+  check_abort "cannot read the case analysis: $message"
+}
 
 set report_dir [file dirname [need_env CHECK_OUTPUT]]
 set report_stem [file rootname [file tail [need_env CHECK_OUTPUT]]]

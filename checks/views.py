@@ -31,7 +31,7 @@ def die_area(settings):
     return " ".join(area)
 
 
-def sessions(views, work, die):
+def sessions(views, work, die, liberty_modes):
     netlist = os.path.join(views, "osnr_monitor.v")
     common = {"CHECK_WORK": work, "CHECK_DIE": die}
     tcl = os.path.join(HERE, "views.tcl")
@@ -47,10 +47,15 @@ def sessions(views, work, die):
         spef = os.path.join(views, f"osnr_monitor_{corner}.spef")
         table.append((f"spef-{corner}", os.path.basename(spef), "sta", sta,
                       dict(CHECK_VIEW="spef", CHECK_CORNER=corner, CHECK_NETLIST=netlist, CHECK_SPEF=spef)))
-    for corner in ("SS", "TT", "FF"):
-        liberty = os.path.join(views, f"osnr_monitor_{corner}.lib")
-        table.append((f"liberty-{corner}", os.path.basename(liberty), "sta", sta,
-                      dict(CHECK_VIEW="liberty", CHECK_CORNER=corner, CHECK_LIBERTY=liberty)))
+    # the scan shift models are named apart from the functional ones, down to the library
+    for mode in liberty_modes:
+        stem = "osnr_monitor_" if mode == "func" else f"osnr_monitor_{mode}_"
+        session = "liberty-" if mode == "func" else f"liberty-{mode}-"
+        for corner in ("SS", "TT", "FF"):
+            liberty = os.path.join(views, f"{stem}{corner}.lib")
+            table.append((f"{session}{corner}", os.path.basename(liberty), "sta", sta,
+                          dict(CHECK_VIEW="liberty", CHECK_CORNER=corner, CHECK_MODE=mode,
+                               CHECK_LIBRARY=f"{stem}{corner}", CHECK_LIBERTY=liberty)))
     for mode in ("func", "shift"):
         sdc = os.path.join(views, f"osnr_monitor_{mode}.sdc")
         table.append((f"sdc-{mode}", os.path.basename(sdc), "sta", sta,
@@ -99,7 +104,7 @@ def check(arguments):
     die = die_area(settings)
     work = arguments.work
     os.makedirs(work, exist_ok=True)
-    table = sessions(arguments.views, work, die)
+    table = sessions(arguments.views, work, die, arguments.liberty_modes)
     chosen = [entry for entry in table if not arguments.only or entry[0] in arguments.only]
     unknown = set(arguments.only) - {entry[0] for entry in table}
     if unknown or not chosen:
@@ -321,6 +326,7 @@ def main():
     run.add_argument("--settings", required=True)
     run.add_argument("--jobs", type=int, default=4)
     run.add_argument("--only", nargs="*", default=[])
+    run.add_argument("--liberty-modes", nargs="+", choices=("func", "shift"), default=["func"])
     layout = commands.add_parser("gds")
     layout.add_argument("--gds", required=True)
     layout.add_argument("--work", required=True)

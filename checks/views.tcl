@@ -282,18 +282,23 @@ switch $view {
 
   liberty {
     set corner [need_env CHECK_CORNER]
+    set mode [need_env CHECK_MODE]
+    set label [expr {$mode eq "func" ? $corner : "$corner $mode"}]
     set liberty [need_file [need_env CHECK_LIBERTY]]
     set result [capture {read_liberty $liberty}]
-    if {![judge_read "$corner Liberty read" $result [file tail $liberty]]} {
-      check_finish "$corner Liberty not read"
+    if {![judge_read "$label Liberty read" $result [file tail $liberty]]} {
+      check_finish "$label Liberty not read"
     }
     set libraries [get_libs *]
     set cells [get_lib_cells -quiet */*]
-    check "$corner Liberty cell" [expr {[llength $libraries] == 1 && [llength $cells] == 1
-                                        && [get_name [lindex $cells 0]] eq "osnr_monitor"}] \
-      "[llength $libraries] library ([join [lmap library $libraries {get_name $library}] {, }]), [llength $cells] cell ([join [lmap cell $cells {get_name $cell}] {, }])"
+    set expected_library [need_env CHECK_LIBRARY]
+    check "$label Liberty cell" [expr {[llength $libraries] == 1 && [llength $cells] == 1
+                                       && [get_name [lindex $libraries 0]] eq $expected_library
+                                       && [get_name [lindex $cells 0]] eq "osnr_monitor"}] \
+      "[llength $libraries] library ([join [lmap library $libraries {get_name $library}] {, }], $expected_library expected),\
+       [llength $cells] cell ([join [lmap cell $cells {get_name $cell}] {, }])"
     if {[llength $cells] != 1} {
-      check_finish "$corner Liberty holds no single cell"
+      check_finish "$label Liberty holds no single cell"
     }
     set cell [lindex $cells 0]
     set library_name [get_name [lindex $libraries 0]]
@@ -305,7 +310,7 @@ switch $view {
       }
       dict set pins [get_name $pin] [direction_name [get_property $pin direction]]
     }
-    compare_ports "$corner Liberty pins" $pins
+    compare_ports "$label Liberty pins" $pins
 
     # arc sets by role. Avoid full_name on a clock tree arc set, whose from pin
     # is null, because it crashes the reader.
@@ -323,27 +328,28 @@ switch $view {
         default {lappend other [$arc_set role]}
       }
     }
-    # scan_en is held low in the mode the models are written in, and scan_out
-    # is tied low, so neither has an arc
+    # in the functional models scan_en is held low and scan_out is tied low, so
+    # neither has an arc; the shift models must time every port
+    set excepted [expr {$mode eq "func" ? {scan_en scan_out} : {}}]
     set bare {}
     dict for {name direction} $pins {
-      if {$direction eq "input" && $name ni {clk scan_en}} {
-        if {$name ni $setup || $name ni $hold} {
-          lappend bare "$name lacks setup or hold"
-        }
-      } elseif {$direction eq "output" && ![string match {scan_out\[*\]} $name]} {
-        if {$name ni $clock_to_output} {
-          lappend bare "$name lacks clock to output"
-        }
+      set base [regsub {\[\d+\]$} $name {}]
+      if {$name eq "clk" || $base in $excepted} {
+        continue
+      }
+      if {$direction eq "input" && ($name ni $setup || $name ni $hold)} {
+        lappend bare "$name lacks setup or hold"
+      } elseif {$direction eq "output" && $name ni $clock_to_output} {
+        lappend bare "$name lacks clock to output"
       }
     }
     set others [lmap role [lsort -unique $other] {string cat "[llength [lsearch -all -exact $other $role]] $role"}]
-    check "$corner Liberty arcs" [expr {[llength $bare] == 0 && [llength $setup] > 0}] \
+    check "$label Liberty arcs" [expr {[llength $bare] == 0 && [llength $setup] > 0}] \
       "[llength $setup] setup and [llength $hold] hold arcs on [llength [lsort -unique $setup]] inputs,\
        [llength $clock_to_output] clock to output arcs on [llength [lsort -unique $clock_to_output]] outputs,\
-       [join $others {, }]; [llength $bare] pins without arcs (clk, scan_en and scan_out excepted)"
+       [join $others {, }]; [llength $bare] pins without arcs ([join [concat clk $excepted] {, }] excepted)"
     details $bare
-    check_finish "$corner Liberty [file tail $liberty]"
+    check_finish "$label Liberty [file tail $liberty]"
   }
 
   lef {

@@ -46,7 +46,7 @@ ECO_CHECK_OUT := $(ECO_BUILD)/checks
 ECO_ROUTED_DEF = $(ECO_RESULTS)/6_final.def
 ECO_NEW_SINKS := u_cfg.threshold* u_cfg.alarm*
 ECO_NEW_SINK_COUNT := 64
-ECO_OWN_CHECKS := chains floorplan pins layers slvt clock-tree liberty abutment views scan reset
+ECO_OWN_CHECKS := chains floorplan pins layers slvt clock-tree liberty liberty-shift abutment views scan reset
 
 ECO_CHECK = $(MAKE) --no-print-directory CHECK_OUT=$(ECO_CHECK_OUT)/$(1) CHECK_THREADS=4 SIM_THREADS=4
 
@@ -89,11 +89,14 @@ eco-check-clock-tree:
 eco-check-liberty:
 	$(call ECO_CHECK,liberty) check-liberty VIEWS=$(ECO_VIEW_DIR)
 
+eco-check-liberty-shift:
+	$(call ECO_CHECK,liberty-shift) check-liberty VIEWS=$(ECO_VIEW_DIR) LIBERTY_MODE=shift
+
 eco-check-abutment:
 	$(call ECO_CHECK,abutment) check-abutment VIEWS=$(ECO_VIEW_DIR)
 
 eco-check-views:
-	$(call ECO_CHECK,views) check-views VIEWS=$(ECO_VIEW_DIR)
+	$(call ECO_CHECK,views) check-views VIEWS=$(ECO_VIEW_DIR) VIEW_LIBERTY_MODES="func shift"
 
 eco-check-scan:
 	$(call ECO_CHECK,scan) check-scan SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
