@@ -103,3 +103,24 @@ eco-check-scan:
 
 eco-check-reset:
 	$(call ECO_CHECK,reset) check-reset-rtl RESET_SOURCES=$(ECO_SOURCES)
+
+# the shift models' checks seen to fail, on a copy of the ECO's views: the
+# comparison of port arcs with a scan_out[0] arc 0.9 ns slow in the SS shift
+# model, and the read-back with the functional SS model in the shift model's
+# place, whose library name is wrong and whose scan ports have no arcs
+ECO_FAULT_DIR := $(ECO_BUILD)/faults
+ECO_FAULT_LINKS := osnr_monitor.v osnr_monitor_shift.sdc osnr_monitor_SS.spef osnr_monitor_TT.spef osnr_monitor_FF.spef
+
+.PHONY: eco-fault-shift
+eco-fault-shift: eco-views
+	rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)/views
+	cp $(ECO_VIEW_DIR)/osnr_monitor_shift_*.lib $(ECO_FAULT_DIR)/views/
+	for file in $(ECO_FAULT_LINKS); do ln -s $(abspath $(ECO_VIEW_DIR))/$$file $(ECO_FAULT_DIR)/views/$$file; done
+	python3 checks/faults/plant.py slow-scan-arc $(ECO_FAULT_DIR)/views/osnr_monitor_shift_SS.lib
+	! $(MAKE) --no-print-directory check-liberty VIEWS=$(ECO_FAULT_DIR)/views LIBERTY_MODE=shift LIBERTY_JUDGE=ports \
+	  CHECK_OUT=$(ECO_FAULT_DIR)/check > $(ECO_FAULT_DIR)/liberty_shift.log 2>&1
+	grep -F "scan_out[0] clock to output" $(ECO_FAULT_DIR)/liberty_shift.log
+	cp $(ECO_VIEW_DIR)/osnr_monitor_SS.lib $(ECO_FAULT_DIR)/views/osnr_monitor_shift_SS.lib
+	! $(MAKE) --no-print-directory check-views VIEWS=$(ECO_FAULT_DIR)/views VIEW_LIBERTY_MODES=shift VIEW_SESSIONS=liberty-shift-SS \
+	  CHECK_OUT=$(ECO_FAULT_DIR)/check > $(ECO_FAULT_DIR)/views_shift.log 2>&1
+	grep -E "FAIL  SS shift Liberty (cell|arcs)" $(ECO_FAULT_DIR)/views_shift.log

@@ -91,6 +91,11 @@ def slow_arc(text, pin="cfg_out_valid", add_ns=0.9):
     return text[:head.start()] + block + text[position:]
 
 
+def slow_scan_arc(text):
+    # the same fault on a scan output, which only the shift models time
+    return slow_arc(text, pin="scan_out[0]")
+
+
 def edge_strap(text, net="VDD", y=50000):
     # a supply stub on M6 that runs out to the west edge
     start, end = section(text, "SPECIALNETS")
@@ -219,6 +224,7 @@ FAULTS = {
     "signal-m7": signal_m7,
     "break-chain": break_chain,
     "slow-arc": slow_arc,
+    "slow-scan-arc": slow_scan_arc,
     "edge-strap": edge_strap,
     "sdc-source": sdc_source,
     "gate-new-sink": gate_new_sink,
