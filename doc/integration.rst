@@ -146,12 +146,21 @@ the pins and their order, so the LEF and the pin table below hold for both.
      - supply nets; the rules have one corner, so the three files hold the
        same resistance and capacitance
    * - ``osnr_monitor_SS.lib``, ``_TT``, ``_FF``
-     - SS, TT, FF
-     - one cell ``osnr_monitor``: setup and hold of each input and clock to
-       output of each output against ``clk``, the clock's minimum period,
-       pulse width and tree delay, pin capacitances and transition limits
-     - derates, power and leakage; its area is the cells' area, not the
-       outline's
+     - SS, TT, FF, functional
+     - one cell ``osnr_monitor`` in the library ``osnr_monitor_SS`` (and so
+       on): setup and hold of each input and clock to output of each output
+       against ``clk``, the clock's minimum period, pulse width and tree
+       delay, pin capacitances and transition limits
+     - arcs of ``scan_en`` and ``scan_out``, which the functional mode holds
+       constant; derates, power and leakage; its area is the cells' area,
+       not the outline's
+   * - ``osnr_monitor_shift_SS.lib``, ``_TT``, ``_FF``
+     - SS, TT, FF, scan shift
+     - one cell ``osnr_monitor`` in the library ``osnr_monitor_shift_SS``
+       (and so on), with the same pins and figures as the functional model,
+       written under the shift SDC, so ``scan_in`` and ``scan_en`` have setup
+       and hold and ``scan_out`` has clock to output
+     - as the functional model
    * - ``osnr_monitor_func.sdc``, ``_shift``
      - functional, scan shift
      - each mode's clock, uncertainties, port delays, input driving cells,
@@ -195,3 +204,41 @@ The port delays of the constraints are counted from the mean clock arrival
 at the block's registers, so the SDC names one register's clock pin as the
 reference of each port delay, and it reads only with the block's own
 routed netlist.
+
+Models of the two modes
+-----------------------
+
+Both sets of models describe the same cell, ``osnr_monitor``, so that the
+chip's netlist links to either without a change. A timing run must
+therefore load the models of one mode only. The functional models serve the
+chip's functional mode and the shift models its scan shift mode, each at
+the corner of the run, and a run that times both modes at once must bind
+each mode's scene to its own library set. The library names
+(``osnr_monitor_SS`` against ``osnr_monitor_shift_SS``) tell them apart in
+reports.
+
+The shift models were written under the ECO's shift constraints, less the
+ports' driving cells:
+
+=========================  =====================================================
+Item                       Value in shift
+=========================  =====================================================
+``clk``                    200 MHz (5,000 ps), uncertainty 30 ps setup and 8 ps
+                           hold
+``scan_en``                held at 1 on the SE pin of every scan flip-flop and on
+                           the scan-out gates, and timed from its port into the
+                           clock gates, so the port is not constant
+``scan_in``, ``scan_out``  2,000 ps outside the block, the tester's 40% of the
+                           period
+other inputs and outputs   the functional budgets (pilot bus 394 ps, side bus
+                           443 ps, packet and reset ports 345 ps)
+=========================  =====================================================
+
+In the shift models ``scan_en`` is an ordinary timed input. Its setup and
+hold arcs end at the clock gates' SE pins, so the chip times its own
+``scan_en`` distribution against them and should not set a case analysis on
+the port, which would switch those checks off. The shift models' port arcs
+agree with OpenSTA's timing of the extracted layout within 2.36 ps. Their
+clock pin's high pulse width differs by 13.06 ps at SS and 5.51 ps at TT,
+for the same reason as in the functional models (run record of the Liberty
+models of scan shift).

@@ -159,7 +159,11 @@ Target                      Result
 ``make eco-own-checks``     the project's own checks on the ECO's layout, views
                             and patched RTL, each in ``build/eco/checks``
 ``make eco-views``          the ECO's hand-off views in ``build/eco/views``, the
-                            shift SDC from the ECO's own shift constraints
+                            shift SDC and the shift models at SS, TT and FF
+                            from the ECO's own shift constraints
+``make eco-fault-shift``    the shift models' comparison and read-back, each
+                            seen to fail on a planted fault in a copy of the
+                            views
 ==========================  ====================================================
 
 The sign-off configuration of the ECO is ``signoff/osnr_monitor_alarm.toml``,

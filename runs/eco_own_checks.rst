@@ -8,24 +8,27 @@ checks on what the ECO writes, each into a folder of its own under
 does for the release. The checks are those of the release, run with other
 inputs:
 
-==========  ============================  ==============================================
-Folder      Check                         Input
-==========  ============================  ==============================================
-chains      floorplan, scan items         the ECO's routed DEF
-floorplan   floorplan, floorplan items    the release's placed DEF, which the ECO leaves
-                                          alone
-pins        pins and edges                the ECO's routed DEF
-layers      routing layers                the ECO's routed DEF
-slvt        SLVT share                    the ECO's routed DEF
-clock-tree  clock tree, routed            the ECO's routed DEF and SS SPEF, with the
-                                          new sinks ``u_cfg.threshold*`` and
-                                          ``u_cfg.alarm*`` (64 expected)
-liberty     Liberty against the layout    the ECO's views
-abutment    abutment timing               the ECO's SS and FF Liberty
-views       view read-back                the ECO's views
-scan        scan shift simulation         the ECO's routed netlist
-reset       four-state reset, RTL         the patched sources in ``build/eco/src``
-==========  ============================  ==============================================
+=============  ============================  ==============================================
+Folder         Check                         Input
+=============  ============================  ==============================================
+chains         floorplan, scan items         the ECO's routed DEF
+floorplan      floorplan, floorplan items    the release's placed DEF, which the ECO leaves
+                                             alone
+pins           pins and edges                the ECO's routed DEF
+layers         routing layers                the ECO's routed DEF
+slvt           SLVT share                    the ECO's routed DEF
+clock-tree     clock tree, routed            the ECO's routed DEF and SS SPEF, with the
+                                             new sinks ``u_cfg.threshold*`` and
+                                             ``u_cfg.alarm*`` (64 expected)
+liberty        Liberty against the layout    the ECO's views
+liberty-shift  Liberty against the layout,   the ECO's views, shift models and shift SDC
+               scan shift                    (added after the run below, run record of
+                                             the Liberty models of scan shift)
+abutment       abutment timing               the ECO's SS and FF Liberty
+views          view read-back                the ECO's views
+scan           scan shift simulation         the ECO's routed netlist
+reset          four-state reset, RTL         the patched sources in ``build/eco/src``
+=============  ============================  ==============================================
 
 The floorplan check judges two groups of items, which ``FLOORPLAN_ITEMS``
 now selects (``floorplan`` or ``scan``; empty runs both, as before). The

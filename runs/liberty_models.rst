@@ -19,8 +19,9 @@ clock, input driver and output load, and compares 797 figures a corner:
 
 Thirty-six arcs a corner are left out because neither side has them:
 ``scan_en`` is held at 0 by the functional constraints from which the
-models are written, and ``scan_out`` is then constant 0. No model of the
-shift mode exists.
+models are written, and ``scan_out`` is then constant 0. The shift mode's
+models, written later for the alarm ECO, have their own run record (Liberty
+models of scan shift).
 
 Result
 ------

@@ -123,8 +123,9 @@ What was read and what was not
        the netlist's ports. 161 setup and 161 hold arcs, 70 clock to output
        arcs on 35 outputs, clock period, width and tree path arcs.
      - Arc values, which ``make check-liberty`` compares with the layout.
-       ``scan_en`` and ``scan_out`` have no arcs, and no shift-mode model
-       exists.
+       ``scan_en`` and ``scan_out`` have no arcs. The shift models came
+       later, with the alarm ECO, and are read in sessions of their own
+       (run record of the Liberty models of scan shift).
    * - SDC
      - ``osnr_monitor_{func,shift}.sdc``
      - OpenSTA, one mode a session
