@@ -113,7 +113,10 @@ failed on the library name and on the missing scan arcs:
       FAIL  SS shift Liberty cell: 1 library (osnr_monitor_SS, osnr_monitor_shift_SS expected), 1 cell (osnr_monitor)
       FAIL  SS shift Liberty arcs: 161 setup and 161 hold arcs on 161 inputs, 70 clock to output arcs on 35 outputs, 1 max clock tree path, 1 min clock tree path, 1 period, 1 width; 9 pins without arcs (clk excepted)
 
-The sign-off fault list of the ECO does not hold these faults yet.
+The comparison also stopped at once on an edited copy of the shift SDC view
+with two pins in one case analysis line (``unparsed case analysis``) and on
+one with no case analysis at all (``no case analysis``). The sign-off fault
+list of the ECO does not hold any of these faults yet.
 
 Read-back
 ---------
