@@ -33,6 +33,9 @@ eco_mode_sdc = $(firstword $(wildcard eco/$(1).sdc) constraints/$(1).sdc)
 # synthesis and lint of the copy
 -include tools/eco.mk
 
+# the scan shift models beside the functional views
+-include tools/shift_views.mk
+
 # own checks of the ECO, each into a folder of its own under build/eco/checks:
 # the layout checks on the ECO's routed layout and views, the chain items of
 # the floorplan check on the ECO's layout and its floorplan items on the
@@ -43,7 +46,7 @@ ECO_CHECK_OUT := $(ECO_BUILD)/checks
 ECO_ROUTED_DEF = $(ECO_RESULTS)/6_final.def
 ECO_NEW_SINKS := u_cfg.threshold* u_cfg.alarm*
 ECO_NEW_SINK_COUNT := 64
-ECO_OWN_CHECKS := chains floorplan pins layers slvt clock-tree liberty abutment views scan reset
+ECO_OWN_CHECKS := chains floorplan pins layers slvt clock-tree liberty liberty-shift abutment views scan reset
 
 ECO_CHECK = $(MAKE) --no-print-directory CHECK_OUT=$(ECO_CHECK_OUT)/$(1) CHECK_THREADS=4 SIM_THREADS=4
 
@@ -86,14 +89,38 @@ eco-check-clock-tree:
 eco-check-liberty:
 	$(call ECO_CHECK,liberty) check-liberty VIEWS=$(ECO_VIEW_DIR)
 
+eco-check-liberty-shift:
+	$(call ECO_CHECK,liberty-shift) check-liberty VIEWS=$(ECO_VIEW_DIR) LIBERTY_MODE=shift
+
 eco-check-abutment:
 	$(call ECO_CHECK,abutment) check-abutment VIEWS=$(ECO_VIEW_DIR)
 
 eco-check-views:
-	$(call ECO_CHECK,views) check-views VIEWS=$(ECO_VIEW_DIR)
+	$(call ECO_CHECK,views) check-views VIEWS=$(ECO_VIEW_DIR) VIEW_LIBERTY_MODES="func shift"
 
 eco-check-scan:
 	$(call ECO_CHECK,scan) check-scan SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
 
 eco-check-reset:
 	$(call ECO_CHECK,reset) check-reset-rtl RESET_SOURCES=$(ECO_SOURCES)
+
+# the shift models' checks seen to fail, on a copy of the ECO's views: the
+# comparison of port arcs with a scan_out[0] arc 0.9 ns slow in the SS shift
+# model, and the read-back with the functional SS model in the shift model's
+# place, whose library name is wrong and whose scan ports have no arcs
+ECO_FAULT_DIR := $(ECO_BUILD)/faults
+ECO_FAULT_LINKS := osnr_monitor.v osnr_monitor_shift.sdc osnr_monitor_SS.spef osnr_monitor_TT.spef osnr_monitor_FF.spef
+
+.PHONY: eco-fault-shift
+eco-fault-shift: eco-views
+	rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)/views
+	cp $(ECO_VIEW_DIR)/osnr_monitor_shift_*.lib $(ECO_FAULT_DIR)/views/
+	for file in $(ECO_FAULT_LINKS); do ln -s $(abspath $(ECO_VIEW_DIR))/$$file $(ECO_FAULT_DIR)/views/$$file; done
+	python3 checks/faults/plant.py slow-scan-arc $(ECO_FAULT_DIR)/views/osnr_monitor_shift_SS.lib
+	! $(MAKE) --no-print-directory check-liberty VIEWS=$(ECO_FAULT_DIR)/views LIBERTY_MODE=shift LIBERTY_JUDGE=ports \
+	  CHECK_OUT=$(ECO_FAULT_DIR)/check > $(ECO_FAULT_DIR)/liberty_shift.log 2>&1
+	grep -F "scan_out[0] clock to output" $(ECO_FAULT_DIR)/liberty_shift.log
+	cp $(ECO_VIEW_DIR)/osnr_monitor_SS.lib $(ECO_FAULT_DIR)/views/osnr_monitor_shift_SS.lib
+	! $(MAKE) --no-print-directory check-views VIEWS=$(ECO_FAULT_DIR)/views VIEW_LIBERTY_MODES=shift VIEW_SESSIONS=liberty-shift-SS \
+	  CHECK_OUT=$(ECO_FAULT_DIR)/check > $(ECO_FAULT_DIR)/views_shift.log 2>&1
+	grep -E "FAIL  SS shift Liberty (cell|arcs)" $(ECO_FAULT_DIR)/views_shift.log
