@@ -98,13 +98,21 @@ Sign-off's function checks
 design, bench (15 of 15 items) and mutants on commit 2c788c2, in the CI run
 of that commit. The draw caught 30 of 30 mutants and 20 of 20 in control
 logic, but only one of them (an alarm set stuck at 1) lies in the alarm
-logic. Nine faults put
-into the alarm logic by hand (a set that loses to a clear, a compare with
-less or equal, a compare with a threshold written at the same edge, a lost
-ALARM1 clear, a threshold bit stuck at 0, a set without a result write, a
-clear on a written 0, a lost threshold reset and a set of the wrong channel)
-each failed at least one of the three runs in the four-state simulator. They
-are not committed.
+logic. Nine faults were put into the alarm logic by hand during development
+(a set that loses to a clear, a compare with less or equal, a compare with a
+threshold written at the same edge, a lost ALARM1 clear, a threshold bit
+stuck at 0, a set without a result write, a clear on a written 0, a lost
+threshold reset and a set of the wrong channel), and each failed at least
+one of the three runs in the four-state simulator. They were not kept.
+
+The configuration now holds fourteen faults of its own in the alarm logic:
+those nine, written again from their descriptions, and five more (a compare
+with the previous result, a bit that follows the latest result, ALARM0 and
+ALARM1 read swapped, a reset to ones and THRESHOLD taken from the wrong
+bytes). Each is a patch of ``01-rtl-alarm.patch`` under ``checks/faults/``,
+with ``make eco-sources`` as its build, and must fail the bench. All fourteen
+failed it in the configuration's ``faults`` check on commit 026f214 (run
+record of the faults in the alarm logic).
 
 Running
 -------

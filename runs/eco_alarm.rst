@@ -268,7 +268,9 @@ Not run or open
 - The function checks (design, bench, coverage, mutants, gatesim, rtl) and
   the faults were not run on this configuration. ``design`` still names the
   released sources, so the rtl check would compare with the frozen RTL. The
-  configuration's function parts belong with the ECO's bench.
+  configuration's function parts belong with the ECO's bench. Faults in
+  the alarm logic were added to the configuration later and each failed the
+  bench (run record of the faults in the alarm logic).
 - The ECO adds 65 um2 of cell area (8,892 to 8,957 um2 in the flow's
   report).
 - The goals of the locked limits that the bench and layout checks measure

@@ -43,3 +43,4 @@ release_1_1,4687641,final,28.2,0.0,9.7,,0,8829,make signoff on a clean checkout 
 eco_scan_en,dd90a77,final,27.9,0.0,8.7,,0,8957,alarm ECO with the scan-out ANDs behind the scan_en port buffer and scan_en held at the scan flip-flops' SE pins in shift; sign-off electrical slack constrained sdc exceptions clocks frozen parasitics routing drc passed and goals failed only on the unmeasured bench and die figures; port_buffers 0 ports; OpenSTA unconstrained endpoints in shift 4841 to 0 (view) and 4720 to 0 (constraints); 1466 cells added; 4709 nets rerouted
 eco_record,acf3eb1,final,27.9,0.0,8.7,,0,,whole sign-off of the alarm ECO's configuration with --record at 8 threads: SIGNOFF PASS 30 passed; frozen 7 of 7; goals 9 of 9; bench 15 of 15; faults 3 of 3; figures written to runs/signoff.csv
 release_1_2,6deb205,final,27.9,0.0,8.7,,0,,make signoff on a clean checkout with the lock beside it; SIGNOFF PASS under the release bars for the released layout (30 passed) and the alarm ECO (31 passed); own checks 9 of 11 on each layout (Liberty clock pulse width and the views' listed gaps); 42 min
+alarm_faults,026f214,rtl,,,,,,,signoff --only faults on the alarm ECO configuration at 4 cores: 17 of 17 faults caught in 674 s; the 14 alarm-logic faults each fail the bench in Verilator (1 to 4 of the runs packets alarms alarm_reset alarm_meet); alarm_clear_wins only by the RTL assertion alarm_set_wins
