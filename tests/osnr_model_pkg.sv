@@ -174,8 +174,11 @@ package osnr_model_pkg;
 
   // tracked values
 
-  function automatic void track_set(ref tracked_t w, input logic [63:0] value, input bit known,
-                                    input longint now, input longint old_until, input longint new_from);
+  // tracked values are passed in and returned by value. Verilator 5.046 hands a ref or inout
+  // argument that names an element of an array of non-power-of-two size (osnr) a temporary that
+  // does not hold the element, which lost the old value (tests/cases/ref_element.sv).
+  function automatic tracked_t track_set(tracked_t w, logic [63:0] value, bit known, longint now,
+                                         longint old_until, longint new_from);
     if (now < w.new_from) begin
       w.prev_known = 0;
     end else begin
@@ -186,22 +189,26 @@ package osnr_model_pkg;
     w.cur_known = known;
     w.old_until = old_until;
     w.new_from = new_from;
+    return w;
   endfunction
 
-  function automatic void track_reset(ref tracked_t w, input logic [63:0] value);
+  function automatic tracked_t track_reset(logic [63:0] value);
+    tracked_t w;
     w.cur = value;
     w.prev = value;
     w.cur_known = 1;
     w.prev_known = 1;
     w.old_until = -1;
     w.new_from = -1;
+    return w;
   endfunction
 
-  function automatic void track_unknown(ref tracked_t w);
+  function automatic tracked_t track_unknown(tracked_t w);
     w.cur_known = 0;
     w.prev_known = 0;
     w.old_until = -1;
     w.new_from = -1;
+    return w;
   endfunction
 
   // value seen by an access made at some edge from t0 to t1
@@ -361,16 +368,16 @@ package osnr_model_pkg;
       passes = 0;
       for (int l = 0; l < 4; l++)
         for (int w = 0; w < 256; w++) begin
-          track_unknown(hist[l][w]);
+          hist[l][w] = track_unknown(hist[l][w]);
           hist_write_edge[l][w] = -1000;
         end
-      for (int w = 0; w < 128; w++) track_unknown(state[w]);
+      for (int w = 0; w < 128; w++) state[w] = track_unknown(state[w]);
       for (int ch = 0; ch < NCH; ch++) begin
-        track_unknown(osnr[ch]);
+        osnr[ch] = track_unknown(osnr[ch]);
         written[ch] = 0;
       end
-      track_unknown(complete_count);
-      track_unknown(dropped_count);
+      complete_count = track_unknown(complete_count);
+      dropped_count = track_unknown(dropped_count);
       pass_running = 0;
       pass_end = -1;
       busy_loose_until = -1;
@@ -397,13 +404,13 @@ package osnr_model_pkg;
       for (int ch = 0; ch < NCH; ch++) begin
         mask[ch] = 1;
         factor[ch] = FACTOR_RESET;
-        track_reset(osnr[ch], 0);
+        osnr[ch] = track_reset(0);
         written[ch] = 0;
         mask_ok[ch] = 0;
         pass_ok[ch] = 0;
       end
-      track_reset(complete_count, 0);
-      track_reset(dropped_count, 0);
+      complete_count = track_reset(0);
+      dropped_count = track_reset(0);
       mem_addr = 0;
       mem_value = 0;
       mem_alt = 0;
@@ -441,8 +448,8 @@ package osnr_model_pkg;
       if (pass_running && now < pass_end) begin
         for (int ch = 0; ch < NCH; ch++)
           if (pass_ok[ch]) begin
-            track_unknown(state[2 * ch]);
-            track_unknown(state[2 * ch + 1]);
+            state[2 * ch] = track_unknown(state[2 * ch]);
+            state[2 * ch + 1] = track_unknown(state[2 * ch + 1]);
             osnr[ch].new_from = FOREVER;
             osnr[ch].old_until = -1;
           end
@@ -455,7 +462,7 @@ package osnr_model_pkg;
     function void forget_recent_history();
       for (int l = 0; l < 4; l++)
         for (int w = 0; w < 256; w++)
-          if (hist_write_edge[l][w] >= now - 12) track_unknown(hist[l][w]);
+          if (hist_write_edge[l][w] >= now - 12) hist[l][w] = track_unknown(hist[l][w]);
     endfunction
 
     // one rising edge, with the inputs sampled at it
@@ -579,7 +586,7 @@ package osnr_model_pkg;
         for (int ch = 0; ch < NCH; ch++) pass_ok[ch] = mask_ok[ch];
         value = complete_count.cur;
         if (value < 64'd65535) value++;
-        track_set(complete_count, value, 1, now, now, now + STATUS_COUNT_CYCLES + 1);
+        complete_count = track_set(complete_count, value, 1, now, now, now + STATUS_COUNT_CYCLES + 1);
         entry.open_edge = open_edge;
         entry.close_edge = now;
         entry.last_write_edge = -1;
@@ -589,7 +596,7 @@ package osnr_model_pkg;
       end else begin
         value = dropped_count.cur;
         if (value < 64'd32767) value++;
-        track_set(dropped_count, value, 1, now, now, now + STATUS_COUNT_CYCLES + 1);
+        dropped_count = track_set(dropped_count, value, 1, now, now, now + STATUS_COUNT_CYCLES + 1);
       end
     endfunction
 
@@ -614,8 +621,8 @@ package osnr_model_pkg;
       t_prev[l][pos] = t;
       if (pending[l][pos]) begin
         address = pending_slot * NPL + pos;
-        track_set(hist[l][address], history_word(sum_c[l][pos], sum_p[l][pos], sum_u[l][pos]), 1,
-                  now, now, now + 10);
+        hist[l][address] = track_set(hist[l][address], history_word(sum_c[l][pos], sum_p[l][pos],
+                                     sum_u[l][pos]), 1, now, now, now + 10);
         hist_write_edge[l][address] = now;
         pending[l][pos] = 0;
       end
@@ -663,9 +670,10 @@ package osnr_model_pkg;
           mn = 0;
         end
         last_estimate[ch] = estimate(word, !written[ch], ms, mn, factor[ch], k_value);
-        track_set(state[2 * ch], 64'(last_estimate[ch].ms), 1, now, now + 16, pass_end);
-        track_set(state[2 * ch + 1], noise_word(last_estimate[ch].mn), 1, now, now + 16, pass_end);
-        track_set(osnr[ch], 64'(last_estimate[ch].osnr), 1, now, now + 16, pass_end);
+        state[2 * ch] = track_set(state[2 * ch], 64'(last_estimate[ch].ms), 1, now, now + 16, pass_end);
+        state[2 * ch + 1] = track_set(state[2 * ch + 1], noise_word(last_estimate[ch].mn), 1, now, now + 16,
+                                      pass_end);
+        osnr[ch] = track_set(osnr[ch], 64'(last_estimate[ch].osnr), 1, now, now + 16, pass_end);
         written[ch] = 1;
         if (verbose > 1)
           $display("model %s pass ch %0d S16 %0d N16 %0d mS %0d mN %0d OSNR %06h", name, ch,
