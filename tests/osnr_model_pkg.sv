@@ -682,6 +682,16 @@ package osnr_model_pkg;
       end
     endfunction
 
+    // the bench measured the edge at which the result of channel ch is written in this pass
+    function void pin_result_edge(int ch, longint at);
+      if (!pass_running || !pass_ok[ch] || at <= pass_edge + 16 || at >= pass_end) begin
+        rule($sformatf("result edge %0d of channel %0d outside its pass", at, ch));
+        return;
+      end
+      osnr[ch].old_until = at;
+      osnr[ch].new_from = at + 1;
+    endfunction
+
     // edge from which every result given so far is settled
     function longint settled_edge();
       if (pass_waiting) return FOREVER;
@@ -925,7 +935,7 @@ package osnr_model_pkg;
         seen.in_edge = w.in_edge;
         seen.data = data;
         status_log.push_back(seen);
-        if (status_log.size() > 64) void'(status_log.pop_front());
+        if (status_log.size() > 4096) void'(status_log.pop_front());
       end
     endfunction
 

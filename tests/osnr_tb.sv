@@ -1290,7 +1290,79 @@ module osnr_tb;
     settle();
     wait_strobes(1);
     settle();
+    last_result_edge();
     gen_on = 0;
+  endtask
+
+  // the last result of a pass read at the edge of its write
+
+  task automatic next_pass_start();
+    int target;
+    target = model.passes + 1;
+    while (model.passes < target) cycle();
+  endtask
+
+  // STATUS at every other edge of a pass; gives the last edge, counted from the pass start, at
+  // which a read entering stage 2 saw busy, and the first after it that did not
+  task automatic busy_stream(int phase, output longint last_busy, output longint first_idle);
+    longint start;
+    longint t;
+    flush();
+    next_pass_start();
+    start = model.pass_edge;
+    model.status_log.delete();
+    put_gap(phase);
+    for (longint data_at = edge_n + phase + 1; data_at < model.pass_end + 4; data_at += 2) read_regs(A_STATUS, 1);
+    flush();
+    last_busy = -1;
+    first_idle = -1;
+    foreach (model.status_log[k]) begin
+      t = model.status_log[k].in_edge + 1 - start;
+      if (model.status_log[k].data[31]) begin
+        last_busy = t;
+        first_idle = -1;
+      end else if (last_busy >= 0 && first_idle < 0) begin
+        first_idle = t;
+      end
+    end
+  endtask
+
+  // busy falls at the edge after the pass's last result write, so two streams, one at each phase,
+  // give that edge. A third pass with the same pilot timing reads the last channel's OSNR there,
+  // where the old value is due, and two edges later, where the new one is.
+  task automatic last_result_edge();
+    longint last_busy[2];
+    longint first_idle[2];
+    longint write_at;
+    longint start;
+    int last;
+    for (int phase = 0; phase < 2; phase++) busy_stream(phase, last_busy[phase], first_idle[phase]);
+    if (last_busy[0] < 0 || last_busy[1] < 0 || first_idle[0] < 0 || first_idle[1] < 0) begin
+      error("last result edge: busy was not seen to fall in both passes");
+      return;
+    end
+    write_at = last_busy[0] > last_busy[1] ? last_busy[0] : last_busy[1];
+    if (first_idle[0] > write_at + 2 || first_idle[1] > write_at + 2 ||
+        (last_busy[0] - last_busy[1] != 1 && last_busy[1] - last_busy[0] != 1))
+      error($sformatf("last result edge: busy last seen at start + %0d and + %0d, idle from + %0d and + %0d",
+                      last_busy[0], last_busy[1], first_idle[0], first_idle[1]));
+    last = 0;
+    for (int ch = 0; ch < NCH; ch++)
+      if (model.pass_ok[ch]) last = ch;
+
+    flush();
+    next_pass_start();
+    start = model.pass_edge;
+    model.pin_result_edge(last, start + write_at);
+    if (model.osnr[last].cur == model.osnr[last].prev) error("last result edge: the result did not change");
+    while (edge_n < start + write_at - 4) cycle();
+    if (pkt_q.size() != 0) error("last result edge: packet words still queued");
+    read_regs(A_STATUS, 1);
+    read_regs(A_OSNR + last, 1);
+    read_regs(A_OSNR + last, 1);
+    read_regs(A_STATUS, 1);
+    flush();
+    $display("last result edge: channel %0d written at pass start + %0d", last, write_at);
   endtask
 
   // saturation and the ends of F and K
