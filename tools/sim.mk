@@ -73,3 +73,22 @@ chain: $(SIM_DIR)/chain/Vosnr_chain_tb
 	@$(SIM_DIR)/chain/Vosnr_chain_tb +period_ns=$(PERIOD_NS) > $(SIM_DIR)/chain.log 2>&1; \
 	grep -E '^(instance|end to end|FIGURE|BENCH)' $(SIM_DIR)/chain.log; \
 	[ "$$(grep -v '^- ' $(SIM_DIR)/chain.log | tail -n 1)" = "BENCH PASS" ]
+
+# the ref argument case in both simulators; the ref lines are shown, and the
+# target fails unless each simulator keeps the old value in the by-value form
+REF_CASE ?= tests/cases/ref_element.sv
+REF_CASE_DIR := $(SIM_DIR)/ref_case
+
+.PHONY: ref-case
+ref-case:
+	@mkdir -p $(REF_CASE_DIR)
+	@$(VERILATOR) --binary -Wno-fatal -Wno-lint -Wno-style -j 1 --top-module ref_element -Mdir $(REF_CASE_DIR)/verilator \
+	  $(REF_CASE) > $(REF_CASE_DIR)/verilator_build.log 2>&1 || (tail -n 20 $(REF_CASE_DIR)/verilator_build.log; exit 1)
+	@$(REF_CASE_DIR)/verilator/Vref_element > $(REF_CASE_DIR)/verilator.log 2>&1; \
+	$(POPPY) sim $(REF_CASE) --top ref_element --seed 1 --threads 1 > $(REF_CASE_DIR)/4state.log 2>&1; \
+	failed=0; \
+	for sim in verilator 4state; do \
+	  grep -E '^(ref|value)' $(REF_CASE_DIR)/$$sim.log | sed "s/^/$$sim  /"; \
+	  grep -qx 'CASE PASS' $(REF_CASE_DIR)/$$sim.log || { echo "$$sim  CASE FAIL or no verdict"; failed=1; }; \
+	done; \
+	exit $$failed
