@@ -50,8 +50,8 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
 +
    // tracked values
  
-   function automatic void track_set(ref tracked_t w, input logic [63:0] value, input bit known,
-@@ -265,6 +291,8 @@
+   // tracked values are passed in and returned by value. Verilator 5.046 hands a ref or inout
+@@ -272,6 +298,8 @@
      tracked_t osnr[NCH];
      tracked_t complete_count;
      tracked_t dropped_count;
@@ -60,7 +60,7 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
      logic [10:0] mem_addr;
      logic [63:0] mem_value;
      logic [63:0] mem_alt;
-@@ -334,6 +362,8 @@
+@@ -341,6 +369,8 @@
      int reads_loose;
      int reads_unchecked;
      status_seen_t status_log[$];
@@ -69,18 +69,18 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
  
      function new(string label = "dut", logic [3:0] id = 4'h0);
        name = label;
-@@ -359,6 +389,7 @@
+@@ -366,6 +396,7 @@
        reads_loose = 0;
        reads_unchecked = 0;
        passes = 0;
 +      foreach (watch[a]) watch[a] = 0;
        for (int l = 0; l < 4; l++)
          for (int w = 0; w < 256; w++) begin
-           track_unknown(hist[l][w]);
-@@ -404,6 +435,12 @@
+           hist[l][w] = track_unknown(hist[l][w]);
+@@ -411,6 +442,12 @@
        end
-       track_reset(complete_count, 0);
-       track_reset(dropped_count, 0);
+       complete_count = track_reset(0);
+       dropped_count = track_reset(0);
 +      threshold = 0;
 +      for (int ch = 0; ch < NCH; ch++) begin
 +        alarm[ch].may_read0 = 1;
@@ -90,8 +90,8 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
        mem_addr = 0;
        mem_value = 0;
        mem_alt = 0;
-@@ -445,6 +482,8 @@
-             track_unknown(state[2 * ch + 1]);
+@@ -452,6 +489,8 @@
+             state[2 * ch + 1] = track_unknown(state[2 * ch + 1]);
              osnr[ch].new_from = FOREVER;
              osnr[ch].old_until = -1;
 +            alarm[ch].sets_every = 0;
@@ -99,7 +99,7 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
            end
          busy_loose_until = now + 16;
          pass_end = now;
-@@ -497,6 +536,8 @@
+@@ -504,6 +543,8 @@
        end
        in_reset = 0;
        if (!reset_seen) return;
@@ -108,10 +108,10 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
  
        // stage 2 of the packet port, then the side bus
        if (s1_valid) packet_word(s1_edge, s1_start, s1_end, s1_data);
-@@ -666,6 +707,13 @@
-         track_set(state[2 * ch], 64'(last_estimate[ch].ms), 1, now, now + 16, pass_end);
-         track_set(state[2 * ch + 1], noise_word(last_estimate[ch].mn), 1, now, now + 16, pass_end);
-         track_set(osnr[ch], 64'(last_estimate[ch].osnr), 1, now, now + 16, pass_end);
+@@ -674,6 +715,13 @@
+         state[2 * ch + 1] = track_set(state[2 * ch + 1], noise_word(last_estimate[ch].mn), 1, now, now + 16,
+                                       pass_end);
+         osnr[ch] = track_set(osnr[ch], 64'(last_estimate[ch].osnr), 1, now, now + 16, pass_end);
 +        if (alarm[ch].pending) alarm_settle(ch);
 +        alarm[ch].pending = 1;
 +        alarm[ch].first_edge = now + 16;
@@ -122,8 +122,8 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
          written[ch] = 1;
          if (verbose > 1)
            $display("model %s pass ch %0d S16 %0d N16 %0d mS %0d mN %0d OSNR %06h", name, ch,
-@@ -674,6 +722,80 @@
-       end
+@@ -692,6 +740,80 @@
+       osnr[ch].new_from = at + 1;
      endfunction
  
 +    // alarms
@@ -203,7 +203,7 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
      // edge from which every result given so far is settled
      function longint settled_edge();
        if (pass_waiting) return FOREVER;
-@@ -714,6 +836,14 @@
+@@ -732,6 +854,14 @@
              end
            end
          end
@@ -218,7 +218,7 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
          A_MEM_ADDR: begin
            mem_addr = data[10:0];
            mem_requested = 1;
-@@ -772,7 +902,9 @@
+@@ -790,7 +920,9 @@
        expect_t x;
        expect_t y;
        logic [31:0] value;
@@ -228,7 +228,7 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
        case (address)
          A_CTRL: x = exact32({31'd0, enable});
          A_BANDWIDTH: x = exact32({16'd0, k_value});
-@@ -792,6 +924,11 @@
+@@ -810,6 +942,11 @@
            busy_expect(t, x);
          end
          A_ID: x = exact32({16'd0, 8'(NCH), 4'd0, inst_id});
@@ -240,7 +240,7 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
          A_MEM_ADDR: begin
            x = exact32({1'b0, 20'd0, mem_addr});
            if (mem_requested) begin
-@@ -810,7 +947,7 @@
+@@ -828,7 +965,7 @@
          end
        endcase
        if (x.care == 0) reads_unchecked++;
@@ -249,7 +249,7 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
        else reads_exact++;
        return x;
      endfunction
-@@ -913,6 +1050,10 @@
+@@ -931,6 +1068,10 @@
        if (!expect_match(w.data, data))
          fail($sformatf("data of word from edge %0d (register %02h): %h, expected %h (or %h) care %h", w.in_edge,
                         w.address, data, w.data.value, w.data.alt, w.data.care));
@@ -263,7 +263,7 @@ diff -ruN a/tests/osnr_model_pkg.sv b/tests/osnr_model_pkg.sv
 diff -ruN a/tests/osnr_tb.sv b/tests/osnr_tb.sv
 --- a/tests/osnr_tb.sv
 +++ b/tests/osnr_tb.sv
-@@ -1376,6 +1376,451 @@
+@@ -1448,6 +1448,451 @@
      gen_on = 0;
    endtask
  
@@ -715,7 +715,7 @@ diff -ruN a/tests/osnr_tb.sv b/tests/osnr_tb.sv
    // random mix
  
    task automatic test_random();
-@@ -1442,6 +1887,9 @@
+@@ -1514,6 +1959,9 @@
        "conflicts": test_conflicts();
        "extremes": test_extremes();
        "random": test_random();

@@ -39,10 +39,20 @@ measured edge of a write, which closes the window to that edge.
 Testbench runs
 --------------
 
-The three runs come after the nine released ones, which are unchanged and
-print what they printed before. The times are from ``make eco-bench`` and
-``make eco-bench-4state`` on commit 2c788c2, at C = 40, where all twelve runs
-took 11.1 s in Verilator and 28.6 s in the four-state simulator.
+The three runs come after the nine released ones. The times are from ``make
+eco-bench`` and ``make eco-bench-4state`` on commit 2c788c2, at C = 40, where
+all twelve runs took 11.1 s in Verilator and 28.6 s in the four-state
+simulator. The released runs later gained the old OSNR value in Verilator and
+the write-edge read of ``conflicts`` (Testbenches, Old values in Verilator).
+Measured beside the earlier sources on one machine, the twelve runs then took
+9.1 to 10.9 s in Verilator against 9.2 to 10.3 s, and 17.6 s in the
+four-state simulator against 15.5 s (run record of the old values in the
+bench).
+
+Before that change the model lost the old OSNR value in Verilator, so 15
+OSNR reads of ``alarm_meet`` at its measured result edges went unchecked
+there, and the run compares the results around each meeting with values that
+it records itself. The model now checks those reads in both simulators.
 
 =========================  ========  ==========  ==============================================================
 Run                        Time (s)  Four-state  What it checks
@@ -132,13 +142,6 @@ Not covered
   Elsewhere in the pass its outcome is open in the model.
 - The aimed passes use one pilot timing and one channel mask.
 - Only the channel count that is built is run.
-- In Verilator the released model does not keep the old value of its tracked
-  registers (OSNR, the state and history words), so a read that the
-  interface allows to return the old value is not checked there. The
-  four-state simulator keeps it. The patch leaves that code as released, so
-  that the released runs check what they checked before, and the alarm
-  runs compare the old OSNR results with values that the testbench records
-  itself.
 
 Build
 -----
