@@ -47,7 +47,7 @@ the write-edge read of ``conflicts`` (Testbenches, Old values in Verilator).
 Measured beside the earlier sources on one machine, the twelve runs then took
 9.1 to 10.9 s in Verilator against 9.2 to 10.3 s, and 17.6 s in the
 four-state simulator against 15.5 s (run record of the old values in the
-bench).
+sign-off bench).
 
 Before that change the model lost the old OSNR value in Verilator, so 15
 OSNR reads of ``alarm_meet`` at its measured result edges went unchecked
