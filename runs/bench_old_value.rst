@@ -58,6 +58,16 @@ signoff/osnr_monitor.toml --only faults`` reported::
 With the earlier model and the new read the fault still passed in
 Verilator, because that read was skipped (41 unchecked reads).
 
+The function checks passed on the new bench (``signoff run
+signoff/osnr_monitor.toml --only design,bench,coverage,mutants``)::
+
+    PASS  bench        12 of 12 items passed, 126 s
+    PASS  coverage     3 of 3 items passed, 130 s
+    PASS  mutants      2 of 2 items passed, 171 s
+
+Lines were covered to 100% and branches to 99.5%, and the mutants were
+caught 30 of 30 and 20 of 20 in control logic.
+
 Results
 -------
 
@@ -102,5 +112,4 @@ Open
   last channel of one pass.
 - The fault is listed in the release's sign-off configuration only. The
   ECO's configuration does not list it.
-- Mutants and coverage were not run on the new bench, and no whole sign-off
-  was run.
+- Gate-level runs of the new bench and a whole sign-off were not run.
