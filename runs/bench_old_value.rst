@@ -67,6 +67,11 @@ signoff/osnr_monitor.toml --only design,bench,coverage,mutants``)::
 
 Lines were covered to 100% and branches to 99.5%, and the mutants were
 caught 30 of 30 and 20 of 20 in control logic.
+On the ECO's configuration (``signoff run signoff/osnr_monitor_alarm.toml
+--only design,bench,mutants``) bench passed 15 of 15 items and mutants 2 of
+2. The same fault planted in the ECO's patched copy fails ``conflicts`` in
+Verilator and passes the three alarm runs, whose OSNR reads lie two edges
+from the result write.
 
 Results
 -------
@@ -110,6 +115,6 @@ Open
 - The write-edge read rests on the pass timing repeating with the same
   pilot timing, which the interface does not promise, and it covers the
   last channel of one pass.
-- The fault is listed in the release's sign-off configuration only. The
-  ECO's configuration does not list it.
+- The fault is listed in the release's sign-off configuration only, not in
+  the ECO's.
 - Gate-level runs of the new bench and a whole sign-off were not run.
