@@ -115,6 +115,9 @@ Open
 - The write-edge read rests on the pass timing repeating with the same
   pilot timing, which the interface does not promise, and it covers the
   last channel of one pass.
-- The fault is listed in the release's sign-off configuration only, not in
-  the ECO's.
-- Gate-level runs of the new bench and a whole sign-off were not run.
+- The fault was listed in the release's sign-off configuration only, not in
+  the ECO's. Commit d931374 added it to the ECO's as
+  ``eco_osnr_new_value_at_write_edge``, and the release 1.3 run caught it
+  (run record of release 1.3).
+- Gate-level runs of the new bench and a whole sign-off were not run here;
+  the release 1.3 run made both, and passed (run record of release 1.3).

@@ -46,3 +46,4 @@ release_1_2,6deb205,final,27.9,0.0,8.7,,0,,make signoff on a clean checkout with
 dont_use_rebuild,7799c52,final,28.2,0.0,9.7,0,0,8892,FLOORPLAN_DONT_USE=0 at 4 threads: every database and DEF equal to release 1.2's (6_final.def MD5 428f320d...); 3450 size-barred cells as released; sign-off --only slack and electrical passed; area is the flow's instance area
 dont_use_trial,7799c52,final,34.3,0.0,9.8,0,0,8896,FLOORPLAN_DONT_USE=1 in a separate build folder from the release netlist: no size-barred cell at any stage; placed WNS 17.8 ps against 21.0; sign-off --only slack and electrical passed; area is the flow's instance area
 alarm_faults,026f214,rtl,,,,,,,signoff --only faults on the alarm ECO configuration at 4 cores: 17 of 17 faults caught in 674 s; the 14 alarm-logic faults each fail the bench in Verilator (1 to 4 of the runs packets alarms alarm_reset alarm_meet); alarm_clear_wins only by the RTL assertion alarm_set_wins
+release_1_3,d931374,final,27.9,0.0,8.7,,0,,make signoff on a clean checkout with the lock beside it and an empty HOME; SIGNOFF PASS under the release bars for the released layout (30 passed; faults 13 of 13) and the alarm ECO (31 passed; faults 19 of 19); own checks 10 of 12 and 9 of 12 (Liberty clock pulse width of the functional and shift models; the views' listed gaps); routed DEFs equal to release 1.2 by MD5; 54 min 12 s at 8 threads

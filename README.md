@@ -11,29 +11,35 @@ instances from west to east. The block is hardened on ASAP7 at 1.015625 GHz
 (984.6 ps) at the SS corner, with five SRAM macros, and handed to chip
 integration with its views.
 
-This is **release 1.2**. It adds a per-channel OSNR alarm (THRESHOLD at
-0x06, write-one-to-clear ALARM0 and ALARM1 at 0x0C and 0x0D, set when the
-estimator writes a result below the threshold; `doc/interface.rst`) as an
-ECO on the routed layout of release 1.1, whose RTL is frozen. The ECO is a
-set of patches in `eco/` that `make` applies to a copy, and a scripted
-stage on the released routed database (`eco/README.rst`,
-`runs/eco_alarm.rst`). The hand-off views of release 1.2 are the ECO's
-(`build/eco/views`). `make` still rebuilds the released layout byte for
-byte, and the ECO from it.
+This is **release 1.3**. It changes neither the frozen RTL nor a layout:
+the released layout of release 1.1 and the alarm ECO of release 1.2 (a
+per-channel OSNR alarm, THRESHOLD at 0x06 and write-one-to-clear ALARM0 and
+ALARM1 at 0x0C and 0x0D, `doc/interface.rst`, `eco/README.rst`) rebuild
+byte for byte. It settles what the bench checks. The reference model now
+keeps the old value of OSNR in Verilator too, which a simulator fault had
+hidden, and the run `conflicts` reads a result at the edge of its write
+(`runs/bench_old_value.rst`). Fourteen faults of the alarm logic, and one
+that returns the new OSNR value at its write edge (planted in both
+configurations), are committed as sign-off faults. The ECO's hand-off views
+gain Liberty models of scan shift (`runs/shift_models.rst`), the router's
+own command moves into `tools/`, and the size-barred cells in the layouts
+are counted and traced to the stock floorplan step
+(`runs/dont_use_cells.rst`). The hand-off views are the ECO's
+(`build/eco/views`).
 
-The figures come from `make signoff` on a clean checkout of commit 6deb205
-with an empty build folder and the locked files beside it (run record
-`runs/release_1_2.rst`, 8 threads, 42 min), which gave **SIGNOFF PASS**
-under the release bars for both configurations: the released layout
-(`signoff/osnr_monitor.toml`, 30 passed) and the alarm ECO
-(`signoff/osnr_monitor_alarm.toml`, 31 passed, with no start cell moved and
-the change within the goals of its plan). Of the own checks, 9 of 11
-passed on each layout, and the failures are misses that stand in
-`signoff/pending`: the Liberty models' clock pulse width is up to 13.1 ps
-more pessimistic than the extracted layout's at SS after three attempts,
-and the GDS holds the SRAMs as empty cells (see the open items). Release
-1.1 (commit 4687641, `runs/release_1_1.rst`) changed the Liberty models'
-clock pulse width and the documents of the same layout.
+The figures below come from the release run of release 1.3 (`make
+signoff` on a clean checkout of commit d931374 with an empty build folder,
+an empty HOME and the locked files beside it, 8 threads, 54 min 12 s;
+`runs/release_1_3.rst`). It gave SIGNOFF PASS under the release bars for
+the released layout (30 passed, faults 13 of 13) and for the alarm ECO (31
+passed, faults 19 of 19), and 10 of 12 own checks on the released layout
+and 9 of 12 on the ECO, the misses listed below. Its routed DEFs have the
+MD5 sums of release 1.2 (428f320df224c6bab4252f164994b80a and
+b80f8a7b2e76bfe71479544e17dddb35), so every layout figure is that of
+release 1.2 (commit 6deb205) and of the released layout of release 1.1
+(commit 4687641). Sign-off's bench now checks in Verilator the 97 OSNR
+reads of the nine released runs that it left unchecked before, and the
+read at the edge of a result write.
 
 <img src="doc/images/routed.png" alt="routed layout" width="520">
 
@@ -42,7 +48,7 @@ four lanes below it, the packet pins on the west and east edges.
 
 ## Results
 
-| Item | Target (specification) | Release 1.1 layout | Alarm ECO, release 1.2 |
+| Item | Target (specification) | Released layout (release 1.1, rebuilt in 1.3) | Alarm ECO (release 1.2, rebuilt in 1.3) |
 |---|---|---|---|
 | clock, SS | 984.6 ps | setup slack +28.2 ps func, +2.60 ns shift; TNS 0 | +27.9 ps func, +2.53 ns shift; TNS 0 |
 | setup slack, TT / FF | at least 0 | +126.7 / +169.2 ps | +127.6 / +170.2 ps |
@@ -64,13 +70,15 @@ four lanes below it, the packet pins on the west and east edges.
 | STATUS counts after the closing strobe | within 8 cycles | 5 cycles (bench run `framing`) | same |
 | line and branch coverage | at least 90% | 100% lines, 99.5% branches | same |
 | mutants killed | all | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 on the patched copy |
+| planted faults caught (sign-off's `faults`) | all | 13 of 13 | 19 of 19, 14 of them in the alarm logic |
 | scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops | 7 x 1,080 and 1 x 1,081 |
 | packet pins, west against east | same offsets | 35 of 35 pairs equal in edge, layer and extent; no other shape within half a spacing of either edge | same |
 | abutment timing, four copies, 40 ps clock window | no miss | SS setup +561.1 / hold +243.4 ps, FF +746.0 / +97.0 ps | SS +563.9 / +242.4 ps, FF +747.4 / +96.7 ps |
 | Liberty against the extracted layout | within 5 ps | port arcs 2.35 ps at worst (784 arcs a corner); clock pulse width 13.07 ps at SS (missed after three attempts, listed) | clock pulse width 13.06 ps at SS (listed) |
+| shift models against the extracted layout, shift SDC | within 5 ps | no shift models (listed) | port arcs 2.36 ps at worst (820 arcs a corner); clock pulse width 13.06 ps at SS, 5.51 ps at TT, 2.65 ps at FF (listed) |
 
 The Liberty models against the extracted layout, by corner
-(`make check-liberty` on the released layout in the release run;
+(`make check-liberty` on the released layout in the release 1.3 run;
 `runs/liberty_models.rst`; the ECO's models give 13.06 ps at SS and
 5.50 ps at TT and 2.65 ps at FF for the clock pin, and their port arcs a worst of
 2.35 ps):
@@ -85,7 +93,8 @@ The clock is limited by the lanes' tangential-error product: the worst
 setup path at SS (`g_lane[2].u_lane.s1_t_prev[1]` to `s2_u[20]`, +28.2 ps)
 spends 791 ps in 21 cells, five of them full adders, and 2.5 ps in wires, and
 its capture clock arrives 41.6 ps before its launch clock, 21.9 ps of which
-comes back as reconvergence pessimism (`make worst-paths`, release run). The
+comes back as reconvergence pessimism (`make worst-paths` after the release
+1.1 run, `runs/release_1_1.rst`; the layout is unchanged since). The
 first thing to try for more margin is SLVT on that chain in the four lanes,
 since SLVT is 4.6% of the cells against a cap of 35%, and then to clock the
 launch and capture registers of that stage from one branch of the tree.
@@ -118,7 +127,8 @@ Closed, with the run that shows it:
 - Constraints for both modes, synthesis, floorplan, pins, power grid to M9,
   scan, clock tree with its SLVT trunk, routing on M1 to M6 and GDS.
 - Sign-off of every corner and mode under the release bars: SIGNOFF PASS in
-  the release run, with sign-off's own checks all passing.
+  the release 1.3 run for both layouts, with sign-off's own checks all
+  passing.
 - IR drop within 2% on each rail at every alignment of the assumed bump
   array (`runs/power_grid_alignment.rst`).
 - West and east edges: every packet pin meets its partner in layer and
@@ -137,9 +147,11 @@ Closed, with the run that shows it:
 - The floorplan, the clock plan and the timing budget are derived in the
   design plan, with the placed layout drawn by unit
   (`doc/images/placed.png`, `runs/placement_units.rst`), and the five worst
-  setup and hold paths are named in the release record.
-- The project's own checks, each seen to fail on a planted fault (sign-off's
-  `faults`, 12 of 12); equivalence of the placed and routed netlists with
+  setup and hold paths are named in the release 1.1 record.
+- The project's own checks and the bench, each seen to fail on a planted
+  fault (sign-off's `faults` in the release 1.3 run: 13 of 13 on the released
+  configuration, 19 of 19 on the ECO's; `make tools-confined` was seen to
+  fail on commit 56b6afe, `tools/README.rst`); equivalence of the placed and routed netlists with
   the RTL (`runs/equivalence.rst`); RTL frozen at 18a50ed and locked.
 - The alarm ECO (release 1.2): the RTL, model and bench patches in `eco/`,
   three new bench runs (`alarms`, `alarm_reset`, `alarm_meet`, the last
@@ -156,6 +168,32 @@ Closed, with the run that shows it:
   `scan_en` at the scan flip-flops' SE pins, so OpenSTA leaves no endpoint
   unconstrained in shift (4,841 before) and sign-off passes
   (`runs/shift_constraints.rst`, `runs/eco_alarm.rst`).
+- Old values in the bench (release 1.3): the reference model passes its
+  tracked values by value, since Verilator 5.046 hands a `ref` argument on
+  an element of an array whose size is not a power of two a temporary that
+  it never loads (`tests/cases/ref_element.sv`, `make ref-case`). The 97
+  OSNR reads of the nine released runs that sign-off's bench left unchecked
+  are now checked, `conflicts` reads the last result of a pass at the edge
+  of its write and two cycles later, and a copy of the RTL that returns the
+  new value there fails the bench in both configurations
+  (`runs/bench_old_value.rst`).
+- The alarm logic's faults: fourteen, each a patch of the ECO's RTL patch,
+  are faults of the alarm configuration and fail its bench in sign-off's
+  faults check (`runs/alarm_faults.rst`).
+- Scan shift models of the ECO's views at SS, TT and FF
+  (`osnr_monitor_shift_*.lib`, cell `osnr_monitor`), compared with the
+  extracted layout under the shift SDC with the functional models' check
+  and bound, read back, and described in the integration notes. Every port
+  arc agrees within 2.36 ps (`runs/shift_models.rst`).
+- The design tools' names, own commands, options and messages stand only in
+  `tools/`: the clock trunk's layer range is set by a hook there, and `make
+  tools-confined` searches every other committed file (one of the own
+  checks).
+- The size-barred cells (`*xp*`) in the layouts come from the stock
+  floorplan step's setup repair, which runs before any stage sets the
+  don't-use list. `FLOORPLAN_DONT_USE` in `flow/config.mk` sets the list
+  there for new layouts, and is 0 so that the released layouts rebuild
+  (`make dont-use-count`, `runs/dont_use_cells.rst`).
 
 Open, each with its reason:
 
@@ -166,7 +204,10 @@ Open, each with its reason:
   is left is the scan flip-flop's two conditional pulse width groups, of
   which OpenSTA keeps the last one read and the models the larger, and
   more than 400 ps of pulse width slack remain (`runs/liberty_models.rst`).
-  `make check-liberty` fails on it, and it is listed in `signoff/pending`.
+  The ECO's shift models miss by the same 13.06 ps and 5.51 ps, for the same
+  cause (`runs/shift_models.rst`). `make check-liberty` and `make
+  eco-check-liberty-shift` fail on it, and it is listed in
+  `signoff/pending`.
 - The GDS holds the SRAMs as empty cells, because the kit's SRAM macros come
   as LEF and Liberty only. The chip must merge their layout.
 - For the released layout only: in OpenSTA its shift-mode SDC leaves the
@@ -196,8 +237,8 @@ Open, each with its reason:
   paths after it are scan links at 9.9 to 10.2 ps, near the repair margin
   of 10 ps. No flat timing of a chip top was run. The array's own figure is
   the FF hold of the port paths in the four-copy abutment run, +97.0 ps.
-- The Liberty models cover the functional mode only (no scan arcs, no
-  power), their area is the cells' area, the three SPEF files hold the same
+- The released layout's Liberty models cover the functional mode only, and
+  only the ECO's views have shift models. No model holds power, their area is the cells' area, the three SPEF files hold the same
   parasitics because the kit's extraction rules have one corner, the LEF
   has no antenna figures, and the SDC's port delays refer to one register's
   clock pin, so it reads only with the block's own netlist.
@@ -212,25 +253,26 @@ Open, each with its reason:
   pattern.
 - `constraints/ports.sdc` sources the port-budget helper of the sign-off
   command from its install path, as its help gives it.
-- The ECO's bench: sign-off's mutant draw put one of its 30 mutants into
-  the alarm logic, so nine faults were put into it by hand, and each failed
-  at least one alarm run in the four-state simulator; they are not
-  committed (`eco/README.rst`). The aimed meeting of a set and a clear
-  rests on the estimator's timing repeating from pass to pass, which the
-  interface does not promise, and the RTL's assertion covers that edge
-  besides. A threshold write during a pass is checked only at a measured
-  result edge.
-- In Verilator the released reference model does not record the old value
-  of its tracked registers, so reads that the interface lets return the
-  old value are not checked there (the four-state simulator checks them).
-  It is left as released so that the released runs check what they did.
+- The ECO's bench: the aimed meeting of a set and a clear, and the read at
+  the edge of a result write in `conflicts`, rest on the estimator's timing
+  repeating from pass to pass, which the interface does not promise. The
+  write-edge read covers the last channel of one pass only, since no other
+  channel's write edge shows at the ports. A threshold write during a pass
+  is checked only at a measured result edge. In Verilator the alarm fault
+  `alarm_clear_wins` is caught by the RTL's assertion alone, and four alarm
+  faults are caught by one run each (`runs/alarm_faults.rst`). The faults
+  were run on the RTL only.
 - The ECO's cone carry judges an endpoint unchanged from random patterns
   when it reads no new register; only the equivalence run would catch a
   change hidden behind a rare decode, as it did once during the ECO's
   development (`runs/eco_alarm.rst`).
-- The clock trunk script (`flow/scripts/clock_trunk.tcl`) holds one routing
-  command of the router's own beside OpenROAD's, outside `tools/`. Moving
-  it would change a released flow script, so it was left.
+- The released layout and the ECO keep 3,450 size-barred cells, which break
+  no slew or load limit (worst slew 175.8 ps against 320 ps, worst load
+  7.37 fF against 46.08 fF) and set neither the worst setup nor the worst
+  hold path (`make dont-use-harm`, `runs/dont_use_cells.rst`). A layout
+  built with `FLOORPLAN_DONT_USE` = 1 reached 0 of them and passed
+  sign-off's slack and electrical groups in a trial, but no such layout has
+  had a whole sign-off, and nothing fails a layout that holds them.
 
 ## Running
 
@@ -244,8 +286,9 @@ on the released design and (lock, design, bench, mutants) on the alarm
 ECO's patched copy, synthesis and the flow through placement, the
 equivalence of the placed netlist with the RTL, sign-off's early run on the
 placed layout, and the floorplan check, and prints `ci: N passed, M
-failed`. It took 5 min 16 s on a clean clone of commit fd59237 with an
-empty HOME.
+failed`. It took 5 min 48 s (6 passed, 0 failed) on a clean clone of
+commit d931374 with an empty HOME, beside the release run
+(`runs/release_1_3.rst`).
 
 Other targets:
 
@@ -265,6 +308,9 @@ Other targets:
 | `make pin-table` | the integration notes' pin table, from the routed layout |
 | `make bump-sources` | the supply feed points of the worst bump alignment, written into the sign-off configuration |
 | `make tools-present` | fails at the first program of `tools/README.rst` that is missing |
+| `make tools-confined` | fails where a committed file outside `tools/` names a design tool or holds its own commands, options or messages |
+| `make ref-case` | the reduced case of the simulator fault that lost the model's old values, in both simulators |
+| `make dont-use-count`, `make dont-use-harm` | the size-barred cells by master and stage, and their drive, slew, load and slack in the routed layout |
 
 Results go under `build/`. The machine must have the `signoff` command, the
 design tools listed in `tools/README.rst`, OpenROAD, KLayout's Python
