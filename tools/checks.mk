@@ -1,6 +1,6 @@
 # reset and scan checks in the simulator (poppy); cell models and paths come from checks/checks.mk
 POPPY ?= poppy
-SIM_THREADS ?= 4
+# SIM_THREADS comes from tools/sim.mk
 NETLIST ?= build/synth/osnr_monitor.v
 RESET_SEED ?= 1
 

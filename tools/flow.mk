@@ -5,16 +5,32 @@ LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= openroad
 NUM_CORES ?= 8
 
+# the released layout by default; GRADE names a folder whose grade.mk sets a
+# grade's build folder, flow configuration, constraints and sources (fast/
+# for the 150 GBd grade), and every rule below then builds that grade
+GRADE :=
 BUILD := build
+FLOW_CONFIG := flow/config.mk
+SDC_DIR := constraints
+SYNTH_ROOT :=
+ifneq ($(GRADE),)
+include $(GRADE)/grade.mk
+endif
+
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 STAMPS := $(FLOW_DIR)/stamps
 DEF_DIR := $(FLOW_DIR)/def
-FLOW_CONFIG := flow/config.mk
 RESULTS := $(FLOW_DIR)/results/asap7/osnr_monitor/base
 NETLIST := $(SYNTH_DIR)/osnr_monitor.v
-RTL_LIST := rtl/files.f
-RTL_FILES = $(shell sed -e 's://.*::' $(RTL_LIST))
+# the file list names its sources from the root that holds it: the
+# repository, or a grade's patched copy (SYNTH_ROOT), where synthesis runs
+RTL_LIST := $(if $(SYNTH_ROOT),$(SYNTH_ROOT)/)rtl/files.f
+RTL_FILES = $(addprefix $(if $(SYNTH_ROOT),$(SYNTH_ROOT)/),$(shell sed -e 's://.*::' $(RTL_LIST)))
+synth_in = $(if $(SYNTH_ROOT),cd $(SYNTH_ROOT) && )
+synth_path = $(if $(SYNTH_ROOT),$(abspath $(1)),$(1))
+# a grade's constraints source the released ones, which synthesis may then read
+SYNTH_SDC_DIRS_ENV = $(if $(filter-out constraints,$(SDC_DIR)),SYNTH_SDC_DIRS=$(abspath constraints) )
 
 # slow corner libraries for synthesis, LVT and RVT, the SRAM views last
 LIB_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -43,24 +59,41 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(PLATFORM_DONT_USE) DFFHQx4*" \
   CLOCK_TRUNK_LAYERS_TCL=$(abspath tools/clock_trunk_layers.tcl)
 
-# a stage is redone when the sum over its inputs' contents changes
+# a stage is redone when the sum over its inputs' contents changes, or the
+# settings in effect for it: synthesis counts its thread count, the
+# floorplan the flow's command, and each stage the variables set on make's
+# command line that it is the first to read (STAGE_SETTINGS_*); a variable
+# set there that no list names counts from synthesis on. Variables of the
+# environment are not counted: the flow configuration sets each of its own
+# with export =, which the environment does not override.
+STAGE_SETTINGS_place := PLACE_DENSITY POST_GLOBAL_PLACE_TCL SCAN_CHAINS SCAN_OUT_ENABLE POST_DETAIL_PLACE_TCL
+STAGE_SETTINGS_cts := SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL CLOCK_TRUNK_CELL CLOCK_MAX_SKEW POST_CTS_TCL HOLD_SLACK_MARGIN
+STAGE_SETTINGS_route := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+STAGE_SETTINGS_final := PRE_FINAL_REPORT_TCL
+STAGE_SETTINGS_LATER := $(foreach stage,place cts route final,$(STAGE_SETTINGS_$(stage)))
+stage_settings = $(strip \
+  $(if $(filter synth,$(1)),threads $(NUM_CORES) $(filter-out $(addsuffix =%,$(STAGE_SETTINGS_LATER)),$(MAKEOVERRIDES))) \
+  $(if $(filter floorplan,$(1)),$(subst $(abspath .)/,,$(FLOW_MAKE))) \
+  $(filter $(addsuffix =%,$(STAGE_SETTINGS_$(1))),$(MAKEOVERRIDES)))
+
 define content_stamp
 $(STAMPS)/$(1).md5: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@md5sum $(2) > $$@.new
+	@{ md5sum $(2); printf 'settings: %s\n' '$(call stage_settings,$(1))'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-LAYOUT_SDC := constraints/clocks.sdc constraints/ports.sdc constraints/layout.sdc
+LAYOUT_SDC := constraints/clocks.sdc constraints/ports.sdc $(SDC_DIR)/layout.sdc
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl post_pdn.tcl floorplan_check.tcl upper_metal_rc.tcl write_def.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl place_check.tcl)
 CTS_SCRIPTS := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl) tools/clock_trunk_layers.tcl
-$(eval $(call content_stamp,synth,$(RTL_LIST) $(RTL_FILES) $(LAYOUT_SDC) tools/synth.tcl tools/flow.mk))
-$(eval $(call content_stamp,floorplan,$(STAMPS)/synth.md5 $(NETLIST) $(LAYOUT_SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) tools/flow.mk))
-$(eval $(call content_stamp,place,$(STAMPS)/floorplan.md5 $(PLACE_SCRIPTS)))
-$(eval $(call content_stamp,cts,$(STAMPS)/place.md5 $(CTS_SCRIPTS)))
-$(eval $(call content_stamp,route,$(STAMPS)/cts.md5))
-$(eval $(call content_stamp,final,$(STAMPS)/route.md5))
+# a grade adds its own files to a stage's inputs (GRADE_INPUTS_*)
+$(eval $(call content_stamp,synth,$(RTL_LIST) $(RTL_FILES) $(LAYOUT_SDC) tools/synth.tcl tools/flow.mk $(GRADE_INPUTS_synth)))
+$(eval $(call content_stamp,floorplan,$(STAMPS)/synth.md5 $(NETLIST) $(LAYOUT_SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) tools/flow.mk $(GRADE_INPUTS_floorplan)))
+$(eval $(call content_stamp,place,$(STAMPS)/floorplan.md5 $(PLACE_SCRIPTS) $(GRADE_INPUTS_place)))
+$(eval $(call content_stamp,cts,$(STAMPS)/place.md5 $(CTS_SCRIPTS) $(GRADE_INPUTS_cts)))
+$(eval $(call content_stamp,route,$(STAMPS)/cts.md5 $(GRADE_INPUTS_route)))
+$(eval $(call content_stamp,final,$(STAMPS)/route.md5 $(GRADE_INPUTS_final)))
 
 .PHONY: FORCE
 FORCE:
@@ -71,10 +104,12 @@ $(NETLIST): $(SYNTH_DIR)/synth.done
 
 $(SYNTH_DIR)/synth.done: $(STAMPS)/synth.md5
 	@rm -rf $(SYNTH_DIR)/new && mkdir -p $(SYNTH_DIR)/new
-	SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_SDC=constraints/layout.sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) NUM_CORES=$(NUM_CORES) \
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR)/new $(RTL_LIST) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(synth_in)SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC=$(call synth_path,$(SDC_DIR)/layout.sdc) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) NUM_CORES=$(NUM_CORES) \
+	$(SYNTH_SDC_DIRS_ENV)$(GATESYN) $(call synth_path,tools/synth.tcl) $(call synth_path,$(SYNTH_DIR)/new) $(if $(SYNTH_ROOT),rtl/files.f,$(RTL_LIST)) \
+	  > $(call synth_path,$(SYNTH_DIR)/synth.log) 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046" $(SYNTH_DIR)/synth.log
+	@! grep "SDC-002" $(SYNTH_DIR)/synth.log || { echo "synthesis: a constraint was not read"; exit 1; }
 	mv $(SYNTH_DIR)/new/osnr_monitor.registers.tsv $(SYNTH_DIR)/
 	rm -rf $(SYNTH_DIR)/stages && mv $(SYNTH_DIR)/new/stages $(SYNTH_DIR)/stages
 	if cmp -s $(SYNTH_DIR)/new/osnr_monitor.v $(NETLIST); then rm $(SYNTH_DIR)/new/osnr_monitor.v; else mv $(SYNTH_DIR)/new/osnr_monitor.v $(NETLIST); fi
@@ -89,7 +124,7 @@ endef
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	@mkdir -p $(RESULTS) $(DEF_DIR) $(FLOW_DIR)/logs
 	cp -p $(NETLIST) $(RESULTS)/1_2_yosys.v
-	echo 'source $(abspath constraints/layout.sdc)' > $(RESULTS)/1_2_yosys.sdc
+	echo 'source $(abspath $(SDC_DIR)/layout.sdc)' > $(RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth do-floorplan
 	$(call write_def,2_floorplan)
 
@@ -116,9 +151,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 UNIT_COUNT := $(SYNTH_DIR)/units.txt
 $(UNIT_COUNT): $(STAMPS)/synth.md5
 	@mkdir -p $(SYNTH_DIR)/units
-	SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_SDC=constraints/layout.sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) NUM_CORES=$(NUM_CORES) \
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR)/units $(RTL_LIST) units > $(SYNTH_DIR)/units/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/units/synth.log; exit 1)
+	$(synth_in)SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC=$(call synth_path,$(SDC_DIR)/layout.sdc) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) NUM_CORES=$(NUM_CORES) \
+	$(SYNTH_SDC_DIRS_ENV)$(GATESYN) $(call synth_path,tools/synth.tcl) $(call synth_path,$(SYNTH_DIR)/units) $(if $(SYNTH_ROOT),rtl/files.f,$(RTL_LIST)) units \
+	  > $(call synth_path,$(SYNTH_DIR)/units/synth.log) 2>&1 || (tail -20 $(SYNTH_DIR)/units/synth.log; exit 1)
 	awk -f flow/scripts/unit_cells.awk $(SYNTH_DIR)/units/osnr_monitor.units.v > $@
 	cat $@
 
@@ -152,11 +188,13 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/osnr_monitor_$(corner
   $(VIEW_DIR)/osnr_monitor.lef $(VIEW_DIR)/osnr_monitor.gds
 
 # the timing models come from a copy of the constraints without the ports'
-# driving cell, whose delay would otherwise count into every arc
+# driving cell, whose delay would otherwise count into every arc; a grade's
+# own constraints are copied over the released ones of the same name
 VIEW_SDC_DIR := $(VIEW_DIR)/sdc
-$(VIEW_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc)
+GRADE_SDC_FILES := $(if $(filter-out constraints,$(SDC_DIR)),$(wildcard $(SDC_DIR)/*.sdc))
+$(VIEW_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc) $(GRADE_SDC_FILES)
 	@mkdir -p $(VIEW_SDC_DIR)
-	for file in constraints/*.sdc; do sed '/^set_driving_cell/d' $$file > $(VIEW_SDC_DIR)/$$(basename $$file); done
+	for file in constraints/*.sdc $(GRADE_SDC_FILES); do sed '/^set_driving_cell/d' $$file > $(VIEW_SDC_DIR)/$$(basename $$file); done
 	! grep -l set_driving_cell $(VIEW_SDC_DIR)/*.sdc
 
 $(VIEW_DIR)/osnr_monitor_%.lib: $(RESULTS)/6_final.odb flow/scripts/views.tcl $(VIEW_SDC_DIR)/func.sdc
@@ -178,10 +216,10 @@ $(VIEW_DIR)/osnr_monitor.gds: $(RESULTS)/6_final.gds
 
 # each mode's constraints as read on the routed layout at SS, port budgets
 # resolved against the built tree
-$(VIEW_DIR)/osnr_monitor_%.sdc: $(RESULTS)/6_final.odb flow/scripts/view_sdc.tcl $(wildcard constraints/*.sdc)
+$(VIEW_DIR)/osnr_monitor_%.sdc: $(RESULTS)/6_final.odb flow/scripts/view_sdc.tcl $(wildcard constraints/*.sdc) $(GRADE_SDC_FILES)
 	@mkdir -p $(VIEW_DIR)
 	VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(call view_libs,SS)" VIEW_ODB=$(RESULTS)/6_final.odb \
-	VIEW_MODE_SDC=constraints/$*.sdc VIEW_SDC_OUT=$@ \
+	VIEW_MODE_SDC=$(SDC_DIR)/$*.sdc VIEW_SDC_OUT=$@ \
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/view_sdc.tcl > $(VIEW_DIR)/sdc_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/sdc_$*.log; exit 1)
 
 # the design tools, and the open tools and sign-off command that the targets call

@@ -3,7 +3,8 @@
 VERILATOR ?= verilator
 POPPY ?= poppy
 SIM_DIR ?= build/sim
-SIM_THREADS ?= 8
+# the simulators' thread count, for the bench and the own checks alike
+SIM_THREADS ?= 4
 PERIOD_NS ?= 0.984615
 
 # the released rtl/, models/ and tests/, or a patched copy of them (an ECO's) named by SIM_SOURCES

@@ -35,7 +35,14 @@ foreach line [split [read [open $file_list]] "\n"] {
 read_rtl -top $top {*}$sources
 link_design $top
 
-read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
+# a grade's constraints read the released ones from the folders of SYNTH_SDC_DIRS
+set sdc_dirs [list -read_dir $::env(SIGNOFF_SDC_DIR)]
+if {[info exists ::env(SYNTH_SDC_DIRS)]} {
+  foreach dir $::env(SYNTH_SDC_DIRS) {
+    lappend sdc_dirs -read_dir $dir
+  }
+}
+read_sdc {*}$sdc_dirs $::env(SYNTH_SDC)
 
 # the inner stages guide the equivalence check and leave the netlist as it is
 if {$by_unit} {
