@@ -1,17 +1,20 @@
 # tool commands and stage rules live in tools/
 include tools/flow.mk
--include tools/sim.mk
--include tools/equiv.mk
--include tools/checks.mk
+include tools/sim.mk
+include tools/equiv.mk
+include tools/checks.mk
 
 # the layout checks read the DEF of each stage
 PLACED_DEF := $(DEF_DIR)/3_place.def
 CTS_DEF := $(DEF_DIR)/4_cts.def
 ROUTED_DEF := $(DEF_DIR)/6_final.def
--include checks/checks.mk
+include checks/checks.mk
 
 # the ECO's patched copy of the sources
--include eco/eco.mk
+include eco/eco.mk
+
+# the 150 GBd grade
+include fast/fast.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth synth-units floorplan place picture cts clock-report route final gds views clean
@@ -39,13 +42,14 @@ doc/images/placed.png: flow/scripts/units.tcl
 # cells of each unit, where they landed, and how far they lie from their pins
 # and SRAMs, in the placed and the routed layout
 .PHONY: placement-units
+UNIT_STAGES ?= 3_place 6_final
 placement-units:
-	mkdir -p build/units
-	for stage in 3_place 6_final; do \
+	mkdir -p $(BUILD)/units
+	for stage in $(UNIT_STAGES); do \
 	  UNIT_LEFS="$(PICTURE_LEFS)" UNIT_DEF=$(DEF_DIR)/$$stage.def \
-	    $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/placement_units.tcl > build/units/$$stage.log 2>&1 || { tail -5 build/units/$$stage.log; exit 1; }; \
-	  grep -v "^\[" build/units/$$stage.log > build/units/$$stage.txt; \
-	  echo "== $$stage"; cat build/units/$$stage.txt; \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/placement_units.tcl > $(BUILD)/units/$$stage.log 2>&1 || { tail -5 $(BUILD)/units/$$stage.log; exit 1; }; \
+	  grep -v "^\[" $(BUILD)/units/$$stage.log > $(BUILD)/units/$$stage.txt; \
+	  echo "== $$stage"; cat $(BUILD)/units/$$stage.txt; \
 	done
 
 # cells of the flow's size bars (*xp* and *x1p*) by master, in the synthesized
@@ -228,3 +232,15 @@ ECO_SIM = SIM_SOURCES=$(ECO_SOURCES) SIM_DIR=$(ECO_BUILD)/sim BENCH_RUNS="$(ALAR
 eco-bench eco-bench-4state: eco-sources
 	@$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_SIM)
 
+
+# setup slack at SS by unit, on the placed layout with estimated parasitics
+# and ideal clocks, in the functional mode (make fast-unit-slack for the grade)
+UNIT_SLACK_DIR = $(BUILD)/unit_slack
+UNIT_SLACK_SDC ?= $(FUNC_SDC)
+.PHONY: unit-slack
+unit-slack:
+	@mkdir -p $(UNIT_SLACK_DIR)
+	UNIT_DEF=$(PLACED_DEF) UNIT_SDC=$(UNIT_SLACK_SDC) UNIT_PATHS=$(UNIT_SLACK_DIR)/paths.rpt \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/unit_slack.tcl > $(UNIT_SLACK_DIR)/unit_slack.log 2>&1 \
+	  || { tail -5 $(UNIT_SLACK_DIR)/unit_slack.log; exit 1; }
+	@sed -n '/^unit slack:/,$$p' $(UNIT_SLACK_DIR)/unit_slack.log | tee $(UNIT_SLACK_DIR)/units.txt

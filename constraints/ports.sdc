@@ -20,8 +20,12 @@ set_input_delay {*}$outside -min 0 [get_ports cfg_in_*]
 
 # the next instance assumes cfg_in valid 345 ps after its clock, and its clock
 # may arrive up to 40 ps before or after ours, so an output is valid by
-# 984.615 - 345 + 40 = 680 ps before the next edge and holds for 40 ps after it
-set_output_delay {*}$outside -max 680 [get_ports cfg_out_*]
+# 984.615 - 345 + 40 = 680 ps before the next edge and holds for 40 ps after it;
+# a grade at another period sets cfg_out_budget by the same rule
+if {![info exists cfg_out_budget]} {
+  set cfg_out_budget 680
+}
+set_output_delay {*}$outside -max $cfg_out_budget [get_ports cfg_out_*]
 set_output_delay {*}$outside -min -40 [get_ports cfg_out_*]
 
 # reset and straps

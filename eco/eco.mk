@@ -31,10 +31,10 @@ $(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.md5
 eco_mode_sdc = $(firstword $(wildcard eco/$(1).sdc) constraints/$(1).sdc)
 
 # synthesis and lint of the copy
--include tools/eco.mk
+include tools/eco.mk
 
 # the scan shift models beside the functional views
--include tools/shift_views.mk
+include tools/shift_views.mk
 
 # own checks of the ECO, each into a folder of its own under build/eco/checks:
 # the layout checks on the ECO's routed layout and views, the chain items of

@@ -1,0 +1,10 @@
+# flow settings of the 150 GBd grade: the released ones, with the grade's
+# constraints and what the grade changes
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+
+# constraints at 853.333 ps
+export SDC_FILE = $(PROJECT_DIR)/fast/layout.sdc
+export LAYOUT_SDC = $(SDC_FILE)
+
+# a new layout keeps the don't-use cells out from the floorplan step on
+export FLOORPLAN_DONT_USE = 1
