@@ -6,6 +6,8 @@
 EQCHECK ?= eqcheck
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_WALL_S ?= 1800
+# the proofs' thread count, apart from the flow's so that it starts no layout stage again
+EQUIV_THREADS ?= $(NUM_CORES)
 
 # the cells of the layout, every flavour at the slow corner, and the SRAM views
 EQUIV_LIB_FILES := $(foreach vt,L R SL,\
@@ -54,7 +56,7 @@ equiv-$(1): $(RESULTS)/$(2).odb $(EQUIV_REF) $(SYNTH_DIR)/synth.done flow/script
 	  "clock: ['clk']" \
 	  "constants: {scan_en: 0}" \
 	  "hints: ['in/stages']" \
-	  "threads: $(NUM_CORES)" \
+	  "threads: $(EQUIV_THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL_S)" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" > $(EQUIV_DIR)/$(1)/job.yaml

@@ -61,20 +61,32 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # a stage is redone when the sum over its inputs' contents changes, or the
 # settings in effect for it: synthesis counts its thread count, the
-# floorplan the flow's command, and each stage the variables set on make's
-# command line that it is the first to read (STAGE_SETTINGS_*); a variable
-# set there that no list names counts from synthesis on. Variables of the
-# environment are not counted: the flow configuration sets each of its own
-# with export =, which the environment does not override.
-STAGE_SETTINGS_place := PLACE_DENSITY POST_GLOBAL_PLACE_TCL SCAN_CHAINS SCAN_OUT_ENABLE POST_DETAIL_PLACE_TCL
+# floorplan the flow's command (threads and don't-use list among them), and
+# each stage the flow settings set on make's command line that it is the
+# first to read (STAGE_SETTINGS_*, every other one from synthesis on). Flow
+# settings are the variables that the flow configuration exports and those
+# of FLOW_SETTINGS_EXTRA, which the flow reads with defaults of its own; a
+# grade's repair stage counts its margins. Other variables of the command
+# line (check folders, thread counts of checks and proofs) are not flow
+# settings. The environment is not counted: the configuration sets each of
+# its variables with export =, which the environment does not override.
+FLOW_SETTINGS_EXTRA := CORE_UTILIZATION SETUP_SLACK_MARGIN TNS_END_PERCENT GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+  CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT SKIP_INCREMENTAL_REPAIR \
+  DETAILED_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT OR_SEED
+FLOW_SETTING_NAMES := $(sort $(FLOW_SETTINGS_EXTRA) \
+  $(shell sed -n 's/^export  *\([A-Z0-9_]*\) *[:?]*=.*/\1/p' flow/config.mk $(FLOW_CONFIG)))
+STAGE_SETTINGS_place := PLACE_DENSITY POST_GLOBAL_PLACE_TCL SCAN_CHAINS SCAN_OUT_ENABLE POST_DETAIL_PLACE_TCL \
+  GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 STAGE_SETTINGS_cts := SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL CLOCK_TRUNK_CELL CLOCK_MAX_SKEW POST_CTS_TCL HOLD_SLACK_MARGIN
-STAGE_SETTINGS_route := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+STAGE_SETTINGS_route := MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT
 STAGE_SETTINGS_final := PRE_FINAL_REPORT_TCL
 STAGE_SETTINGS_LATER := $(foreach stage,place cts route final,$(STAGE_SETTINGS_$(stage)))
+flow_overrides = $(filter $(addsuffix =%,$(1)),$(MAKEOVERRIDES))
 stage_settings = $(strip \
-  $(if $(filter synth,$(1)),threads $(NUM_CORES) $(filter-out $(addsuffix =%,$(STAGE_SETTINGS_LATER)),$(MAKEOVERRIDES))) \
+  $(if $(filter synth,$(1)),threads $(NUM_CORES) $(call flow_overrides,$(filter-out $(STAGE_SETTINGS_LATER),$(FLOW_SETTING_NAMES)))) \
   $(if $(filter floorplan,$(1)),$(subst $(abspath .)/,,$(FLOW_MAKE))) \
-  $(filter $(addsuffix =%,$(STAGE_SETTINGS_$(1))),$(MAKEOVERRIDES)))
+  $(if $(filter repair,$(1)),margins $(ROUTE_REPAIR_SETUP_MARGIN) $(ROUTE_REPAIR_HOLD_MARGIN)) \
+  $(call flow_overrides,$(STAGE_SETTINGS_$(1))))
 
 define content_stamp
 $(STAMPS)/$(1).md5: $(2) FORCE
@@ -144,6 +156,29 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.md5 | $(RESULTS)/5_route.odb
 	$(FLOW_MAKE) do-finish
 	$(call write_def,6_final)
 
+# a grade's repair stage on the routed database (ROUTE_REPAIR = 1 in its
+# grade.mk): the route before fill repaired to the margins of
+# ROUTE_REPAIR_SETUP_MARGIN and ROUTE_REPAIR_HOLD_MARGIN (ps) on extracted
+# wires, filled, and handed to the final stage as its 5_route.odb
+ifneq ($(ROUTE_REPAIR),)
+$(eval $(call content_stamp,repair,$(STAMPS)/route.md5 flow/scripts/route_repair.tcl))
+$(RESULTS)/5_4_repair.odb: $(STAMPS)/repair.md5 | $(RESULTS)/5_route.odb
+	@mkdir -p $(FLOW_DIR)/repair
+	REPAIR_INPUT_ODB=$(RESULTS)/5_2_route.odb REPAIR_ODB=$@ REPAIR_WORK=$(FLOW_DIR)/repair \
+	REPAIR_SLOW_LIBS="$(call view_libs,SS)" REPAIR_FAST_LIBS="$(call view_libs,FF)" REPAIR_SDC=$(SDC_DIR)/layout.sdc \
+	REPAIR_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl REPAIR_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	REPAIR_DONT_USE="$(PLATFORM_DONT_USE) DFFHQx4*" REPAIR_SIGNAL_LAYERS=M2-M6 REPAIR_CLOCK_LAYERS=M4-M6 \
+	REPAIR_SETUP_MARGIN=$(ROUTE_REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(ROUTE_REPAIR_HOLD_MARGIN) \
+	REPAIR_FILL_CELLS="$$($(FLOW_MAKE) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/route_repair.tcl > $(FLOW_DIR)/logs/5_4_repair.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/5_4_repair.log; exit 1)
+	grep -E "^(before|after) repair|^worst slack|^tns|^route repair" $(FLOW_DIR)/logs/5_4_repair.log
+	cp $@ $(RESULTS)/5_route.odb
+	$(call write_def,5_4_repair)
+
+$(RESULTS)/6_final.odb: | $(RESULTS)/5_4_repair.odb
+endif
+
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW_MAKE) do-gds
 
@@ -204,6 +239,18 @@ $(VIEW_DIR)/osnr_monitor_%.lib: $(RESULTS)/6_final.odb flow/scripts/views.tcl $(
 	VIEW_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/views_$*.log; exit 1)
 	grep "^worst slack" $(VIEW_DIR)/views_$*.log
+
+# a grade's scan shift models beside its functional views (SHIFT_VIEWS = 1 in
+# its grade.mk), each corner in a session of its own, on the SPEF that the
+# functional session of that corner extracted, from the grade's shift SDC
+ifneq ($(SHIFT_VIEWS),)
+VIEW_FILES += $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/osnr_monitor_shift_$(corner).lib)
+$(VIEW_DIR)/osnr_monitor_shift_%.lib: $(VIEW_DIR)/osnr_monitor_%.lib flow/scripts/views.tcl $(VIEW_SDC_DIR)/func.sdc
+	VIEW_MODE=shift VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_LEFS="$(VIEW_LEFS)" VIEW_LIBS="$(call view_libs,$*)" \
+	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEW_SDC_DIR)/shift.sdc \
+	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/views.tcl > $(VIEW_DIR)/views_shift_$*.log 2>&1 || (tail -20 $(VIEW_DIR)/views_shift_$*.log; exit 1)
+	grep "^worst slack" $(VIEW_DIR)/views_shift_$*.log
+endif
 
 # the abstract for abutment and routes over the block, from the two that the SS session writes
 $(VIEW_DIR)/osnr_monitor.lef: $(VIEW_DIR)/osnr_monitor_SS.lib flow/scripts/abstract_obs.py
