@@ -46,7 +46,9 @@ if {[catch {link_design osnr_array} message]} {
 
 # every copy's clock may arrive up to 40 ps after another's, so late launch
 # meets early capture for setup and early launch meets late capture for hold
-create_clock -name clk -period 984.615 [get_ports clk]
+# at the released period, or a grade's (CHECK_PERIOD, in ps)
+set period [expr {[info exists ::env(CHECK_PERIOD)] && $::env(CHECK_PERIOD) ne "" ? $::env(CHECK_PERIOD) : 984.615}]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 for {set index 0} {$index < $instances} {incr index} {
@@ -89,4 +91,4 @@ check "setup across the boundary" [expr {$count > 0 && $worst(max) >= 0}] \
   [format "worst slack %.1f ps, %s (receiver clock 40 ps early, 30 ps uncertainty)" $worst(max) $where(max)]
 check "hold across the boundary" [expr {$count > 0 && $worst(min) >= 0}] \
   [format "worst slack %.1f ps, %s (receiver clock 40 ps late, 8 ps uncertainty)" $worst(min) $where(min)]
-check_finish [format "%s view, setup %.1f ps, hold %.1f ps" $corner $worst(max) $worst(min)]
+check_finish [format "%s view at %s ps, setup %.1f ps, hold %.1f ps" $corner $period $worst(max) $worst(min)]

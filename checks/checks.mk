@@ -22,8 +22,11 @@ check-floorplan: | $(CHECK_OUT)
 	CHECK_DEF=$(PLACED_DEF) $(if $(FLOORPLAN_ITEMS),CHECK_ITEMS="$(FLOORPLAN_ITEMS)" )FLOW_SETTINGS="$(FLOW_SETTINGS)" CHAIN_REPORT=$(CHECK_OUT)/chains.txt \
 	  $(CHECK_OPENROAD) checks/floorplan.tcl
 
+# with PIN_REFERENCE_DEF, every pin is also compared with that layout's
+PIN_REFERENCE_DEF ?=
 check-pins:
 	CHECK_DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) checks/pins.tcl
+	$(if $(PIN_REFERENCE_DEF),python3 checks/pin_compare.py --reference $(PIN_REFERENCE_DEF) --layout $(ROUTED_DEF))
 
 check-slvt:
 	CHECK_DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) checks/slvt_share.tcl
@@ -67,10 +70,12 @@ check-liberty: | $(CHECK_OUT)
 	  $(foreach corner,ss tt ff,--lib-$(corner) $(VIEWS)/$(LIBERTY_STEM)$(shell echo $(corner) | tr a-z A-Z).lib \
 	  --spef-$(corner) $(VIEWS)/osnr_monitor_$(shell echo $(corner) | tr a-z A-Z).spef)
 
+# at the released period unless a grade sets its own (ps)
+ABUTMENT_PERIOD ?=
 check-abutment: | $(CHECK_OUT)
 	mkdir -p $(CHECK_OUT)/abutment
 	status=0; for corner in SS FF; do \
-	  CHECK_CORNER=$$corner CHECK_LIBERTY=$(VIEWS)/osnr_monitor_$$corner.lib CHECK_WORK=$(CHECK_OUT)/abutment \
+	  CHECK_CORNER=$$corner CHECK_LIBERTY=$(VIEWS)/osnr_monitor_$$corner.lib CHECK_WORK=$(CHECK_OUT)/abutment CHECK_PERIOD=$(ABUTMENT_PERIOD) \
 	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/abutment.tcl > $(CHECK_OUT)/abutment/$$corner.log 2>&1 || status=1; \
 	  grep -E "^(  pass|  FAIL|PASS|FAIL)" $(CHECK_OUT)/abutment/$$corner.log || { tail -5 $(CHECK_OUT)/abutment/$$corner.log; status=1; }; \
 	done; exit $$status

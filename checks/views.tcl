@@ -253,6 +253,11 @@ switch $view {
       set pins [get_pins -quiet $name]
       if {[llength $pins] > 0} {
         set net [get_nets -quiet -of_objects $pins]
+        # an output pin that the netlist leaves open has no net, and no loads
+        if {$net eq "NULL" || [llength $net] == 0} {
+          lappend loadless $name
+          continue
+        }
       } else {
         set net [get_nets -quiet $name]
       }

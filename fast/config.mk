@@ -8,3 +8,7 @@ export LAYOUT_SDC = $(SDC_FILE)
 
 # a new layout keeps the don't-use cells out from the floorplan step on
 export FLOORPLAN_DONT_USE = 1
+
+# the scan-out gates take scan_en behind its port buffer, as the alarm ECO
+# left them, so that the shift constraints of the ECO apply
+export SCAN_OUT_ENABLE = buffered

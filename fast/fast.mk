@@ -38,3 +38,42 @@ $(addprefix fast-,$(FAST_TARGETS)): fast-sources
 	@$(FAST_MAKE) $(patsubst fast-%,%,$@)
 
 fast: fast-gds fast-views
+
+# equivalence of the grade's placed and routed netlists with its RTL
+.PHONY: fast-equiv-place fast-equiv-final
+fast-equiv-place fast-equiv-final: fast-sources
+	@$(FAST_MAKE) $(patsubst fast-%,%,$@)
+
+# the own checks of the grade, each into a folder of its own under
+# build/fast/checks: the layout checks on its layout and views, the pins
+# against the released layout's, abutment at the grade's period, the reset
+# check on its RTL and the scan shift on its routed netlist
+FAST_CHECK_OUT := $(FAST_BUILD)/checks
+FAST_OWN_CHECKS := tools-confined floorplan pins layers slvt clock-tree liberty liberty-shift abutment views reset scan
+fast_check_target = $(or $(FAST_CHECK_$(1)),check-$(1))
+FAST_CHECK_tools-confined := tools-confined
+FAST_CHECK_clock-tree := check-clock-tree-routed
+FAST_CHECK_liberty-shift := check-liberty LIBERTY_MODE=shift
+FAST_CHECK_views := check-views VIEW_LIBERTY_MODES="func shift"
+FAST_CHECK_reset := check-reset-rtl
+
+.PHONY: fast-own-checks $(addprefix fast-check-,$(FAST_OWN_CHECKS))
+$(addprefix fast-check-,$(FAST_OWN_CHECKS)): fast-sources
+	@mkdir -p $(FAST_CHECK_OUT)/$(patsubst fast-check-%,%,$@)
+	$(FAST_MAKE) CHECK_OUT=$(FAST_CHECK_OUT)/$(patsubst fast-check-%,%,$@) CHECK_THREADS=4 \
+	  $(call fast_check_target,$(patsubst fast-check-%,%,$@))
+
+fast-own-checks: fast-sources
+	@passed=0; failed=0; \
+	for check in $(FAST_OWN_CHECKS); do \
+	  mkdir -p $(FAST_CHECK_OUT)/$$check; \
+	  if $(MAKE) --no-print-directory fast-check-$$check > $(FAST_CHECK_OUT)/$$check/check.log 2>&1; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "fast-own-checks: $$check $$result"; \
+	  grep -E "^(  FAIL|PASS|FAIL|ERROR|chain [0-9]|tools:)" $(FAST_CHECK_OUT)/$$check/check.log | cut -c1-240; \
+	done; \
+	echo "fast-own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -15,3 +15,16 @@ FLOW_SETTINGS := flow/config.mk fast/config.mk
 FUNC_SDC := fast/func.sdc
 SCAN_NETLIST := build/fast/flow/results/asap7/osnr_monitor/base/6_final.v
 RESET_SOURCES := build/fast/src
+# every pin against the released routed layout's, and abutment at the grade's period
+PIN_REFERENCE_DEF := build/flow/results/asap7/osnr_monitor/base/6_final.def
+ABUTMENT_PERIOD := 853.333
+
+# scan shift models beside the functional views
+SHIFT_VIEWS := 1
+
+# the repair stage on the routed database, to 10 ps of setup at SS and of
+# hold at FF on the extracted wires
+ROUTE_REPAIR := 1
+ROUTE_REPAIR_SETUP_MARGIN := 10
+ROUTE_REPAIR_HOLD_MARGIN := 10
+GRADE_INPUTS_final := build/fast/flow/stamps/repair.md5

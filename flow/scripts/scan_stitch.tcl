@@ -7,6 +7,26 @@ set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx2_ASAP7_75t_R]
 set scan_enable [$block findNet scan_en]
 
+# SCAN_OUT_ENABLE=buffered joins the scan-out gates to the output of the
+# scan_en port buffer rather than to the port, so that the port drives its
+# buffer alone and the shift constraints can hold the gates' enable; the
+# released layouts were built without it
+set scan_out_enable $scan_enable
+if {[info exists ::env(SCAN_OUT_ENABLE)] && $::env(SCAN_OUT_ENABLE) eq "buffered"} {
+  set port_buffers {}
+  foreach iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_buffers [$iterm getInst]
+    }
+  }
+  if {[llength $port_buffers] != 1 || [llength [$scan_enable getITerms]] != 1} {
+    error "scan stitch: scan_en drives [llength [$scan_enable getITerms]] pins and [llength $port_buffers] buffers, one port buffer expected"
+  }
+  set scan_out_enable [[[lindex $port_buffers 0] findITerm Y] getNet]
+} elseif {[info exists ::env(SCAN_OUT_ENABLE)] && $::env(SCAN_OUT_ENABLE) ne "" && $::env(SCAN_OUT_ENABLE) ne "port"} {
+  error "scan stitch: SCAN_OUT_ENABLE is $::env(SCAN_OUT_ENABLE), buffered or port expected"
+}
+
 proc centre_x {inst} {
   set box [$inst getBBox]
   expr {([$box xMin] + [$box xMax]) / 2}
@@ -94,7 +114,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # output stays 0 in operation as in the RTL
   set tail [odb::dbNet_create $block scan_tail_$chain]
   set gate [port_buffer $block $gate_master scan_out_gate_$chain $previous $tail "scan_out\[$chain\]"]
-  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm B] connect $scan_out_enable
   set previous $tail
 
   # the RTL ties scan_out low, perhaps behind port buffers; the chain's end
