@@ -85,7 +85,7 @@ flow_overrides = $(filter $(addsuffix =%,$(1)),$(MAKEOVERRIDES))
 stage_settings = $(strip \
   $(if $(filter synth,$(1)),threads $(NUM_CORES) $(call flow_overrides,$(filter-out $(STAGE_SETTINGS_LATER),$(FLOW_SETTING_NAMES)))) \
   $(if $(filter floorplan,$(1)),$(subst $(abspath .)/,,$(FLOW_MAKE))) \
-  $(if $(filter repair,$(1)),margins $(ROUTE_REPAIR_SETUP_MARGIN) $(ROUTE_REPAIR_HOLD_MARGIN)) \
+  $(if $(and $(filter route,$(1)),$(ROUTE_REPAIR)),repair margins $(ROUTE_REPAIR_SETUP_MARGIN) $(ROUTE_REPAIR_HOLD_MARGIN)) \
   $(call flow_overrides,$(STAGE_SETTINGS_$(1))))
 
 define content_stamp
@@ -150,6 +150,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.md5 | $(RESULTS)/3_place.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.md5 | $(RESULTS)/4_cts.odb
 	$(FLOW_MAKE) do-route
+	$(if $(ROUTE_REPAIR),$(route_repair))
 	$(call write_def,5_route)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.md5 | $(RESULTS)/5_route.odb
@@ -157,27 +158,25 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.md5 | $(RESULTS)/5_route.odb
 	$(call write_def,6_final)
 
 # a grade's repair stage on the routed database (ROUTE_REPAIR = 1 in its
-# grade.mk): the route before fill repaired to the margins of
+# grade.mk), in the route stage's recipe after the flow's route: the route
+# before fill (its DEF kept as 5_2_route.def) repaired to the margins of
 # ROUTE_REPAIR_SETUP_MARGIN and ROUTE_REPAIR_HOLD_MARGIN (ps) on extracted
-# wires, filled, and handed to the final stage as its 5_route.odb
-ifneq ($(ROUTE_REPAIR),)
-$(eval $(call content_stamp,repair,$(STAMPS)/route.md5 flow/scripts/route_repair.tcl))
-$(RESULTS)/5_4_repair.odb: $(STAMPS)/repair.md5 | $(RESULTS)/5_route.odb
+# wires, filled, and written as the 5_route.odb that the final stage reads
+ROUTE_FILL_CELLS = $(shell $(FLOW_MAKE) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')
+define route_repair
 	@mkdir -p $(FLOW_DIR)/repair
-	REPAIR_INPUT_ODB=$(RESULTS)/5_2_route.odb REPAIR_ODB=$@ REPAIR_WORK=$(FLOW_DIR)/repair \
+	$(call write_def,5_2_route)
+	REPAIR_INPUT_ODB=$(RESULTS)/5_2_route.odb REPAIR_ODB=$(RESULTS)/5_4_repair.odb REPAIR_WORK=$(FLOW_DIR)/repair \
 	REPAIR_SLOW_LIBS="$(call view_libs,SS)" REPAIR_FAST_LIBS="$(call view_libs,FF)" REPAIR_SDC=$(SDC_DIR)/layout.sdc \
 	REPAIR_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl REPAIR_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	REPAIR_DONT_USE="$(PLATFORM_DONT_USE) DFFHQx4*" REPAIR_SIGNAL_LAYERS=M2-M6 REPAIR_CLOCK_LAYERS=M4-M6 \
 	REPAIR_SETUP_MARGIN=$(ROUTE_REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(ROUTE_REPAIR_HOLD_MARGIN) \
-	REPAIR_FILL_CELLS="$$($(FLOW_MAKE) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	REPAIR_FILL_CELLS="$(ROUTE_FILL_CELLS)" \
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/route_repair.tcl > $(FLOW_DIR)/logs/5_4_repair.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/5_4_repair.log; exit 1)
 	grep -E "^(before|after) repair|^worst slack|^tns|^route repair" $(FLOW_DIR)/logs/5_4_repair.log
-	cp $@ $(RESULTS)/5_route.odb
-	$(call write_def,5_4_repair)
-
-$(RESULTS)/6_final.odb: | $(RESULTS)/5_4_repair.odb
-endif
+	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_route.odb
+endef
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW_MAKE) do-gds
