@@ -119,12 +119,13 @@ BUMP_X_VSS ?= 46.1
 BUMP_Y ?= 48.8
 
 .PHONY: bump-sources
+BUMP_CONFIG ?= signoff/osnr_monitor.toml
 bump-sources: final
-	mkdir -p build/ir
+	mkdir -p $(BUILD)/ir
 	BUMP_DEF=$(ROUTED_DEF) BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) BUMP_X=$(BUMP_X) BUMP_X_VSS=$(BUMP_X_VSS) \
-	  BUMP_Y=$(BUMP_Y) BUMP_OUT=build/ir/sources.toml \
-	  openroad -exit -no_init -no_splash -threads 4 flow/scripts/bump_sources.tcl > build/ir/sources.log 2>&1 || (tail -5 build/ir/sources.log; exit 1)
-	python3 flow/scripts/set_sources.py signoff/osnr_monitor.toml build/ir/sources.toml signoff/osnr_monitor.toml
+	  BUMP_Y=$(BUMP_Y) BUMP_OUT=$(BUILD)/ir/sources.toml \
+	  openroad -exit -no_init -no_splash -threads 4 flow/scripts/bump_sources.tcl > $(BUILD)/ir/sources.log 2>&1 || (tail -5 $(BUILD)/ir/sources.log; exit 1)
+	python3 flow/scripts/set_sources.py $(BUMP_CONFIG) $(BUILD)/ir/sources.toml $(BUMP_CONFIG)
 
 # continuous integration: the function checks of sign-off on the RTL and bench,
 # and on the alarm ECO's patched copy, the flow through placement, its

@@ -25,8 +25,10 @@ check-floorplan: | $(CHECK_OUT)
 # with PIN_REFERENCE_DEF, every pin is also compared with that layout's
 PIN_REFERENCE_DEF ?=
 check-pins:
-	CHECK_DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) checks/pins.tcl
-	$(if $(PIN_REFERENCE_DEF),python3 checks/pin_compare.py --reference $(PIN_REFERENCE_DEF) --layout $(ROUTED_DEF))
+	@status=0; \
+	CHECK_DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) checks/pins.tcl || status=1; \
+	$(if $(PIN_REFERENCE_DEF),python3 checks/pin_compare.py --reference $(PIN_REFERENCE_DEF) --layout $(ROUTED_DEF) || status=1;) \
+	exit $$status
 
 check-slvt:
 	CHECK_DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) checks/slvt_share.tcl

@@ -22,9 +22,13 @@ ABUTMENT_PERIOD := 853.333
 # scan shift models beside the functional views
 SHIFT_VIEWS := 1
 
-# the repair stage on the routed database, to 10 ps of setup at SS and of
-# hold at FF on the extracted wires
+# the repair stage on the routed database, in the route stage after the
+# flow's route, to 10 ps of setup at SS and of hold at FF on the extracted
+# wires
 ROUTE_REPAIR := 1
 ROUTE_REPAIR_SETUP_MARGIN := 10
 ROUTE_REPAIR_HOLD_MARGIN := 10
-GRADE_INPUTS_final := build/fast/flow/stamps/repair.md5
+GRADE_INPUTS_route := flow/scripts/route_repair.tcl
+
+# supply feed points of the grade's sign-off configuration (make fast-bump-sources)
+BUMP_CONFIG := signoff/osnr_monitor_fast.toml

@@ -22,6 +22,13 @@ def move_pin(text, pin="cfg_out_data[5]", step=480):
     return text[:start] + body + text[end:]
 
 
+def move_pin_pair(text, bit=5, step=480):
+    """cfg_in_data and cfg_out_data of one bit moved together, so that the
+    pair still abuts and only a comparison with another layout sees it"""
+    text = move_pin(text, pin=f"cfg_in_data[{bit}]", step=step)
+    return move_pin(text, pin=f"cfg_out_data[{bit}]", step=step)
+
+
 def flip_macro(text, lane=2):
     pattern = re.compile(r"(- g_lane\\\[%d\\\]\.u_hist\.u_ram fakeram_256x64 \+ \w+ \( -?\d+ -?\d+ \) )(\w+)( ;)" % lane)
     match = pattern.search(text)
@@ -218,6 +225,7 @@ def unbalance_chains(text):
 
 FAULTS = {
     "move-pin": move_pin,
+    "move-pin-pair": move_pin_pair,
     "flip-macro": flip_macro,
     "swap-slvt": swap_slvt,
     "unclock-sram": unclock_sram,
