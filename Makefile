@@ -20,8 +20,9 @@ include fast/fast.mk
 .PHONY: all synth synth-units floorplan place picture cts clock-report route final gds views clean
 
 # every result from the committed files: the released layout and its views,
-# then the alarm ECO's layout and views, which are the hand-off views
-all: gds views eco eco-views
+# then the alarm ECO's layout and views, which are the hand-off views of
+# release 1.2's grade, and the 150 GBd grade's layout and views
+all: gds views eco eco-views fast
 
 synth: $(NETLIST)
 
@@ -130,25 +131,28 @@ bump-sources: final
 # continuous integration: the function checks of sign-off on the RTL and bench,
 # and on the alarm ECO's patched copy, the flow through placement, its
 # equivalence with the RTL, the early sign-off run and the floorplan check on
-# the placed design
+# the placed design; then the same for the 150 GBd grade
 SIGNOFF_CONFIG := signoff/osnr_monitor.toml
 ALARM_CONFIG := signoff/osnr_monitor_alarm.toml
+FAST_CONFIG := signoff/osnr_monitor_fast.toml
 SIGNOFF_THREADS ?= 8
-CI_STEPS := ci-function ci-function-alarm place equiv-place ci-early check-floorplan
+CI_STEPS := ci-function ci-function-alarm place equiv-place ci-early check-floorplan \
+  ci-function-fast fast-place fast-equiv-place ci-early-fast fast-check-floorplan
 
-.PHONY: ci ci-function ci-function-alarm ci-early signoff signoff-whole signoff-eco-whole own-checks
+.PHONY: ci ci-function ci-function-alarm ci-function-fast ci-early ci-early-fast signoff signoff-whole \
+  signoff-eco-whole signoff-fast-whole own-checks
 
 # the project's own checks of what sign-off does not measure, on the built layout
 OWN_CHECKS := tools-confined check-floorplan check-pins check-slvt check-layers check-clock-tree-routed \
   check-liberty check-abutment check-views check-reset check-scan chain
 
 # sign-off of the layouts rebuilt from the committed files: the released
-# layout's whole sign-off run and own checks, then the alarm ECO's; each
-# step's pass or failure is counted
+# layout's whole sign-off run and own checks, then the alarm ECO's, then the
+# 150 GBd grade's; each step's pass or failure is counted
 signoff:
-	@$(MAKE) --no-print-directory all eco-sources || exit 1; \
+	@$(MAKE) --no-print-directory all eco-sources fast-sources || exit 1; \
 	passed=0; failed=0; \
-	for step in signoff-whole $(OWN_CHECKS) signoff-eco-whole eco-own-checks; do \
+	for step in signoff-whole $(OWN_CHECKS) signoff-eco-whole eco-own-checks signoff-fast-whole fast-own-checks; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
@@ -162,6 +166,10 @@ signoff-whole: all
 # the alarm ECO's configuration, also under the release bars
 signoff-eco-whole: all eco-sources
 	signoff run $(ALARM_CONFIG) --release --out build/signoff/eco -j $(SIGNOFF_THREADS)
+
+# the 150 GBd grade's configuration, under the release bars
+signoff-fast-whole: all fast-sources
+	signoff run $(FAST_CONFIG) --release --out build/signoff/fast -j $(SIGNOFF_THREADS)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -180,6 +188,14 @@ ci-function-alarm: eco-sources
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early -j $(SIGNOFF_THREADS)
+
+# lock, design, bench, coverage and mutants on the 150 GBd grade's copy
+ci-function-fast: fast-sources
+	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_fast -j $(SIGNOFF_THREADS)
+
+# the grade's placed layout, early
+ci-early-fast: fast-place
+	signoff run $(FAST_CONFIG) --early build/fast/flow/def/3_place.def --out build/signoff/ci_early_fast -j $(SIGNOFF_THREADS)
 
 ci:
 	@passed=0; failed=0; \
@@ -234,14 +250,17 @@ eco-bench eco-bench-4state: eco-sources
 	@$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_SIM)
 
 
-# setup slack at SS by unit, on the placed layout with estimated parasitics
-# and ideal clocks, in the functional mode (make fast-unit-slack for the grade)
+# setup slack at SS by unit, in the functional mode: on the placed layout
+# with estimated parasitics and ideal clocks (unit-slack), and on the routed
+# layout with the views' extracted SS parasitics and the built clock tree
+# (unit-slack-routed); make fast-unit-slack and so on for the grade
 UNIT_SLACK_DIR = $(BUILD)/unit_slack
 UNIT_SLACK_SDC ?= $(FUNC_SDC)
-.PHONY: unit-slack
-unit-slack:
+.PHONY: unit-slack unit-slack-routed
+unit-slack unit-slack-routed:
 	@mkdir -p $(UNIT_SLACK_DIR)
-	UNIT_DEF=$(PLACED_DEF) UNIT_SDC=$(UNIT_SLACK_SDC) UNIT_PATHS=$(UNIT_SLACK_DIR)/paths.rpt \
-	  $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/unit_slack.tcl > $(UNIT_SLACK_DIR)/unit_slack.log 2>&1 \
-	  || { tail -5 $(UNIT_SLACK_DIR)/unit_slack.log; exit 1; }
-	@sed -n '/^unit slack:/,$$p' $(UNIT_SLACK_DIR)/unit_slack.log | tee $(UNIT_SLACK_DIR)/units.txt
+	$(if $(filter unit-slack-routed,$@),UNIT_DEF=$(ROUTED_DEF) UNIT_SPEF=$(VIEW_DIR)/osnr_monitor_SS.spef UNIT_PROPAGATED=1,UNIT_DEF=$(PLACED_DEF)) \
+	UNIT_SDC=$(UNIT_SLACK_SDC) UNIT_PATHS=$(UNIT_SLACK_DIR)/$@_paths.rpt \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/unit_slack.tcl > $(UNIT_SLACK_DIR)/$@.log 2>&1 \
+	  || { tail -5 $(UNIT_SLACK_DIR)/$@.log; exit 1; }
+	@sed -n '/^unit slack:/,$$p' $(UNIT_SLACK_DIR)/$@.log | tee $(UNIT_SLACK_DIR)/$@.txt

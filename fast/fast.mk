@@ -32,7 +32,7 @@ $(FAST_BUILD)/sources.done: $(FAST_BUILD)/sources.md5
 
 # the grade's stages and views under the released rules: make fast-place,
 # fast-route, fast-views and so on; make fast builds its GDS and views
-FAST_TARGETS := synth synth-units floorplan place cts route final gds views placement-units unit-slack bump-sources
+FAST_TARGETS := synth synth-units floorplan place cts route final gds views placement-units unit-slack unit-slack-routed bump-sources
 .PHONY: fast $(addprefix fast-,$(FAST_TARGETS))
 $(addprefix fast-,$(FAST_TARGETS)): fast-sources
 	@$(FAST_MAKE) $(patsubst fast-%,%,$@)
