@@ -164,3 +164,45 @@ runs are listed in the ECO's notes (``eco/README.rst``).
      - The ECO configuration has no rows in the sign-off record, so its release run fails the record check; the scan shift simulation, the four-state reset check and a first-cycle read of the new registers were not named
      - The ECO's figures are recorded with ``--record`` before its release run; the ECO's own checks include the scan shift simulation and the four-state reset check on the patched RTL; ``alarm_reset`` reads THRESHOLD, ALARM0 and ALARM1 in the first accepted cycle after reset
      - sign-off's ``record`` check of the ECO configuration; ``make eco-own-checks``; bench run ``alarm_reset``
+
+150 GBd grade
+-------------
+
+The request for the 150 GBd grade was reviewed before the work began. The
+findings were predictions from the release's figures; the first placement
+of the grade (run record of the 150 GBd grade) measured them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - major
+     - The release placed at 53.3% of the 16,068 um2 core; a lane stage with a carry-save cut, a longer enable and mask delay line and the alarm would add 436 scan flip-flops (159 um2, 54.3%) before any gate or sizing
+     - No register is added: synthesis at 853.333 ps sized the released alarm RTL, and its first placement met every unit at SS (worst +12.1 ps), so retiming, sizing and SLVT came first and sufficed. The grade's cells take 5,822.7 um2 against the release's 5,659.2 um2; the 64 alarm flip-flops and the sizing for the shorter period are the whole difference
+     - the grade's floorplan check (utilization 53.9%, within 52 +/- 2%); sign-off's ``size`` check
+   * - G2
+     - major
+     - Budgets scaled by the period would take 53, 59 and 46 ps from the chip's side and cut the east hop to 229 ps
+     - The grade keeps the locked budgets in time (394, 443 and 345 ps in, 345 ps out) and holds the east outputs to 853.333 - 345 + 40 = 548.333 ps
+     - sign-off's port slacks at SS and FF (``slack``); the abutment check at 853.333 ps on the grade's SS and FF views
+   * - G3
+     - major
+     - Stage 1 to stage 2 of the packet path used 824.1 ps at release; the grade allows 823.3 ps
+     - No change: synthesis at the grade's period restructured the read multiplexer; the stage 2 endpoints have +92.4 ps at the first placement and +54.9 ps on the routed layout
+     - setup slack by unit at SS (``make fast-unit-slack``, ``make fast-unit-slack-routed``, unit ``packet``); bench runs ``packets`` and ``conflicts`` on the grade
+   * - G4
+     - minor
+     - The release's worst slack per unit less the 131.3 ps that the period loses: lane product -103, estimator -94, bank 1 -70, bank 3 -58, history SRAM pins -18, bank 2 -12 ps
+     - The subtraction does not hold once synthesis targets the shorter period: the first placement gave lanes +12.1 to +35.3 ps, estimator +15.9, banks +88.7 to +117.9, history SRAM pins +151.6 to +233.0 ps, so no RTL change has a path to start from
+     - setup slack by unit at the first placement (``make fast-unit-slack``); sign-off's setup slack on the routed grade
+   * - G5
+     - minor
+     - The result bound 16 + 56 C counts from the block's last history write, not from the closing strobe
+     - The grade keeps the release's estimator and its cycle counts, so the bound stands as the interface states it
+     - the locked bench's deadline reads, on the grade (sign-off's ``bench``)

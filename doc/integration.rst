@@ -242,3 +242,52 @@ agree with OpenSTA's timing of the extracted layout within 2.36 ps. Their
 clock pin's high pulse width differs by 13.06 ps at SS and 5.51 ps at TT,
 for the same reason as in the functional models (run record of the Liberty
 models of scan shift).
+
+The 150 GBd grade
+-----------------
+
+The 150 GBd grade runs the block of release 1.2 at 1.171875 GHz (853.333
+ps at SS), for carriers of 150 GBd. It is a drop-in for the views of
+release 1.2: a chip that holds four instances of release 1.2 takes the
+grade by swapping the views and the clock, with no change to the array,
+the floorplan or the routing over the block.
+
+=========================  ===========================================================
+Item                       The grade against release 1.2
+=========================  ===========================================================
+function and registers     the same RTL: the released block with the alarm ECO, the
+                           interface cycle for cycle (pass-through of three cycles,
+                           results within 16 + 56 C cycles of the block's last history
+                           write, the status window of eight cycles, packet read
+                           timing)
+outline, pins, layers      the same: 185.76 x 92.88 µm, every pin at its offset, layer
+                           and extent (the grade's own check compares each of its 208
+                           pins with release 1.2's), the SRAM row and orientations, the
+                           power grid, M7 free but for the landing pads; the abstract
+                           LEF is byte for byte release 1.2's
+clock                      1.171875 GHz, 853.333 ps at SS, uncertainty 30 ps setup and
+                           8 ps hold, as before; scan shift at 200 MHz as before
+input budgets              the same in time: pilot bus 394 ps, side bus 443 ps, packet,
+                           reset and strap inputs 345 ps
+east outputs               853.333 - 345 + 40 = 548.333 ps and -40 ps (680 ps and
+                           -40 ps in release 1.2), by the same rule: the neighbour's
+                           345 ps input budget and the 40 ps clock window
+SRAM power                 scaled with the clock: 4.62 mW for each history SRAM and
+                           2.31 mW for the state SRAM (4.0 and 2.0 mW before)
+views                      ``make fast`` writes them into ``build/fast/views``, with the
+                           same files, scripts and read-back as release 1.2's, scan
+                           shift models included
+=========================  ===========================================================
+
+To swap the grade in, the chip replaces the netlist, SPEF, Liberty (both
+modes), SDC and GDS of ``build/eco/views`` with those of ``build/fast/views``,
+keeps the LEF, and clocks the array at 853.333 ps. The chip's side of each
+input must meet the same budget in time as before, so an input path of the
+chip's that met release 1.2's budget at 984.615 ps meets the grade's. The
+east outputs are the one budget that follows the period. Between abutted
+instances the budgets hold with the margins of the grade's abutment check
+at 853.333 ps on its own views: setup +403.9 ps and hold +279.6 ps at SS,
++609.0 ps and +113.3 ps at FF, with the receiver's clock 40 ps early for
+setup and 40 ps late for hold. The shift constraints and the rules for
+``scan_en`` in shift are release 1.2's: the grade's scan-out gates, too, take
+``scan_en`` behind its port buffer.

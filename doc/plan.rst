@@ -719,3 +719,103 @@ M9         1.7 µm, VDD and VSS alternating every 2.7 µm; the pins     the chip
 M8 and M9 keep the kit's 1 µm spacing for wide metal and stay under its
 2 µm width limit. The bump array assumed and the alignments covered are
 given in the integration notes (section Supply).
+
+The 150 GBd grade
+-----------------
+
+The 150 GBd grade is the block of release 1.2 (the released RTL with the
+alarm ECO) at a faster clock, for carriers of 150 GBd. It is a new layout
+from synthesis with the same outline, pins, SRAM row, grid and interface,
+so that a chip can swap it in for release 1.2 (integration notes, section
+The 150 GBd grade). Its files are in ``fast/`` and its build in
+``build/fast`` (run record of the 150 GBd grade).
+
+Clock
+~~~~~
+
+The lanes take four pilots a cycle. A carrier of 150 GBd carries one pilot
+in 64 symbols on each of two polarizations, so it delivers
+150 GBd / 64 x 2 = 4.6875 G pilots a second, and four a cycle need
+4.6875 / 4 = 1.171875 GHz, a period of 853.333 ps at SS (0.63 V, 100 C).
+The period loses 131.3 ps against release 1.2's 984.615 ps. Scan shift
+stays at 200 MHz.
+
+Budgets
+~~~~~~~
+
+The port budgets stay those of release 1.2 in time, so that a chip that
+met them at 984.615 ps meets them at 853.333 ps. Each is then a larger
+share of the shorter period, and the block's side of each input path is
+shorter. The east outputs follow the period by release 1.2's rule.
+
+=======================  ==========================  ============================
+Item                     Budget                      Share of 853.333 ps
+=======================  ==========================  ============================
+period, ``func``         853.333 ps                  
+setup, hold uncertainty  30 ps, 8 ps                 as before
+on-chip variation        5% early and late           as before; 10% on the SRAMs
+``pilot_*``              394 ps                      46.2% (40% before)
+``nef_*``                443 ps                      51.9% (45% before)
+``cfg_in_*``, ``rst_n``  345 ps                      40.4% (35% before)
+``cfg_out_*``            548.333 ps, minimum -40 ps  853.333 - 345 + 40
+``scan_*`` in ``func``   394 ps (345 ps in layout)   the pilot bus budget
+``scan_*`` in shift      2,000 ps at 5.0 ns          as before
+=======================  ==========================  ============================
+
+The layout's constraints give the scan ports 345 ps rather than 394 ps.
+The path from ``scan_en`` through a scan-out gate to ``scan_out`` runs from
+port to port, and at 394 ps in and out it had 35.3 ps for two gates and
+missed by 56.2 ps at placement. The operating constraints hold it
+constant and shift times it at 200 MHz, so only the layout's copy changes.
+
+First placement
+~~~~~~~~~~~~~~~
+
+The unchanged alarm RTL was synthesized at 853.333 ps and placed in the
+grade's configuration, with the don't-use cells kept out from the
+floorplan step on. Setup slack by unit at SS, with ideal clocks and
+placement parasitics, in the functional mode (``make fast-unit-slack``):
+
+==============  ========  ===========================================
+Unit            Worst ps  Predicted from release 1.2 (review, G4)
+==============  ========  ===========================================
+lanes 0 to 3    +12.1 to  -103 (the tangential-error product)
+                +35.3
+estimator       +15.9     -94
+banks 0 to 3    +88.7 to  -70 (bank 1), -58 (bank 3), -12 (bank 2)
+                +117.9
+history SRAMs   +151.6    -18
+packet port     +92.4     stage 1 to stage 2 at 823.3 of 824.1 ps (G3)
+channels        +109.2
+==============  ========  ===========================================
+
+The predictions took the release's slack per unit less the 131.3 ps that
+the period loses. Synthesis at the shorter period built faster logic
+instead, for 385 more cells and 48.4 um2 more in its own count, and every
+unit met the period at placement, against the goal of -43 ps (5% of the
+period) before the clock tree. The worst path is lane 0's tangential-error
+product, as in release 1.2.
+
+Changes
+~~~~~~~
+
+No RTL change has a failing path to start from, so the grade's RTL is the
+alarm ECO's, and ``fast/rtl/`` holds no patch. The changes are the flow's:
+
+==================================  ================================================  ==========================
+Change                              Reason                                            Area
+==================================  ================================================  ==========================
+synthesis against 853.333 ps        the grade's period                                +48.4 um2, +385 cells in
+                                                                                      synthesis's count
+don't-use cells from the floorplan  a new layout keeps the size-barred cells out      none measured apart
+step on                             (``FLOORPLAN_DONT_USE`` = 1)
+scan-out gates behind the           shift constraints that time every register in     none
+``scan_en`` port buffer             OpenSTA, as the alarm ECO's
+scan ports at 345 ps in layout      the port-to-port scan-out path (above)            none
+repair stage on the routed          hold at FF of +5.2 ps on the router's extracted   +58.7 um2, 742 hold
+database, 10 ps margins             timing before it                                  buffers
+==================================  ================================================  ==========================
+
+The routed grade holds 33,281 cells of 5,822.7 um2 against release 1.2's
+32,117 cells of 5,724.3 um2, and places at 53.9% of the core (release 1.2:
+53.3%), inside the floorplan check's band of 52 +/- 2%.

@@ -15,8 +15,9 @@ FLOW_SETTINGS := flow/config.mk fast/config.mk
 FUNC_SDC := fast/func.sdc
 SCAN_NETLIST := build/fast/flow/results/asap7/osnr_monitor/base/6_final.v
 RESET_SOURCES := build/fast/src
-# every pin against the released routed layout's, and abutment at the grade's period
-PIN_REFERENCE_DEF := build/flow/results/asap7/osnr_monitor/base/6_final.def
+# every pin against release 1.2's (the alarm ECO's routed layout), and
+# abutment at the grade's period
+PIN_REFERENCE_DEF := build/eco/flow/results/asap7/osnr_monitor/base/6_final.def
 ABUTMENT_PERIOD := 853.333
 
 # scan shift models beside the functional views

@@ -47,3 +47,7 @@ dont_use_rebuild,7799c52,final,28.2,0.0,9.7,0,0,8892,FLOORPLAN_DONT_USE=0 at 4 t
 dont_use_trial,7799c52,final,34.3,0.0,9.8,0,0,8896,FLOORPLAN_DONT_USE=1 in a separate build folder from the release netlist: no size-barred cell at any stage; placed WNS 17.8 ps against 21.0; sign-off --only slack and electrical passed; area is the flow's instance area
 alarm_faults,026f214,rtl,,,,,,,signoff --only faults on the alarm ECO configuration at 4 cores: 17 of 17 faults caught in 674 s; the 14 alarm-logic faults each fail the bench in Verilator (1 to 4 of the runs packets alarms alarm_reset alarm_meet); alarm_clear_wins only by the RTL assertion alarm_set_wins
 release_1_3,d931374,final,27.9,0.0,8.7,,0,,make signoff on a clean checkout with the lock beside it and an empty HOME; SIGNOFF PASS under the release bars for the released layout (30 passed; faults 13 of 13) and the alarm ECO (31 passed; faults 19 of 19); own checks 10 of 12 and 9 of 12 (Liberty clock pulse width of the functional and shift models; the views' listed gaps); routed DEFs equal to release 1.2 by MD5; 54 min 12 s at 8 threads
+fast_place_first,d4d5bdd,place,15.3,0.0,,,,5434,150 GBd grade: the alarm RTL unchanged at 853.333 ps; setup by unit at SS in func with ideal clocks and estimated parasitics; every unit met (lane 0 worst); the flow's own check +14.7 ps on the layout constraints; area is the placed cells' of the next row's layout
+fast_place,3efe097,place,12.1,0.0,,,,5434,150 GBd grade with the scan-out gates behind the scan_en port buffer; setup by unit as above (lane 0 +12.1 ps; estimator +15.9 ps); no size-barred cell at any stage
+fast_route_repair,3efe097,route,9.2,0.0,11.6,,0,5823,the grade's repair stage on extracted wires: setup +7.5 and hold +5.2 ps before; 742 hold buffers (+58.7 um2); 1800 nets routed again; figures are the router's own timing
+fast_signoff_record,3efe097,final,32.7,0.0,11.8,,0,5823,signoff --record on the grade: every check passed but faults (11 of 12; a fault's copy lacked release 1.2's routed DEF) and record (rows written); setup +32.7 ps SS; hold +11.8 ps FF; IR VDD 1.62% VSS 1.55%; power 53.4 mW TT
