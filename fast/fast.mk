@@ -77,3 +77,37 @@ fast-own-checks: fast-sources
 	done; \
 	echo "fast-own-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the grade's placed layout by unit and its routed layout, for the documents
+FAST_RESULTS := $(FAST_BUILD)/flow/results/asap7/osnr_monitor/base
+.PHONY: fast-picture
+fast-picture:
+	@mkdir -p $(FAST_BUILD)/pictures
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FAST_BUILD)/flow/def/3_place.def PICTURE_PNG=$(abspath doc/images/fast_placed.png) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads 4 flow/scripts/picture.tcl > $(FAST_BUILD)/pictures/placed.log 2>&1
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FAST_RESULTS)/6_final.def PICTURE_PNG=$(abspath doc/images/fast_routed.png) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads 4 flow/scripts/routed_picture.tcl > $(FAST_BUILD)/pictures/routed.log 2>&1
+
+# IR drop of the grade at each bump alignment of the power grid's record
+# (run record of the power grid under the bump array, second grid): name,
+# VDD column x, VSS column x and row y, modulo 50 um; each alignment's feed
+# points go into a copy of the grade's configuration under build/fast/ir,
+# and sign-off's ir check runs on it alone
+FAST_IR_ALIGNMENTS := centred:5.5:30.5:21.44 x1:10.0:35.0:48.8 x1-row:10.0:35.0:21.44 x2:31.9:6.9:48.8 \
+  x3:40.4:15.4:48.8 x4:1.5:26.5:48.8 a:37.7:12.7:48.8 b:48.8:23.8:48.8 b-row:48.8:23.8:21.44 \
+  c:15.4:40.4:48.8 d:21.1:46.1:48.8 mid:43.3:18.3:48.8
+FAST_IR_DIR := $(FAST_BUILD)/ir
+.PHONY: fast-ir-alignments
+fast-ir-alignments:
+	@mkdir -p $(FAST_IR_DIR)
+	@for alignment in $(FAST_IR_ALIGNMENTS); do \
+	  name=$${alignment%%:*}; rest=$${alignment#*:}; vdd=$${rest%%:*}; rest=$${rest#*:}; vss=$${rest%%:*}; row=$${rest#*:}; \
+	  BUMP_DEF=$(FAST_BUILD)/flow/def/6_final.def BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) BUMP_X=$$vdd BUMP_X_VSS=$$vss \
+	    BUMP_Y=$$row BUMP_OUT=$(FAST_IR_DIR)/$$name.sources \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 2 flow/scripts/bump_sources.tcl > $(FAST_IR_DIR)/$$name.sources.log 2>&1 \
+	    || { tail -5 $(FAST_IR_DIR)/$$name.sources.log; exit 1; }; \
+	  python3 flow/scripts/set_sources.py $(FAST_CONFIG) $(FAST_IR_DIR)/$$name.sources $(FAST_IR_DIR)/ir_$$name.toml || exit 1; \
+	done
+	@for alignment in $(FAST_IR_ALIGNMENTS); do echo $${alignment%%:*}; done | xargs -P 3 -I{} sh -c \
+	  'signoff run $(FAST_IR_DIR)/ir_{}.toml --only ir --out $(FAST_IR_DIR)/run_{} -j 2 -v > $(FAST_IR_DIR)/run_{}.log 2>&1; \
+	   printf "%-7s %s\n" {} "$$(grep -E "drop/|SIGNOFF" $(FAST_IR_DIR)/run_{}.log | tr -s " " | tr "\n" " ")"'
