@@ -819,3 +819,31 @@ database, 10 ps margins             timing before it                            
 The routed grade holds 33,281 cells of 5,822.7 um2 against release 1.2's
 32,117 cells of 5,724.3 um2, and places at 53.9% of the core (release 1.2:
 53.3%), inside the floorplan check's band of 52 +/- 2%.
+
+Release figures
+~~~~~~~~~~~~~~~
+
+From the release run of release 2.0 (run record of release 2.0), which
+rebuilt the grade from a clean checkout:
+
+=============================================  ============================  ==============================
+Figure                                         150 GBd grade                 Release 1.2, for comparison
+=============================================  ============================  ==============================
+setup slack, SS / TT / FF, ``func``            +32.7 / +150.2 / +201.9 ps    +27.9 / +127.6 / +170.2 ps
+setup slack, SS, shift                         +2.52 ns                      +2.53 ns
+hold slack, SS / TT / FF                       +30.3 / +19.8 / +11.8 ps      +30.7 / +19.7 / +8.7 ps
+east outputs, setup SS / hold FF               +46.9 / +33.0 ps              \
+clock insertion, SS, every sink                211.4 to 240.4 ps             225.1 to 242.8 ps
+clock skew, same                               29.0 ps                       17.6 ps
+SLVT share                                     7.5%                          5.5%
+cells, synthesized / routed                    28,094 / 33,281               27,709 / 32,117
+cell area, routed                              5,822.7 um2                   5,724.3 um2
+power, TT                                      53.4 mW                       46.1 mW
+IR drop, VDD / VSS, worst alignment            1.62% / 1.55%                 1.40% / 1.33%
+=============================================  ============================  ==============================
+
+The worst setup path at SS runs from ``g_lane[3].u_lane.s1_q_ll[0]`` to
+``s2_p[19]``, the lane's power product, and the worst hold at FF is a scan
+link into ``u_est.res_value[23]``. The power rises with the clock, and the
+IR drop with it, at the alignments that gave each rail its largest drop on
+this grid.

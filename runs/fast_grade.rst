@@ -168,3 +168,35 @@ relies on them:
   take ``EQUIV_THREADS``.
 - ``SIM_THREADS`` is 4, set once in ``tools/sim.mk``; ``make -pn`` gives
   that value in every make of the project.
+
+IR drop
+-------
+
+The grade keeps release 1.2's grid, and its SRAMs draw 4.62 and 2.31 mW,
+scaled with the clock. ``make fast-ir-alignments`` wrote the feed points of
+each alignment of the power grid's record (second grid) into a copy of the
+grade's configuration and ran sign-off's ``ir`` check alone on each, on the
+routed grade (DEF 140c9046...), three at a time, in 26 min 46 s:
+
+=========  ===============  ===============  ==========================================
+Run        VDD              VSS              Worst place
+=========  ===============  ===============  ==========================================
+centred    0.69% (4.85)     0.80% (5.59)     east history SRAM; a clock leaf buffer
+x1         1.12% (7.83)     1.40% (9.81)     state SRAM; a clock leaf buffer
+x1, row    0.69% (4.83)     0.93% (6.54)     east and west history SRAMs
+x2         1.26% (8.83)     1.27% (8.88)     clock leaf buffers
+x3         1.42% (9.97)     1.30% (9.13)     east history SRAM; a clock leaf buffer
+x4         1.16% (8.11)     1.37% (9.61)     east history SRAM; a clock leaf buffer
+a          1.56% (10.9)     1.30% (9.07)     east history SRAM; a clock leaf buffer
+b          1.62% (11.3)     1.37% (9.59)     west history SRAM; a clock leaf buffer
+b, row     1.37% (9.56)     0.77% (5.42)     west history SRAM; a clock leaf buffer
+c          1.13% (7.92)     1.47% (10.3)     state SRAM; a clock leaf buffer
+d          1.13% (7.91)     1.55% (10.8)     state SRAM; west history SRAM
+mid        1.48% (10.3)     1.34% (9.39)     west history SRAM; a clock leaf buffer
+=========  ===============  ===============  ==========================================
+
+Drops in mV in parentheses. The worst alignments are those of release 1.2:
+b for VDD (1.62%) and d for VSS (1.55%), both at the west history SRAM,
+which the grade's configuration feeds (``make fast-bump-sources`` wrote the
+same feed points as the release's). Every alignment is within the
+specification's 2%.

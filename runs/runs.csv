@@ -51,3 +51,5 @@ fast_place_first,d4d5bdd,place,15.3,0.0,,,,5434,150 GBd grade: the alarm RTL unc
 fast_place,3efe097,place,12.1,0.0,,,,5434,150 GBd grade with the scan-out gates behind the scan_en port buffer; setup by unit as above (lane 0 +12.1 ps; estimator +15.9 ps); no size-barred cell at any stage
 fast_route_repair,3efe097,route,9.2,0.0,11.6,,0,5823,the grade's repair stage on extracted wires: setup +7.5 and hold +5.2 ps before; 742 hold buffers (+58.7 um2); 1800 nets routed again; figures are the router's own timing
 fast_signoff_record,3efe097,final,32.7,0.0,11.8,,0,5823,signoff --record on the grade: every check passed but faults (11 of 12; a fault's copy lacked release 1.2's routed DEF) and record (rows written); setup +32.7 ps SS; hold +11.8 ps FF; IR VDD 1.62% VSS 1.55%; power 53.4 mW TT
+release_2_0,44d1387,final,32.7,0.0,11.8,,0,5823,make signoff on a clean checkout with the lock beside it and an empty HOME; SIGNOFF PASS under the release bars for the released layout (30 passed; faults 13 of 13) the alarm ECO (31 passed; faults 19 of 19) and the 150 GBd grade (30 passed; faults 12 of 12); own checks 10 of 12 and 9 of 12 and 9 of 12 (listed misses); released routed DEFs equal to release 1.3 by MD5; 75 min 38 s at 8 threads; figures are the grade's
+fast_ir_alignments,44d1387,final,,,,,,,sign-off ir alone on the grade at the 12 alignments of the second grid: worst VDD 1.62% at b and worst VSS 1.55% at d as for release 1.2; 26 min 46 s three at a time

@@ -8,80 +8,90 @@ estimator forms signal and noise, smooths them in a state SRAM and divides
 the scaled signal by the noise. Configuration and read-out travel on a packet
 stream that passes through every instance. A four-carrier DSP abuts four
 instances from west to east. The block is hardened on ASAP7 at 1.015625 GHz
-(984.6 ps) at the SS corner, with five SRAM macros, and handed to chip
-integration with its views.
+(984.6 ps) at the SS corner, and as the 150 GBd grade at 1.171875 GHz
+(853.3 ps), with five SRAM macros, and handed to chip integration with its
+views.
 
-This is **release 1.3**. It changes neither the frozen RTL nor a layout:
-the released layout of release 1.1 and the alarm ECO of release 1.2 (a
-per-channel OSNR alarm, THRESHOLD at 0x06 and write-one-to-clear ALARM0 and
-ALARM1 at 0x0C and 0x0D, `doc/interface.rst`, `eco/README.rst`) rebuild
-byte for byte. It settles what the bench checks. The reference model now
-keeps the old value of OSNR in Verilator too, which a simulator fault had
-hidden, and the run `conflicts` reads a result at the edge of its write
-(`runs/bench_old_value.rst`). Fourteen faults of the alarm logic, and one
-that returns the new OSNR value at its write edge (planted in both
-configurations), are committed as sign-off faults. The ECO's hand-off views
-gain Liberty models of scan shift (`runs/shift_models.rst`), the router's
-own command moves into `tools/`, and the size-barred cells in the layouts
-are counted and traced to the stock floorplan step
-(`runs/dont_use_cells.rst`). The hand-off views are the ECO's
-(`build/eco/views`).
+This is **release 2.0**. The design now comes in two grades with one
+function, the released block with the per-channel OSNR alarm of release 1.2
+(THRESHOLD at 0x06 and write-one-to-clear ALARM0 and ALARM1 at 0x0C and
+0x0D, `doc/interface.rst`, `eco/README.rst`):
 
-The figures below come from the release run of release 1.3 (`make
-signoff` on a clean checkout of commit d931374 with an empty build folder,
-an empty HOME and the locked files beside it, 8 threads, 54 min 12 s;
-`runs/release_1_3.rst`). It gave SIGNOFF PASS under the release bars for
-the released layout (30 passed, faults 13 of 13) and for the alarm ECO (31
-passed, faults 19 of 19), and 10 of 12 own checks on the released layout
-and 9 of 12 on the ECO, the misses listed below. Its routed DEFs have the
-MD5 sums of release 1.2 (428f320df224c6bab4252f164994b80a and
-b80f8a7b2e76bfe71479544e17dddb35), so every layout figure is that of
-release 1.2 (commit 6deb205) and of the released layout of release 1.1
-(commit 4687641). Sign-off's bench now checks in Verilator the 97 OSNR
-reads of the nine released runs that it left unchecked before, and the
-read at the edge of a result write.
+- **release 1.2** at 1.015625 GHz (984.6 ps), the alarm ECO on the
+  released layout of release 1.1; its hand-off views are
+  `build/eco/views`;
+- the **150 GBd grade** at 1.171875 GHz (853.3 ps at SS), for carriers of
+  150 GBd (150 GBd / 64 x 2 / 4 pilots a cycle), a new layout from
+  synthesis with release 1.2's outline, pins, SRAM row, power grid and
+  interface, so that a chip swaps it in for release 1.2 (`fast/`,
+  integration notes section The 150 GBd grade); its hand-off views are
+  `build/fast/views`.
 
-<img src="doc/images/routed.png" alt="routed layout" width="520">
+The grade needed no RTL change: synthesized at 853.3 ps, the alarm RTL met
+every unit at its first placement (worst +12.1 ps, lane 0), and the grade
+differs from release 1.2 in its flow only: the don't-use cells kept out
+from the floorplan step on, the scan-out gates behind the `scan_en` port
+buffer as in the ECO, and a repair stage on the routed database
+(`runs/fast_grade.rst`, design plan section The 150 GBd grade). The
+released layout of release 1.1 and the alarm ECO of release 1.2 still
+rebuild byte for byte.
 
-The routed layout (185.76 x 92.88 um): the SRAM row on the north edge, the
-four lanes below it, the packet pins on the west and east edges.
+The figures below come from the release run of release 2.0 (`make
+signoff` on a clean checkout of commit 44d1387 with an empty build
+folder, an empty HOME and the locked files beside it, 8 threads,
+75 min 38 s; `runs/release_2_0.rst`). It gave SIGNOFF PASS under the release
+bars for the released layout (30 passed, faults 13 of 13), the alarm ECO (31 passed, faults 19 of 19) and the
+150 GBd grade (30 passed, faults 12 of 12), and 10 of 12 own checks on the released layout and 9 of 12 on the ECO
+and on the grade, the misses listed below. Its routed
+DEFs of the two released layouts have the MD5 sums of release 1.2 and 1.3
+(428f320df224c6bab4252f164994b80a and b80f8a7b2e76bfe71479544e17dddb35),
+so their figures are those of release 1.2 (commit 6deb205) and of the
+released layout of release 1.1 (commit 4687641).
+
+<img src="doc/images/fast_routed.png" alt="routed layout of the 150 GBd grade" width="520">
+
+The routed layout of the 150 GBd grade (185.76 x 92.88 um, as release
+1.2's, `make fast-picture`): the SRAM row on the north edge, the four lanes
+below it, the packet pins on the west and east edges. Release 1.2's is
+`doc/images/routed.png`.
 
 ## Results
 
-| Item | Target (specification) | Released layout (release 1.1, rebuilt in 1.3) | Alarm ECO (release 1.2, rebuilt in 1.3) |
-|---|---|---|---|
-| clock, SS | 984.6 ps | setup slack +28.2 ps func, +2.60 ns shift; TNS 0 | +27.9 ps func, +2.53 ns shift; TNS 0 |
-| setup slack, TT / FF | at least 0 | +126.7 / +169.2 ps | +127.6 / +170.2 ps |
-| hold slack, SS / TT / FF | at least 0 | +30.1 / +19.7 / +9.7 ps | +30.7 / +19.7 / +8.7 ps |
-| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.8 to 241.2 ps (routed, extracted) | 225.1 to 242.8 ps |
-| clock skew, same | at most 80 ps | 16.5 ps (same); sign-off 15.7 ps over registers | 17.6 ps; sign-off 16.6 ps |
-| port registers' clock window | reported | 226.8 to 236.3 ps, spread 9.4 ps (same); sign-off port skew 5.0 ps | sign-off port skew 5.2 ps |
-| IR drop, each rail, worst alignment of the assumed 50 um bump array | at most 2% | VDD 1.40% (9.8 mV), VSS 1.33% (9.3 mV); estimate | VDD 1.40%, VSS 1.33% at the same alignment; estimate |
-| power, TT | reported | 46.0 mW, of which SRAMs 32.3 mW (estimate) | 46.1 mW (estimate) |
-| cells | about 50,000 placed, at most 64,000 | 27,360 synthesized, 31,653 placed | 27,709 synthesized, 32,117 placed; 1,466 added, 1,002 removed, 0 moved |
-| `CHANNELS` | 24 to 40 | 40 | same |
-| die outline | 2:1, frozen with the RTL, at most 17,253.4 um2 | 185.76 x 92.88 um = 17,253.4 um2 | same |
-| utilisation | 52% at the start | 53.3% placed, 55.3% routed | 55.7% routed |
-| SLVT share | at most 35% of cells | 4.6% | 5.5% |
-| routing layers | signals on M1 to M6, M7 pads only | highest signal layer M6; 2,304 of 2,903 M7 tracks free | same |
-| router violations, DRC, LVS | 0, 0, clean | 0, 0 judged, clean (see open items) | same |
-| pass-through | three cycles | 3 cycles, 12 across four instances | same |
-| pilots per kilocycle | at least 4,000 | 4,000 | same |
-| STATUS counts after the closing strobe | within 8 cycles | 5 cycles (bench run `framing`) | same |
-| line and branch coverage | at least 90% | 100% lines, 99.5% branches | same |
-| mutants killed | all | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 on the patched copy |
-| planted faults caught (sign-off's `faults`) | all | 13 of 13 | 19 of 19, 14 of them in the alarm logic |
-| scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops | 7 x 1,080 and 1 x 1,081 |
-| packet pins, west against east | same offsets | 35 of 35 pairs equal in edge, layer and extent; no other shape within half a spacing of either edge | same |
-| abutment timing, four copies, 40 ps clock window | no miss | SS setup +561.1 / hold +243.4 ps, FF +746.0 / +97.0 ps | SS +563.9 / +242.4 ps, FF +747.4 / +96.7 ps |
-| Liberty against the extracted layout | within 5 ps | port arcs 2.35 ps at worst (784 arcs a corner); clock pulse width 13.07 ps at SS (missed after three attempts, listed) | clock pulse width 13.06 ps at SS (listed) |
-| shift models against the extracted layout, shift SDC | within 5 ps | no shift models (listed) | port arcs 2.36 ps at worst (820 arcs a corner); clock pulse width 13.06 ps at SS, 5.51 ps at TT, 2.65 ps at FF (listed) |
+| Item | Target (specification) | Released layout (release 1.1, rebuilt in 2.0) | Alarm ECO (release 1.2, rebuilt in 2.0) | 150 GBd grade (release 2.0) |
+|---|---|---|---|---|
+| clock, SS | 984.6 ps; 853.3 ps for the grade | setup slack +28.2 ps func, +2.60 ns shift; TNS 0 | +27.9 ps func, +2.53 ns shift; TNS 0 | +32.7 ps func at 853.3 ps, +2.52 ns shift; TNS 0 |
+| setup slack, TT / FF | at least 0 | +126.7 / +169.2 ps | +127.6 / +170.2 ps | +150.2 / +201.9 ps |
+| hold slack, SS / TT / FF | at least 0 | +30.1 / +19.7 / +9.7 ps | +30.7 / +19.7 / +8.7 ps | +30.3 / +19.8 / +11.8 ps |
+| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.8 to 241.2 ps (routed, extracted) | 225.1 to 242.8 ps | 211.4 to 240.4 ps |
+| clock skew, same | at most 80 ps | 16.5 ps (same); sign-off 15.7 ps over registers | 17.6 ps; sign-off 16.6 ps | 29.0 ps |
+| port registers' clock window | reported | 226.8 to 236.3 ps, spread 9.4 ps (same); sign-off port skew 5.0 ps | sign-off port skew 5.2 ps | sign-off port skew 8.2 ps |
+| IR drop, each rail, worst alignment of the assumed 50 um bump array | at most 2% | VDD 1.40% (9.8 mV), VSS 1.33% (9.3 mV); estimate | VDD 1.40%, VSS 1.33% at the same alignment; estimate | VDD 1.62% (11.3 mV), VSS 1.55% (10.8 mV) with the SRAM power scaled to the clock; estimate |
+| power, TT | reported | 46.0 mW, of which SRAMs 32.3 mW (estimate) | 46.1 mW (estimate) | 53.4 mW (estimate) |
+| cells | about 50,000 placed, at most 64,000 | 27,360 synthesized, 31,653 placed | 27,709 synthesized, 32,117 placed; 1,466 added, 1,002 removed, 0 moved | 28,094 synthesized, 33,281 routed (742 of them hold buffers of the repair stage) |
+| `CHANNELS` | 24 to 40 | 40 | same | same |
+| die outline | 2:1, frozen with the RTL, at most 17,253.4 um2 | 185.76 x 92.88 um = 17,253.4 um2 | same | same |
+| utilisation | 52% at the start | 53.3% placed, 55.3% routed | 55.7% routed | 53.9% placed |
+| SLVT share | at most 35% of cells | 4.6% | 5.5% | 7.5% |
+| size-barred cells (`*xp*`) | none (the flow's bars) | 3,450 (listed) | 3,450 (listed) | 0 at every stage |
+| routing layers | signals on M1 to M6, M7 pads only | highest signal layer M6; 2,304 of 2,903 M7 tracks free | same | same |
+| router violations, DRC, LVS | 0, 0, clean | 0, 0 judged, clean (see open items) | same | same |
+| pass-through | three cycles | 3 cycles, 12 across four instances | same | same |
+| pilots per kilocycle | at least 4,000 | 4,000 | same | same |
+| STATUS counts after the closing strobe | within 8 cycles | 5 cycles (bench run `framing`) | same | same |
+| line and branch coverage | at least 90% | 100% lines, 99.5% branches | same | 100% lines, 99.5% branches |
+| mutants killed | all | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 on the patched copy | 30 of 30, control 20 of 20 on the grade's copy |
+| planted faults caught (sign-off's `faults`) | all | 13 of 13 | 19 of 19, 14 of them in the alarm logic | 12 of 12 |
+| scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops | 7 x 1,080 and 1 x 1,081 | 7 x 1,080 and 1 x 1,081 |
+| packet pins, west against east | same offsets | 35 of 35 pairs equal in edge, layer and extent; no other shape within half a spacing of either edge | same | same, and all 208 pins equal to release 1.2's |
+| abutment timing, four copies, 40 ps clock window | no miss | SS setup +561.1 / hold +243.4 ps, FF +746.0 / +97.0 ps | SS +563.9 / +242.4 ps, FF +747.4 / +96.7 ps | at 853.3 ps: SS +403.9 / +279.6 ps, FF +609.0 / +113.3 ps |
+| Liberty against the extracted layout | within 5 ps | port arcs 2.35 ps at worst (784 arcs a corner); clock pulse width 13.07 ps at SS (missed after three attempts, listed) | clock pulse width 13.06 ps at SS (listed) | port arcs 2.06 ps at worst; clock pulse width 13.06 ps at SS, 5.52 ps at TT (listed) |
+| shift models against the extracted layout, shift SDC | within 5 ps | no shift models (listed) | port arcs 2.36 ps at worst (820 arcs a corner); clock pulse width 13.06 ps at SS, 5.51 ps at TT, 2.65 ps at FF (listed) | port arcs 2.06 ps at worst (820 arcs a corner); clock pulse width 13.05 ps at SS, 5.52 ps at TT, 4.20 ps at FF (listed) |
 
 The Liberty models against the extracted layout, by corner
-(`make check-liberty` on the released layout in the release 1.3 run;
+(`make check-liberty` on the released layout in the release 2.0 run;
 `runs/liberty_models.rst`; the ECO's models give 13.06 ps at SS and
 5.50 ps at TT and 2.65 ps at FF for the clock pin, and their port arcs a worst of
-2.35 ps):
+2.35 ps; the grade's 13.06, 5.52 and 4.20 ps and 2.06 ps):
 
 | Corner | Figures compared | Worst port arc | Worst clock pin figure |
 |---|---|---|---|
@@ -98,6 +108,10 @@ comes back as reconvergence pessimism (`make worst-paths` after the release
 first thing to try for more margin is SLVT on that chain in the four lanes,
 since SLVT is 4.6% of the cells against a cap of 35%, and then to clock the
 launch and capture registers of that stage from one branch of the tree.
+In the 150 GBd grade the lanes bind too: its worst setup path at SS runs
+from `g_lane[3].u_lane.s1_q_ll[0]` to `s2_p[19]`, the power product
+(+32.7 ps at 853.3 ps), and its worst hold at FF is a scan link into
+`u_est.res_value[23]` (+11.8 ps).
 
 Timing, power, IR drop and the record's figures are sign-off's
 (`runs/signoff.csv`). The clock rows are measured on the routed DEF with
@@ -109,12 +123,13 @@ largest drop (`runs/power_grid_alignment.rst`).
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | the specification: sizes, units, arithmetic, memories, clocking, floorplan, budgets |
+| `doc/plan.rst` | the specification: sizes, units, arithmetic, memories, clocking, floorplan, budgets, and the 150 GBd grade |
 | `doc/interface.rst` | ports, registers, packet format, reset timing, conflicts |
 | `doc/integration.rst` | array, boundary timing, pins and edges, reset, supply, the views |
 | `doc/design_review.rst` | the review table: each finding, its fix and the test or run that covers it |
 | `tests/README.rst` | the testbenches and their runs |
 | `eco/README.rst` | the alarm ECO: patches, bench runs, ECO stage, its plan and what it leaves open |
+| `fast/` and `runs/fast_grade.rst` | the 150 GBd grade: its constraints, flow settings, sign-off design description and make targets, and the record of its first placement and flow |
 | `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each deciding run |
 | `tools/README.rst` | the design tools, their versions and which runs each step |
 
@@ -127,17 +142,20 @@ Closed, with the run that shows it:
 - Constraints for both modes, synthesis, floorplan, pins, power grid to M9,
   scan, clock tree with its SLVT trunk, routing on M1 to M6 and GDS.
 - Sign-off of every corner and mode under the release bars: SIGNOFF PASS in
-  the release 1.3 run for both layouts, with sign-off's own checks all
-  passing.
+  the release 2.0 run for the three configurations, with sign-off's own
+  checks all passing.
 - IR drop within 2% on each rail at every alignment of the assumed bump
-  array (`runs/power_grid_alignment.rst`).
+  array (`runs/power_grid_alignment.rst`), for the grade too, with its SRAM
+  power scaled to its clock: worst 1.62% (VDD) and 1.55% (VSS) at the
+  alignments that bound release 1.2 (`make fast-ir-alignments`,
+  `runs/fast_grade.rst`).
 - West and east edges: every packet pin meets its partner in layer and
   extent, and no other shape comes within half its layer's spacing of
   either edge (`make check-pins`, pin report in `runs/release_1_0.rst`); a
   picture of two abutted copies and the pin table are in the integration
   notes. Four abutted copies meet timing with the 40 ps clock window.
-- The hand-off views (`make eco-views` for release 1.2, `make views` for the
-  released layout): GDS, the abstract LEF with M7 left to
+- The hand-off views (`make eco-views` for release 1.2, `make fast` for the
+  150 GBd grade, `make views` for the released layout): GDS, the abstract LEF with M7 left to
   the chip but for the grid's landing pads, the netlist, SPEF and Liberty at
   SS, TT and FF, and the SDC of each mode, read back each in a session of
   its own (`runs/views_readback.rst`).
@@ -149,8 +167,8 @@ Closed, with the run that shows it:
   (`doc/images/placed.png`, `runs/placement_units.rst`), and the five worst
   setup and hold paths are named in the release 1.1 record.
 - The project's own checks and the bench, each seen to fail on a planted
-  fault (sign-off's `faults` in the release 1.3 run: 13 of 13 on the released
-  configuration, 19 of 19 on the ECO's; `make tools-confined` was seen to
+  fault (sign-off's `faults` in the release 2.0 run: 13 of 13 on the released
+  configuration, 19 of 19 on the ECO's, 12 of 12 on the grade's; `make tools-confined` was seen to
   fail on commit 56b6afe, `tools/README.rst`); equivalence of the placed and routed netlists with
   the RTL (`runs/equivalence.rst`); RTL frozen at 18a50ed and locked.
 - The alarm ECO (release 1.2): the RTL, model and bench patches in `eco/`,
@@ -193,7 +211,24 @@ Closed, with the run that shows it:
   floorplan step's setup repair, which runs before any stage sets the
   don't-use list. `FLOORPLAN_DONT_USE` in `flow/config.mk` sets the list
   there for new layouts, and is 0 so that the released layouts rebuild
-  (`make dont-use-count`, `runs/dont_use_cells.rst`).
+  (`make dont-use-count`, `runs/dont_use_cells.rst`). The 150 GBd grade is
+  built with 1 and holds none at any stage.
+- The 150 GBd grade (release 2.0): its clock derived from the carrier rate,
+  constraints at 853.3 ps with the port budgets of release 1.2 in time and
+  the east outputs at 548.3 ps, a first placement of the unchanged alarm
+  RTL whose setup slack by unit met every unit (`make fast-unit-slack`, the
+  review's findings G1 to G5 each with its cover), the layout from
+  synthesis with the repair stage on the routed database, its netlists
+  proved equal to its RTL (`make fast-equiv-place`, `fast-equiv-final`),
+  sign-off's function checks on its configuration in CI, its own checks
+  with every pin compared with release 1.2's (`make fast-own-checks`), the
+  views of both modes, and SIGNOFF PASS under the release bars
+  (`runs/fast_grade.rst`, `runs/release_2_0.rst`). The released layouts
+  still rebuild byte for byte.
+- Make rules: every makefile is included so that a missing one stops make,
+  a stage's stamp holds the settings in effect (thread count, the flow's
+  command, flow settings on the command line), and the simulators' thread
+  count is set once (`runs/fast_grade.rst`, section Make rules).
 
 Open, each with its reason:
 
@@ -204,12 +239,15 @@ Open, each with its reason:
   is left is the scan flip-flop's two conditional pulse width groups, of
   which OpenSTA keeps the last one read and the models the larger, and
   more than 400 ps of pulse width slack remain (`runs/liberty_models.rst`).
-  The ECO's shift models miss by the same 13.06 ps and 5.51 ps, for the same
-  cause (`runs/shift_models.rst`). `make check-liberty` and `make
-  eco-check-liberty-shift` fail on it, and it is listed in
-  `signoff/pending`.
+  The ECO's shift models miss by the same 13.06 ps and 5.51 ps, and the
+  150 GBd grade's functional and shift models by 13.06 ps and 5.52 ps
+  (13.05 ps at SS in shift), for the same cause (`runs/shift_models.rst`).
+  `make check-liberty`, `make eco-check-liberty-shift` and the grade's
+  `fast-check-liberty` and `fast-check-liberty-shift` fail on it, and it is
+  listed in `signoff/pending`.
 - The GDS holds the SRAMs as empty cells, because the kit's SRAM macros come
-  as LEF and Liberty only. The chip must merge their layout.
+  as LEF and Liberty only, in every layout. The chip must merge their
+  layout. The views check fails on it for each layout.
 - For the released layout only: in OpenSTA its shift-mode SDC leaves the
   4,841 registers behind clock gates untimed, because the timer disables the gate's rising clock arc
   when `scan_en` is held at 1. Sign-off times them (no unconstrained
@@ -237,6 +275,9 @@ Open, each with its reason:
   paths after it are scan links at 9.9 to 10.2 ps, near the repair margin
   of 10 ps. No flat timing of a chip top was run. The array's own figure is
   the FF hold of the port paths in the four-copy abutment run, +97.0 ps.
+  The 150 GBd grade's repair stage pads hold to 10 ps on the router's
+  extraction, and sign-off reads +11.8 ps at FF on a scan link into
+  `u_est.res_value[23]`; its setup margin at SS is +32.7 ps.
 - The released layout's Liberty models cover the functional mode only, and
   only the ECO's views have shift models. No model holds power, their area is the cells' area, the three SPEF files hold the same
   parasitics because the kit's extraction rules have one corner, the LEF
@@ -269,10 +310,19 @@ Open, each with its reason:
 - The released layout and the ECO keep 3,450 size-barred cells, which break
   no slew or load limit (worst slew 175.8 ps against 320 ps, worst load
   7.37 fF against 46.08 fF) and set neither the worst setup nor the worst
-  hold path (`make dont-use-harm`, `runs/dont_use_cells.rst`). A layout
-  built with `FLOORPLAN_DONT_USE` = 1 reached 0 of them and passed
-  sign-off's slack and electrical groups in a trial, but no such layout has
-  had a whole sign-off, and nothing fails a layout that holds them.
+  hold path (`make dont-use-harm`, `runs/dont_use_cells.rst`). Nothing fails
+  a layout that holds them; the 150 GBd grade, built with
+  `FLOORPLAN_DONT_USE` = 1, holds none.
+- The 150 GBd grade's first placement met every unit, so it carries no RTL
+  change, and the review's predicted deficits (G1, G3, G4) were not met by
+  a fix but found absent (`doc/design_review.rst`). Its repair stage added
+  742 hold buffers on the router's extraction, where sign-off's hold at FF
+  before it was not measured. Its layout constraints give the scan ports
+  345 ps against 394 ps in operation, so that the port-to-port scan-out
+  path fits in one cycle; the operating constraints hold that path
+  constant. Sign-off's `rtl` check on the grade notes 72 of 26,332 compare
+  points on random cycles; the project's proofs of the grade's placed and
+  routed netlists cover every point.
 
 ## Running
 
@@ -285,22 +335,27 @@ It runs sign-off's function checks (lock, design, bench, coverage, mutants)
 on the released design and (lock, design, bench, mutants) on the alarm
 ECO's patched copy, synthesis and the flow through placement, the
 equivalence of the placed netlist with the RTL, sign-off's early run on the
-placed layout, and the floorplan check, and prints `ci: N passed, M
-failed`. It took 5 min 48 s (6 passed, 0 failed) on a clean clone of
-commit d931374 with an empty HOME, beside the release run
-(`runs/release_1_3.rst`).
+placed layout, and the floorplan check; then the same for the 150 GBd
+grade (function checks with coverage on its copy, its flow through
+placement, the placed netlist's proof, its early run and floorplan check),
+and prints `ci: N passed, M failed`. It took 9 min 33 s (11 passed, 0
+failed) on a clean clone of commit 44d1387 with an empty HOME, beside the
+release run (`runs/release_2_0.rst`).
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | every result from the committed files: the released layout's GDS and views, then the alarm ECO's |
-| `make signoff` | `make`, the whole sign-off run of the released layout under the release bars and every own check, then the same for the alarm ECO; prints `signoff: N passed, M failed` |
+| `make` | every result from the committed files: the released layout's GDS and views, then the alarm ECO's, then the 150 GBd grade's |
+| `make signoff` | `make`, the whole sign-off run of the released layout under the release bars and every own check, then the same for the alarm ECO and for the 150 GBd grade; prints `signoff: N passed, M failed` |
 | `make signoff-whole` / `make own-checks` | either half of that |
 | `make bench`, `make bench-4state`, `make chain` | the testbenches |
 | `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | one stage; each is redone when its inputs' content changes |
 | `make check-...` | one own check (`checks/checks.mk`, `tools/checks.mk`) |
 | `make eco-sources`, `eco`, `eco-views`, `eco-own-checks`, `eco-bench`, `equiv-eco-final` | the alarm ECO: patched copy, layout, views, own checks, bench, equivalence (`eco/README.rst`) |
+| `make fast-sources`, `fast`, `fast-place`, `fast-views`, `fast-own-checks`, `fast-equiv-place`, `fast-equiv-final`, `signoff-fast-whole` | the 150 GBd grade: patched copy, layout and views, one stage, own checks, equivalence, sign-off under the release bars (`fast/fast.mk`) |
+| `make unit-slack`, `unit-slack-routed` (`fast-unit-slack`, ...) | setup slack at SS by unit, on the placed layout with ideal clocks or the routed one with extracted parasitics |
+| `make fast-picture` | the grade's placed layout by unit and its routed layout |
 | `make picture` | the pictures of the placed layout by unit, the routed layout and two abutted copies |
 | `make placement-units` | each unit's cells, position and distance to its pins and SRAMs, placed and routed |
 | `make clock-split` | the clock tree's trunk, tree and leaf figures and the outline's area, for the design plan |
