@@ -68,20 +68,24 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # of FLOW_SETTINGS_EXTRA, which the flow reads with defaults of its own; a
 # grade's repair stage counts its margins. Other variables of the command
 # line (check folders, thread counts of checks and proofs) are not flow
-# settings. The environment is not counted: the configuration sets each of
-# its variables with export =, which the environment does not override.
+# settings. Of the environment, a stage counts the settings of
+# FLOW_SETTINGS_EXTRA, since the flow's defaults give way to it; the
+# configuration sets its own variables with export =, which the environment
+# does not override.
 FLOW_SETTINGS_EXTRA := CORE_UTILIZATION SETUP_SLACK_MARGIN TNS_END_PERCENT GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
   CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT SKIP_INCREMENTAL_REPAIR \
   DETAILED_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT OR_SEED
 FLOW_SETTING_NAMES := $(sort $(FLOW_SETTINGS_EXTRA) \
   $(shell sed -n 's/^export  *\([A-Z0-9_]*\) *[:?]*=.*/\1/p' flow/config.mk $(FLOW_CONFIG)))
+STAGE_SETTINGS_floorplan := SPARE_CELLS SPARE_PITCH SPARE_FLAVOUR
 STAGE_SETTINGS_place := PLACE_DENSITY POST_GLOBAL_PLACE_TCL SCAN_CHAINS SCAN_OUT_ENABLE POST_DETAIL_PLACE_TCL \
   GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT
-STAGE_SETTINGS_cts := SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL CLOCK_TRUNK_CELL CLOCK_MAX_SKEW POST_CTS_TCL HOLD_SLACK_MARGIN
+STAGE_SETTINGS_cts := SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL CLOCK_TRUNK_CELL CLOCK_MAX_SKEW POST_CTS_TCL HOLD_SLACK_MARGIN SCAN_REORDER
 STAGE_SETTINGS_route := MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT
 STAGE_SETTINGS_final := PRE_FINAL_REPORT_TCL
-STAGE_SETTINGS_LATER := $(foreach stage,place cts route final,$(STAGE_SETTINGS_$(stage)))
-flow_overrides = $(filter $(addsuffix =%,$(1)),$(MAKEOVERRIDES))
+STAGE_SETTINGS_LATER := $(foreach stage,floorplan place cts route final,$(STAGE_SETTINGS_$(stage)))
+flow_overrides = $(filter $(addsuffix =%,$(1)),$(MAKEOVERRIDES)) \
+  $(foreach name,$(filter $(FLOW_SETTINGS_EXTRA),$(1)),$(if $(filter environment,$(origin $(name))),$(name)=$($(name))))
 stage_settings = $(strip \
   $(if $(filter synth,$(1)),threads $(NUM_CORES) $(call flow_overrides,$(filter-out $(STAGE_SETTINGS_LATER),$(FLOW_SETTING_NAMES)))) \
   $(if $(filter floorplan,$(1)),$(subst $(abspath .)/,,$(FLOW_MAKE))) \
@@ -96,9 +100,9 @@ $(STAMPS)/$(1).md5: $(2) FORCE
 endef
 
 LAYOUT_SDC := constraints/clocks.sdc constraints/ports.sdc $(SDC_DIR)/layout.sdc
-FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl post_pdn.tcl floorplan_check.tcl upper_metal_rc.tcl write_def.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,outline.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl post_pdn.tcl spare_cells.tcl floorplan_check.tcl upper_metal_rc.tcl write_def.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_stitch.tcl place_check.tcl)
-CTS_SCRIPTS := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl) tools/clock_trunk_layers.tcl
+CTS_SCRIPTS := $(addprefix flow/scripts/,clock_trunk.tcl post_cts.tcl scan_reorder.tcl) tools/clock_trunk_layers.tcl
 # a grade adds its own files to a stage's inputs (GRADE_INPUTS_*)
 $(eval $(call content_stamp,synth,$(RTL_LIST) $(RTL_FILES) $(LAYOUT_SDC) tools/synth.tcl tools/flow.mk $(GRADE_INPUTS_synth)))
 $(eval $(call content_stamp,floorplan,$(STAMPS)/synth.md5 $(NETLIST) $(LAYOUT_SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) tools/flow.mk $(GRADE_INPUTS_floorplan)))
