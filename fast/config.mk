@@ -12,3 +12,12 @@ export FLOORPLAN_DONT_USE = 1
 # the scan-out gates take scan_en behind its port buffer, as the alarm ECO
 # left them, so that the shift constraints of the ECO apply
 export SCAN_OUT_ENABLE = buffered
+
+# spare groups of the tape-out base on a 14.4 um grid, fixed before global
+# placement (derived in the plan's section on the tape-out base)
+export SPARE_CELLS = 1
+export SPARE_PITCH = 14.4
+export SPARE_FLAVOUR = R
+
+# the chains ordered again after the clock tree, by clock leaf and arrival
+export SCAN_REORDER = 1

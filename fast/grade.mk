@@ -27,9 +27,12 @@ SHIFT_VIEWS := 1
 # flow's route, to 10 ps of setup at SS and of hold at FF on the extracted
 # wires
 ROUTE_REPAIR := 1
-ROUTE_REPAIR_SETUP_MARGIN := 10
+ROUTE_REPAIR_SETUP_MARGIN := 25
 ROUTE_REPAIR_HOLD_MARGIN := 10
 GRADE_INPUTS_route := flow/scripts/route_repair.tcl
 
 # supply feed points of the grade's sign-off configuration (make fast-bump-sources)
 BUMP_CONFIG := signoff/osnr_monitor_fast.toml
+
+# spare groups that the plan derives for the grade's grid
+SPARE_GROUPS := 59

@@ -3,6 +3,12 @@ set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 
+# scan order by clock leaf and arrival, before the hold repair
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+  estimate_parasitics -placement
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

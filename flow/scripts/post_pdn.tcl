@@ -66,4 +66,9 @@ if {$stacks == 0} {
   error "no M6 strap lies under an M8 strap"
 }
 
+# spare cells for metal-only changes, fixed before global placement
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 source [file join [file dirname [info script]] floorplan_check.tcl]

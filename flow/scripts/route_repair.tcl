@@ -62,8 +62,10 @@ time_design before
 set before [net_pins $block]
 set cells_before [llength [$block getInsts]]
 
+# the hold repair keeps the setup margin too, since a hold buffer on logic
+# that an early and a late register share slows the early one's path
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(REPAIR_SETUP_MARGIN)
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 detailed_placement
 check_placement
