@@ -9,7 +9,7 @@ set pitch [expr {round($::env(SPARE_PITCH) * $unit)}]
 set flavour $::env(SPARE_FLAVOUR)
 set mix {
   flop0 SDFHx1 flop1 SDFHx1 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1
-  inv0 INVx1 inv1 INVx1 aoi AOI22x1 oai OAI22x1 xor XOR2x1 high TIEHIx1 low TIELOx1
+  inv0 INVx1 inv1 INVx1 aoi AOI22x1 oai OAI22x1 xor XOR2x1 tie_high TIEHIx1 tie_low TIELOx1
 }
 set group_width 0
 foreach {role cell} $mix {
@@ -117,6 +117,8 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
       continue
     }
 
+    # tie cells and tie nets take different names, since a net named like
+    # an instance loses its wires when a SPEF is read back
     set prefix [format "spare_%02d" $groups]
     set high [odb::dbNet_create $block ${prefix}_high]
     set low [odb::dbNet_create $block ${prefix}_low]
@@ -133,8 +135,8 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
 
     # tie outputs, then every gate input on a tie; the flip-flops load
     # their tied D on capture only, since SE and SI stay in the scan chain
-    [$instance(high) findITerm H] connect $high
-    [$instance(low) findITerm L] connect $low
+    [$instance(tie_high) findITerm H] connect $high
+    [$instance(tie_low) findITerm L] connect $low
     foreach {role net} [list nand0 $high nand1 $high nor0 $low nor1 $low inv0 $low inv1 $low aoi $low oai $high xor $low] {
       foreach iterm [$instance($role) getITerms] {
         if {[$iterm isInputSignal]} {
@@ -143,7 +145,7 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
       }
       $instance($role) setDoNotTouch 1
     }
-    foreach role {high low} {
+    foreach role {tie_high tie_low} {
       $instance($role) setDoNotTouch 1
     }
     foreach role {flop0 flop1} {
