@@ -14,13 +14,21 @@ CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 $(CHECK_OUT):
 	mkdir -p $@
 
-# every item, or only the group that FLOORPLAN_ITEMS names: floorplan (outline
-# to routing layers) or scan (flip-flops, chains and scan enable)
-FLOORPLAN_ITEMS ?=
+# the item groups that FLOORPLAN_ITEMS names, every one by default: start
+# (the synthesized netlist's utilisation of the floorplan stage's core),
+# floorplan (outline to routing layers, on the placed layout) and scan
+# (flip-flops, chains and scan enable)
+FLOORPLAN_ITEMS ?= start floorplan scan
+FLOORPLAN_DEF ?= $(LAYOUT_DEFS)/2_floorplan.def
+START_NETLIST ?= $(NETLIST)
 
 check-floorplan: | $(CHECK_OUT)
-	CHECK_DEF=$(PLACED_DEF) $(if $(FLOORPLAN_ITEMS),CHECK_ITEMS="$(FLOORPLAN_ITEMS)" )FLOW_SETTINGS="$(FLOW_SETTINGS)" CHAIN_REPORT=$(CHECK_OUT)/chains.txt \
-	  $(CHECK_OPENROAD) checks/floorplan.tcl
+	@status=0; \
+	$(if $(filter start,$(FLOORPLAN_ITEMS)),CHECK_DEF=$(FLOORPLAN_DEF) CHECK_NETLIST=$(START_NETLIST) CHECK_ITEMS=start \
+	  $(CHECK_OPENROAD) checks/floorplan.tcl || status=1;) \
+	$(if $(filter-out start,$(FLOORPLAN_ITEMS)),CHECK_DEF=$(PLACED_DEF) CHECK_ITEMS="$(filter-out start,$(FLOORPLAN_ITEMS))" \
+	  FLOW_SETTINGS="$(FLOW_SETTINGS)" CHAIN_REPORT=$(CHECK_OUT)/chains.txt $(CHECK_OPENROAD) checks/floorplan.tcl || status=1;) \
+	exit $$status
 
 # with PIN_REFERENCE_DEF, every pin is also compared with that layout's
 PIN_REFERENCE_DEF ?=
@@ -35,6 +43,21 @@ check-slvt:
 
 check-layers:
 	CHECK_DEF=$(ROUTED_DEF) $(CHECK_OPENROAD) checks/layers.tcl
+
+# spare cell groups on the routed layout; SPARE_GROUPS is the grade's planned
+# count, and the report lists every spare and the groups within reach of each unit
+SPARES_DEF ?= $(ROUTED_DEF)
+SPARE_GROUPS ?=
+.PHONY: check-spares spares-report
+
+check-spares:
+	CHECK_DEF=$(SPARES_DEF) SPARE_GROUPS=$(SPARE_GROUPS) FLOW_SETTINGS="$(FLOW_SETTINGS)" $(CHECK_OPENROAD) checks/spares.tcl
+
+spares-report:
+	@mkdir -p $(BUILD)/spares
+	CHECK_DEF=$(SPARES_DEF) FLOW_SETTINGS="$(FLOW_SETTINGS)" SPARE_REPORT=$(BUILD)/spares/spares.txt \
+	  $(CHECK_OPENROAD) checks/spares.tcl > $(BUILD)/spares/spares.log 2>&1 || { tail -5 $(BUILD)/spares/spares.log; exit 1; }
+	@grep -v "^\[" $(BUILD)/spares/spares.log | sed -n '/^groups within/,$$p'
 
 # the clock tree (checks/clock_tree.tcl, also behind make clock-report) after
 # clock tree synthesis, with placement parasitics unless CLOCK_SPEF names extracted ones

@@ -4,18 +4,83 @@ set block [read_layout [need_env CHECK_DEF]]
 set tolerance 0.1
 set min_gap 14.0
 
-# item groups, both unless CHECK_ITEMS names one: floorplan (outline to
+# item groups, floorplan and scan unless CHECK_ITEMS names others: start
+# (utilisation of the floorplan stage's layout), floorplan (outline to
 # routing layers) and scan (flip-flops, chains and scan enable)
 set groups {floorplan scan}
 if {[info exists ::env(CHECK_ITEMS)] && $::env(CHECK_ITEMS) ne ""} {
   set groups $::env(CHECK_ITEMS)
 }
 foreach group $groups {
-  if {$group ni {floorplan scan}} {
-    check_abort "unknown item group $group (floorplan, scan)"
+  if {$group ni {start floorplan scan}} {
+    check_abort "unknown item group $group (start, floorplan, scan)"
   }
 }
 set summary {}
+
+# cell area by kind: the SRAMs, the spare cells, and the other cells that
+# are not physical only (taps and end caps, fill, decap)
+proc cell_areas {block} {
+  set areas [dict create macro 0.0 spare 0.0 cell 0.0 spares 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      dict set areas macro [expr {[dict get $areas macro] + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+      dict set areas spare [expr {[dict get $areas spare] + $area}]
+      dict incr areas spares
+    } elseif {![is_physical_only [$master getName]]} {
+      dict set areas cell [expr {[dict get $areas cell] + $area}]
+    }
+  }
+  return $areas
+}
+
+proc core_area {block} {
+  set core [$block getCoreArea]
+  expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {[$core yMax] - [$core yMin]}]]}
+}
+
+# the starting utilisation is that of the synthesized netlist with its SRAMs
+# in the floorplan's core, each flip-flop counted as the SDFHx1 that
+# replaces it; the floorplan stage's own figure, after its setup repair and
+# tie cells, and the spare cells are reported beside it
+if {"start" in $groups} {
+  set db [ord::get_db]
+  set netlist_area 0.0
+  set netlist_cells 0
+  set stream [open [need_file [need_env CHECK_NETLIST]]]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> master_name] || $master_name eq "module"} {
+      continue
+    }
+    regsub {^DFFHQNx\d_} $master_name SDFHx1_ master_name
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      close $stream
+      check_abort "the netlist names $master_name, which no library holds"
+    }
+    set netlist_area [expr {$netlist_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr netlist_cells
+  }
+  close $stream
+  if {$netlist_cells == 0} {
+    check_abort "no cell found in $::env(CHECK_NETLIST)"
+  }
+  set areas [cell_areas $block]
+  set core_area [core_area $block]
+  set start [expr {100.0 * $netlist_area / $core_area}]
+  check "starting utilisation" [expr {abs($start - 52.0) <= 0.5}] \
+    [format "%d cells and SRAMs of the synthesized netlist %.1f um2 in a core of %.1f um2, %.2f%% (52%% within 0.5 points)" \
+      $netlist_cells $netlist_area $core_area $start]
+  puts [format "  floorplan stage: cells and SRAMs %.1f um2, %.2f%%; %d spare cells %.1f um2 beside, %.2f%% with them (reported)" \
+    [expr {[dict get $areas cell] + [dict get $areas macro]}] \
+    [expr {100.0 * ([dict get $areas cell] + [dict get $areas macro]) / $core_area}] \
+    [dict get $areas spares] [dict get $areas spare] \
+    [expr {100.0 * ([dict get $areas cell] + [dict get $areas macro] + [dict get $areas spare]) / $core_area}]]
+  lappend summary [format "starting utilisation %.2f%%" $start]
+}
 
 if {"floorplan" in $groups} {
   set die [$block getDieArea]
@@ -37,9 +102,12 @@ if {"floorplan" in $groups} {
     [format "die %.2f x %.2f um, %.3f:1 (2:1 within 3%%); core %.3f:1" $die_width $die_height $aspect \
       [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]]
 
-  # utilisation
+  # utilisation: the starting figure is judged on the floorplan stage's
+  # layout (group start), and the placed one is reported, since routability
+  # is judged by the global route's overflow and the router's violations
   set std_area 0.0
   set macro_area 0.0
+  set spare_area 0.0
   set macros {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -47,6 +115,8 @@ if {"floorplan" in $groups} {
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
       lappend macros $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
     } elseif {![is_physical_only [$master getName]] || [string match TAPCELL* [$master getName]]} {
       set std_area [expr {$std_area + $area}]
     }
@@ -60,14 +130,14 @@ if {"floorplan" in $groups} {
   } elseif {[string is double -strict $setting]} {
     set setting [expr {100.0 * $setting}]
   }
-  set figure [format "placed cells and macros %.1f%% of the core (%.1f%% of the rows outside the macros)" \
-    $utilisation $row_utilisation]
+  set figure [format "placed cells, taps and SRAMs %.1f%% of the core (%.1f%% of the rows outside the SRAMs), %.1f%% with the spare cells' %.1f um2" \
+    $utilisation $row_utilisation [expr {$utilisation + 100.0 * $spare_area / $core_area}] $spare_area]
   if {![string is double -strict $setting]} {
     check "utilisation setting" 0 "no floorplan utilisation in $::env(FLOW_SETTINGS); $figure"
   } else {
     check "utilisation setting" [expr {abs($setting - 52.0) < 0.01}] "flow sizes the core for $setting% (52%)"
   }
-  check utilisation [expr {abs($utilisation - 52.0) <= 2.0}] "$figure (52% within 2 points)"
+  puts "  placed utilisation: $figure (reported)"
 
   # macro row
   set expected {

@@ -32,12 +32,17 @@ $(FAST_BUILD)/sources.done: $(FAST_BUILD)/sources.md5
 
 # the grade's stages and views under the released rules: make fast-place,
 # fast-route, fast-views and so on; make fast builds its GDS and views
-FAST_TARGETS := synth synth-units floorplan place cts route final gds views placement-units unit-slack unit-slack-routed bump-sources
+FAST_TARGETS := synth synth-units floorplan place cts route final gds views placement-units unit-slack unit-slack-routed bump-sources hold-report
 .PHONY: fast $(addprefix fast-,$(FAST_TARGETS))
 $(addprefix fast-,$(FAST_TARGETS)): fast-sources
 	@$(FAST_MAKE) $(patsubst fast-%,%,$@)
 
 fast: fast-gds fast-views
+
+# the grade's spare cells and the groups within reach of each unit (build/fast/spares/spares.txt)
+.PHONY: fast-spares
+fast-spares: fast-sources
+	@$(FAST_MAKE) spares-report
 
 # equivalence of the grade's placed and routed netlists with its RTL
 .PHONY: fast-equiv-place fast-equiv-final
@@ -47,9 +52,10 @@ fast-equiv-place fast-equiv-final: fast-sources
 # the own checks of the grade, each into a folder of its own under
 # build/fast/checks: the layout checks on its layout and views, the pins
 # against the released layout's, abutment at the grade's period, the reset
-# check on its RTL and the scan shift on its routed netlist
+# check on its RTL, the scan shift on its routed netlist and the spare cells
+# on its routed layout
 FAST_CHECK_OUT := $(FAST_BUILD)/checks
-FAST_OWN_CHECKS := tools-confined floorplan pins layers slvt clock-tree liberty liberty-shift abutment views reset scan
+FAST_OWN_CHECKS := tools-confined floorplan pins layers slvt clock-tree liberty liberty-shift abutment views reset scan spares
 fast_check_target = $(or $(FAST_CHECK_$(1)),check-$(1))
 FAST_CHECK_tools-confined := tools-confined
 FAST_CHECK_clock-tree := check-clock-tree-routed

@@ -223,6 +223,44 @@ def unbalance_chains(text):
     print(f"{moved} from chain {short[0]} to chain {short[1]} before {follower}")
     return rewrite_nets(text, edits)
 
+def remove_spare(text, spare="spare_00_nand1"):
+    # one cell of a spare group goes, with its pins on the nets
+    start, end = section(text, "COMPONENTS")
+    body, count = re.subn(r"\n\s*- %s \S+[^;]*;" % re.escape(spare), "", text[start:end], count=1)
+    if count != 1:
+        raise SystemExit(f"no instance {spare}")
+    body = re.sub(r"^(\nCOMPONENTS )(\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) - 1}", body)
+    text = text[:start] + body + text[end:]
+    start, end = section(text, "NETS")
+    _, pins = connections(text[start:end])
+    edits = {}
+    for (instance, pin), net in pins.items():
+        if instance == spare:
+            edits.setdefault(net, ([], []))[0].append((instance, pin))
+    return rewrite_nets(text, edits)
+
+
+def load_spare_output(text, spare="spare_00_nand0"):
+    # the spare gate's output joins the input net of a functional buffer
+    start, end = section(text, "COMPONENTS")
+    buffer = re.search(r"^\s*- ((?!spare_|clk|clock)\S+) BUFx\w+ ", text[start:end], re.M).group(1)
+    start, end = section(text, "NETS")
+    _, pins = connections(text[start:end])
+    target = pins[(buffer, "A")]
+    edits = {target: ([], [(spare, "Y")])}
+    if (spare, "Y") in pins:
+        edits[pins[(spare, "Y")]] = ([(spare, "Y")], [])
+    print(f"{spare} Y on {target}, the input of {buffer}")
+    return rewrite_nets(text, edits)
+
+def shrink_core(text, step=2160):
+    """the rows of the core's top grid step removed, as if the outline were
+    one step of 2.16 um lower"""
+    rows = re.compile(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*;\n", re.M)
+    tops = [int(match.group(1)) for match in rows.finditer(text)]
+    limit = max(tops) + 270 - step
+    return rows.sub(lambda match: "" if int(match.group(1)) >= limit else match.group(0), text)
+
 FAULTS = {
     "move-pin": move_pin,
     "move-pin-pair": move_pin_pair,
@@ -237,6 +275,9 @@ FAULTS = {
     "sdc-source": sdc_source,
     "gate-new-sink": gate_new_sink,
     "unbalance-chains": unbalance_chains,
+    "remove-spare": remove_spare,
+    "load-spare-output": load_spare_output,
+    "shrink-core": shrink_core,
 }
 
 if __name__ == "__main__":
