@@ -206,3 +206,45 @@ of the grade (run record of the 150 GBd grade) measured them.
      - The result bound 16 + 56 C counts from the block's last history write, not from the closing strobe
      - The grade keeps the release's estimator and its cycle counts, so the bound stands as the interface states it
      - the locked bench's deadline reads, on the grade (sign-off's ``bench``)
+
+Tape-out base of the 150 GBd grade
+----------------------------------
+
+The request for the tape-out base of the grade (release 2.1) was reviewed
+before filing. The run record of the tape-out base and the release run of
+release 2.1 measured each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - The floorplan check counted every placed cell against 52 +/- 2%; the grade placed at 53.94%, 10 um2 below the edge, so any useful spare set would fail it
+     - The check judges the specification's starting utilization, the synthesized netlist (flip-flops as SDFHx1) with its SRAMs in the floorplan stage's core, within 0.5 points of 52%, and reports the placed figure with the spares beside it; routability is judged by the global route's overflow and the router's violations. The released netlist reads 52.09%. The grade's reads 52.68%, since synthesis at 853.333 ps adds 48.5 um2 to the alarm ECO's netlist (52.38%) and the outline is the released one, so the grade misses the band by 0.18 points; the miss is listed (``signoff/pending``, starting_utilisation) and CI runs the grade's other floorplan items
+     - the floorplan check on the grade (``make fast-check-floorplan``) and on the released layout; sign-off fault ``floorplan_core_one_step_smaller`` (a core one grid step lower reads 53.39% and fails)
+   * - T2
+     - serious
+     - A spare flip-flop with SE tied low would load its tied D on every shift edge and blank its chain, and shift timing would not show it
+     - Spare flip-flops take ``scan_en`` on SE and sit in the chains (SI and QN); only D is tied, to the group's tie-low net
+     - the scan shift simulation through every chain of the routed netlist (``make fast-check-scan``, chains of 1,094 and 1,095 flip-flops); the floorplan check's scan items; the spare check's chain and scan enable items
+   * - T3
+     - serious
+     - Flat timing of an array reads a block's internal hold a few ps worse than alone, and the metal-only change that follows can add no buffer, so sign-off hold at FF must stay at least +8 ps
+     - The routed repair keeps its 10 ps hold margin on extracted wires, and the pre-route margin stays 10 ps (run record of the tape-out base, section Hold margin)
+     - sign-off's hold at FF (+12.2 ps on the working build)
+   * - T4
+     - minor
+     - The reorder touches scan links only, so its goal is on buffers at SI pins, from 1,881 to at most 939
+     - The chains are ordered again after the clock tree, by clock leaf and from later to earlier arrival; buffers at SI pins fell to 165 and all hold buffers from 2,822 to 1,142
+     - the hold buffer report before and after (``make fast-hold-report``), in the run record of the tape-out base
+   * - T5
+     - minor
+     - The spares are sized for up to 8 register bits and 40 gates inside one unit within about 20 um
+     - 59 groups of two flip-flops and nine gates on a 14.4 um grid, at least four in every 30 x 30 um window of the standard-cell area, 101.5 um2. The channels between the SRAMs take one column of groups, so bank 3's cells in its channel reach fewer than four groups within 20 um (653 of 1,055); a change there reaches groups below the SRAM row
+     - the spare check (``make fast-check-spares``) and the spare report with the groups within reach of each unit (``make fast-spares``)

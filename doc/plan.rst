@@ -847,3 +847,114 @@ The worst setup path at SS runs from ``g_lane[3].u_lane.s1_q_ll[0]`` to
 link into ``u_est.res_value[23]``. The power rises with the clock, and the
 IR drop with it, at the alignments that gave each rail its largest drop on
 this grid.
+
+Tape-out base
+~~~~~~~~~~~~~
+
+Release 2.1 makes the grade a base for metal-only changes. Its chains are
+ordered after the clock tree, its routed repair keeps a setup margin, and
+it carries spare cells in the base layers. Nothing at its boundary changes.
+
+Hold buffers
+^^^^^^^^^^^^
+
+The hold buffers of release 2.0 and of the working build of release 2.1,
+counted by the pin that each finally drives (``make fast-hold-report``; run
+record of the tape-out base):
+
+====================  ===========  ======================
+Pin driven            Release 2.0  Release 2.1 (working)
+====================  ===========  ======================
+SI of a scan flop     1,881        165
+D of a flip-flop      201          181
+SRAM input            261          275
+output port           35           33
+another hold buffer   420          460
+logic into SRAM or D  24           28
+total                 2,822        1,142
+====================  ===========  ======================
+
+Scan order
+^^^^^^^^^^
+
+The chains are stitched after global placement, in eight strips from west
+to east, as before. After the clock tree is built and before the hold
+repair, ``scan_reorder.tcl`` (``SCAN_REORDER`` = 1) orders each chain
+again inside its own strip: the flip-flops of one clock leaf buffer stay
+together, nearest first, and the leaves follow one another from the latest
+mean clock arrival at FF to the earliest, so that a link between two leaves
+never captures later than it launches. Each chain keeps its first and last
+flip-flop, next to the scan ports and their delay buffers, and its length.
+Only SI pins move to another net, and no cell moves.
+
+Hold margin
+^^^^^^^^^^^
+
+The placement estimate of hold slack at FF is unbiased against extracted
+wires but reads up to 23.8 ps optimistic at single endpoints, so the
+pre-route margin stays 10 ps. The routed repair keeps 10 ps of hold on
+extracted wires, and its hold fixes now keep its setup margin, 25 ps, which
+is the goal at SS (release 2.0's +32.7 ps less 10) with the router's
+extraction's few ps of error on top.
+
+Spare cells
+^^^^^^^^^^^
+
+A group serves one small change: two scan flip-flops (SDFHx1), two NAND2,
+two NOR2, two inverters, one AOI22, one OAI22 and one XOR2, all x1, with
+one tie-high and one tie-low cell, in RVT. It is 6.372 um long in one row
+and covers 1.720 um2. A change of up to 8 register bits and 40 gates in one
+unit needs four groups within about 20 um, so every 30 x 30 um window of
+the standard-cell area must hold four groups. On a square grid of pitch p,
+any window of 30 um holds two grid lines in each direction when
+2p plus the groups' offsets stays under 30 um. A group stays within a tap
+cell's width (0.108 um) and half a row of its point, and moves inward only
+at the end of a row segment, so p = 14.4 um.
+
+``spare_cells.tcl`` (``SPARE_CELLS`` = 1, ``SPARE_PITCH`` = 14.4) puts a
+point every 14.4 um from half a pitch inside the core's lower left corner,
+78 points in all. A group takes the row segment nearest its point and
+places cell after cell from it, past any tap in the way; the rows are
+already cut at the SRAMs and their 2 um halos, and a point whose group does
+not fit within a quarter pitch is dropped (19 points under the SRAMs and
+at the east edge). The groups are fixed before global placement.
+
+=========================  ====================================
+Figure                     Release 2.1 (working build)
+=========================  ====================================
+groups                     59 of 78 grid points
+cells                      767 (118 flip-flops, 531 gates, 118 ties)
+area                       101.5 um2, 0.63% of the core
+least groups in a window   4 (30 x 30 um, 14,973 windows)
+=========================  ====================================
+
+Every gate input is tied to its group's tie-high or tie-low net and every
+gate output is open; the gates and ties carry the do-not-touch flag. The
+flip-flops take ``scan_en`` on SE and lie in the chains (SI and QN), with D
+tied low, so that shift passes through them; they are clocked from
+ungated leaves of the tree.
+
+Utilization
+^^^^^^^^^^^
+
+The specification's starting utilization is the synthesized netlist, its
+flip-flops counted as the SDFHx1 that replace them, with its SRAMs in the
+floorplan's core. The floorplan check judges it within 0.5 points of 52% on
+the floorplan stage's layout, and reports the placed figure beside it with
+and without the spares. It judged the placed figure against 52 +/- 2%
+before; that band would leave no room for spares on the grade, and the
+placed layout's routability is judged by the global route's overflow and
+the router's violations instead.
+
+=========================  ==============  ====================
+Netlist                    Cells and       Starting
+                           SRAMs           utilization
+=========================  ==============  ====================
+release 1.2                8,370.0 um2     52.09%
+alarm ECO at 984.615 ps    8,416.9 um2     52.38%
+150 GBd grade              8,465.4 um2     52.68% (listed miss)
+=========================  ==============  ====================
+
+The grade's netlist misses the band by 0.18 points: it keeps the released
+outline, and synthesis at 853.333 ps adds 48.5 um2 to the alarm ECO's
+netlist. The miss is listed in ``signoff/pending``.

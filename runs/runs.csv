@@ -53,3 +53,9 @@ fast_route_repair,3efe097,route,9.2,0.0,11.6,,0,5823,the grade's repair stage on
 fast_signoff_record,3efe097,final,32.7,0.0,11.8,,0,5823,signoff --record on the grade: every check passed but faults (11 of 12; a fault's copy lacked release 1.2's routed DEF) and record (rows written); setup +32.7 ps SS; hold +11.8 ps FF; IR VDD 1.62% VSS 1.55%; power 53.4 mW TT
 release_2_0,44d1387,final,32.7,0.0,11.8,,0,5823,make signoff on a clean checkout with the lock beside it and an empty HOME; SIGNOFF PASS under the release bars for the released layout (30 passed; faults 13 of 13) the alarm ECO (31 passed; faults 19 of 19) and the 150 GBd grade (30 passed; faults 12 of 12); own checks 10 of 12 and 9 of 12 and 9 of 12 (listed misses); released routed DEFs equal to release 1.3 by MD5; 75 min 38 s at 8 threads; figures are the grade's
 fast_ir_alignments,44d1387,final,,,,,,,sign-off ir alone on the grade at the 12 alignments of the second grid: worst VDD 1.62% at b and worst VSS 1.55% at d as for release 1.2; 26 min 46 s three at a time
+fast_hold_report_2_0,e1e04c3,final,32.7,0.0,11.8,,0,5823,make fast-hold-report on the routed grade of release 2.0: 2822 hold buffers of which 1881 at SI pins 201 at D 261 at SRAM inputs 35 at ports 420 into another hold buffer; 1289 post-CTS 820 route 713 routed repair; 1877 of 1879 buffered scan links cross clock leaves
+fast_t1,04110ee,final,30.4,0.0,12.2,,0,,spares moved aside by taps and chains reordered after the tree; post-CTS hold buffers 1289 to 735 and 1256 in all; the spare check's window rule found 2 groups in one 30 um window
+fast_t2,04110ee,final,8.0,0.0,12.2,,0,,spares split around taps (every window 4 groups); setup +8.0 ps SS on nef_valid to u_chan.side_select through two hold buffers of the routed repair; 1153 hold buffers
+fast_t3,04110ee,final,8.0,0.0,,,0,,routed repair's setup margin 25 ps: its setup repair ended worse on scan_out and was taken back; layout unchanged
+fast_t4,04110ee,final,25.3,0.0,12.2,,0,5797,routed repair's hold fixes kept to the setup margin; 1142 hold buffers; whole sign-off failed parasitics on 118 tie nets named like their tie cells
+fast_t5,7755605,final,25.3,0.0,12.2,,0,5797,tie cells named apart from their nets; whole sign-off 29 passed and faults 13 of 14 (the flipped-macro fault's command ran the starting utilisation item that the grade misses); SI hold buffers 165 of 1142; skew 23.2 ps; signoff --record --only renewed the grade's figures

@@ -30,15 +30,15 @@ osnr_monitor_alarm,timed_endpoints,35810
 osnr_monitor_alarm,wire_length_um,202936
 osnr_monitor_fast,bench_passthrough_cycles,3
 osnr_monitor_fast,bench_pilots_per_kcycle,4000
-osnr_monitor_fast,cell_area_um2,5822.71
+osnr_monitor_fast,cell_area_um2,5797.46
 osnr_monitor_fast,core_area_um2,16068.3
 osnr_monitor_fast,die_area_um2,17253.4
 osnr_monitor_fast,excepted_endpoints,0
 osnr_monitor_fast,exceptions,3
-osnr_monitor_fast,hold_slack_ns,0.011774
+osnr_monitor_fast,hold_slack_ns,0.012231
 osnr_monitor_fast,period_ns,0.853333
-osnr_monitor_fast,power_mw,53.3894
-osnr_monitor_fast,setup_slack_ns,0.032677
+osnr_monitor_fast,power_mw,53.5284
+osnr_monitor_fast,setup_slack_ns,0.025281
 osnr_monitor_fast,synth_cells,28094
-osnr_monitor_fast,timed_endpoints,35810
-osnr_monitor_fast,wire_length_um,195997
+osnr_monitor_fast,timed_endpoints,36046
+osnr_monitor_fast,wire_length_um,203999

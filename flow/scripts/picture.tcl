@@ -136,6 +136,16 @@ proc draw_units {} {
     }
   }
 
+  # spare cell groups, where a layout has them, each marked at its flip-flops
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 6
+    }
+    if {[string match spare_*_flop0 [$inst getName]]} {
+      gui::add_label {*}[centre [$inst getBBox]] + center white 14
+    }
+  }
+
   foreach {place text colour} $labels {
     gui::add_label {*}$place $text center $colour 20
   }
