@@ -291,3 +291,17 @@ at 853.333 ps on its own views: setup +403.9 ps and hold +279.6 ps at SS,
 setup and 40 ps late for hold. The shift constraints and the rules for
 ``scan_en`` in shift are release 1.2's: the grade's scan-out gates, too, take
 ``scan_en`` behind its port buffer.
+
+Spare cells and metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 the grade carries 59 groups of spare cells in its base
+layers, on a 14.4 µm grid over the standard-cell area, at least four in
+every 30 x 30 µm window (plan, section Tape-out base). Each group
+``spare_NN`` holds two scan flip-flops, two NAND2, two NOR2, two inverters,
+one AOI22, one OAI22 and one XOR2, with a tie-high and a tie-low cell. A
+change in the metal layers alone can connect them; the boundary, the pins
+and the views' interface stay as they are. The spare flip-flops lie in the
+scan chains, which hold 118 more flip-flops than in release 2.0 (1,094 and
+1,095 a chain against 1,080 and 1,081), and the tester must shift chains
+of that length. ``make fast-spares`` lists every spare with its place and nets.
