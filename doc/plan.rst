@@ -854,6 +854,9 @@ Tape-out base
 Release 2.1 makes the grade a base for metal-only changes. Its chains are
 ordered after the clock tree, its routed repair keeps a setup margin, and
 it carries spare cells in the base layers. Nothing at its boundary changes.
+The figures below are of its working build (run record of the tape-out
+base), which the release run of release 2.1 rebuilt byte for byte (run
+record of release 2.1).
 
 Hold buffers
 ^^^^^^^^^^^^

@@ -59,3 +59,5 @@ fast_t2,04110ee,final,8.0,0.0,12.2,,0,,spares split around taps (every window 4 
 fast_t3,04110ee,final,8.0,0.0,,,0,,routed repair's setup margin 25 ps: its setup repair ended worse on scan_out and was taken back; layout unchanged
 fast_t4,04110ee,final,25.3,0.0,12.2,,0,5797,routed repair's hold fixes kept to the setup margin; 1142 hold buffers; whole sign-off failed parasitics on 118 tie nets named like their tie cells
 fast_t5,7755605,final,25.3,0.0,12.2,,0,5797,tie cells named apart from their nets; whole sign-off 29 passed and faults 13 of 14 (the flipped-macro fault's command ran the starting utilisation item that the grade misses); SI hold buffers 165 of 1142; skew 23.2 ps; signoff --record --only renewed the grade's figures
+release_2_1,e667acf,final,25.3,0.0,12.2,,0,5797,make signoff on a clean checkout with the lock beside it and an empty HOME; SIGNOFF PASS under the release bars for the released layout (30 passed; faults 14 of 14) the alarm ECO (31 passed; faults 19 of 19) and the 150 GBd grade (30 passed; faults 14 of 14); own checks 10 of 12 and 9 of 12 and 9 of 13 (listed misses); all three routed DEFs byte for byte (released as release 2.0; grade ad88e5fb as the working build); 75 min 6 s at 8 threads; figures are the grade's
+fast_ir_alignments_2_1,7755605,final,,,,,,,sign-off ir alone on the tape-out base at the 12 alignments: worst VDD 1.62% at b and worst VSS 1.55% at d as in release 2.0; 24 min 32 s three at a time

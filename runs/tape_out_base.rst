@@ -142,6 +142,15 @@ spread over release 1.2 comes from its earliest sinks, 11 to 14 ps earlier,
 which the tree builder's clustering of a different placement gives. The
 spare flip-flops add 118 sinks on 67 ungated leaves.
 
+IR drop
+-------
+
+``make fast-ir-alignments`` ran sign-off's ir check on the t5 layout at
+each of the 12 bump alignments of the power grid's record, three at a
+time, in 24 min 32 s. The worst drop stays where release 2.0 had it: VDD
+1.62% at alignment b and VSS 1.55% at alignment d. The grid is the same,
+and the spares add 101.5 um2 of cells that do not switch in operation.
+
 Not checked
 -----------
 

@@ -12,7 +12,7 @@ instances from west to east. The block is hardened on ASAP7 at 1.015625 GHz
 (853.3 ps), with five SRAM macros, and handed to chip integration with its
 views.
 
-This is **release 2.0**. The design now comes in two grades with one
+This is **release 2.1**. The design comes in two grades with one
 function, the released block with the per-channel OSNR alarm of release 1.2
 (THRESHOLD at 0x06 and write-one-to-clear ALARM0 and ALARM1 at 0x0C and
 0x0D, `doc/interface.rst`, `eco/README.rst`):
@@ -21,57 +21,63 @@ function, the released block with the per-channel OSNR alarm of release 1.2
   released layout of release 1.1; its hand-off views are
   `build/eco/views`;
 - the **150 GBd grade** at 1.171875 GHz (853.3 ps at SS), for carriers of
-  150 GBd (150 GBd / 64 x 2 / 4 pilots a cycle), a new layout from
-  synthesis with release 1.2's outline, pins, SRAM row, power grid and
-  interface, so that a chip swaps it in for release 1.2 (`fast/`,
-  integration notes section The 150 GBd grade); its hand-off views are
-  `build/fast/views`.
+  150 GBd (150 GBd / 64 x 2 / 4 pilots a cycle), a layout of its own with
+  release 1.2's outline, pins, SRAM row, power grid and interface, so that
+  a chip swaps it in for release 1.2 (`fast/`, integration notes section
+  The 150 GBd grade); its hand-off views are `build/fast/views`.
 
-The grade needed no RTL change: synthesized at 853.3 ps, the alarm RTL met
-every unit at its first placement (worst +12.1 ps, lane 0), and the grade
-differs from release 1.2 in its flow only: the don't-use cells kept out
-from the floorplan step on, the scan-out gates behind the `scan_en` port
-buffer as in the ECO, and a repair stage on the routed database
-(`runs/fast_grade.rst`, design plan section The 150 GBd grade). The
-released layout of release 1.1 and the alarm ECO of release 1.2 still
-rebuild byte for byte.
+Release 2.1 rebuilds the grade as a base for tape-out and for the
+metal-only change that follows it (design plan section Tape-out base,
+`runs/tape_out_base.rst`). Its scan chains are ordered again after the
+clock tree, by clock leaf and from later to earlier arrival, which takes
+the hold buffers at scan inputs from 1,881 to 165 and all hold buffers
+from 2,822 to 1,142. Its routed repair keeps its setup margin while it
+fixes hold. 59 groups of spare cells stand in the base layers. The RTL,
+the boundary and the grade's locked limits are unchanged. The grade's
+layout of release 2.0 is replaced, since no chip holds it, and rebuilds
+from its release commit e1e04c3. The released layout of release 1.1 and
+the alarm ECO of release 1.2 still rebuild byte for byte.
 
-The figures below come from the release run of release 2.0 (`make
-signoff` on a clean checkout of commit 44d1387 with an empty build
+The figures below come from the release run of release 2.1 (`make
+signoff` on a clean checkout of commit e667acf with an empty build
 folder, an empty HOME and the locked files beside it, 8 threads,
-75 min 38 s; `runs/release_2_0.rst`). It gave SIGNOFF PASS under the release
-bars for the released layout (30 passed, faults 13 of 13), the alarm ECO (31 passed, faults 19 of 19) and the
-150 GBd grade (30 passed, faults 12 of 12), and 10 of 12 own checks on the released layout and 9 of 12 on the ECO
-and on the grade, the misses listed below. Its routed
-DEFs of the two released layouts have the MD5 sums of release 1.2 and 1.3
-(428f320df224c6bab4252f164994b80a and b80f8a7b2e76bfe71479544e17dddb35),
-so their figures are those of release 1.2 (commit 6deb205) and of the
-released layout of release 1.1 (commit 4687641).
+75 min 6 s; `runs/release_2_1.rst`). It gave SIGNOFF PASS under the
+release bars for the released layout (30 passed, faults 14 of 14), the
+alarm ECO (31 passed, faults 19 of 19) and the 150 GBd grade (30 passed,
+faults 14 of 14), and 10 of 12 own checks on the released layout, 9 of 12
+on the ECO and 9 of 13 on the grade, the misses listed below. All three
+routed DEFs rebuilt byte for byte: the released layouts' have the MD5 sums
+of release 2.0 (428f320df224c6bab4252f164994b80a and
+b80f8a7b2e76bfe71479544e17dddb35), so their figures are those of release
+1.2 (commit 6deb205) and of the released layout of release 1.1 (commit
+4687641), and the grade's (ad88e5fb62bc7f98844f04a89674c518) is that of
+its working build, the start database of the next change.
 
 <img src="doc/images/fast_routed.png" alt="routed layout of the 150 GBd grade" width="520">
 
 The routed layout of the 150 GBd grade (185.76 x 92.88 um, as release
 1.2's, `make fast-picture`): the SRAM row on the north edge, the four lanes
-below it, the packet pins on the west and east edges. Release 1.2's is
-`doc/images/routed.png`.
+below it, the packet pins on the west and east edges. Its placed layout by
+unit, with each spare group marked, is `doc/images/fast_placed.png`, and
+release 1.2's routed layout is `doc/images/routed.png`.
 
 ## Results
 
-| Item | Target (specification) | Released layout (release 1.1, rebuilt in 2.0) | Alarm ECO (release 1.2, rebuilt in 2.0) | 150 GBd grade (release 2.0) |
+| Item | Target (specification) | Released layout (release 1.1, rebuilt in 2.1) | Alarm ECO (release 1.2, rebuilt in 2.1) | 150 GBd grade (release 2.1) |
 |---|---|---|---|---|
-| clock, SS | 984.6 ps; 853.3 ps for the grade | setup slack +28.2 ps func, +2.60 ns shift; TNS 0 | +27.9 ps func, +2.53 ns shift; TNS 0 | +32.7 ps func at 853.3 ps, +2.52 ns shift; TNS 0 |
-| setup slack, TT / FF | at least 0 | +126.7 / +169.2 ps | +127.6 / +170.2 ps | +150.2 / +201.9 ps |
-| hold slack, SS / TT / FF | at least 0 | +30.1 / +19.7 / +9.7 ps | +30.7 / +19.7 / +8.7 ps | +30.3 / +19.8 / +11.8 ps |
-| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.8 to 241.2 ps (routed, extracted) | 225.1 to 242.8 ps | 211.4 to 240.4 ps |
-| clock skew, same | at most 80 ps | 16.5 ps (same); sign-off 15.7 ps over registers | 17.6 ps; sign-off 16.6 ps | 29.0 ps |
-| port registers' clock window | reported | 226.8 to 236.3 ps, spread 9.4 ps (same); sign-off port skew 5.0 ps | sign-off port skew 5.2 ps | sign-off port skew 8.2 ps |
+| clock, SS | 984.6 ps; 853.3 ps for the grade | setup slack +28.2 ps func, +2.60 ns shift; TNS 0 | +27.9 ps func, +2.53 ns shift; TNS 0 | +25.3 ps func at 853.3 ps, +2.56 ns shift; TNS 0 |
+| setup slack, TT / FF | at least 0 | +126.7 / +169.2 ps | +127.6 / +170.2 ps | +128.5 / +184.2 ps |
+| hold slack, SS / TT / FF | at least 0 | +30.1 / +19.7 / +9.7 ps | +30.7 / +19.7 / +8.7 ps | +30.9 / +18.4 / +12.2 ps |
+| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.8 to 241.2 ps (routed, extracted) | 225.1 to 242.8 ps | 213.9 to 237.1 ps |
+| clock skew, same | at most 80 ps | 16.5 ps (same); sign-off 15.7 ps over registers | 17.6 ps; sign-off 16.6 ps | 23.2 ps |
+| port registers' clock window | reported | 226.8 to 236.3 ps, spread 9.4 ps (same); sign-off port skew 5.0 ps | sign-off port skew 5.2 ps | 216.3 to 229.2 ps, spread 12.9 ps; sign-off port skew 8.9 ps |
 | IR drop, each rail, worst alignment of the assumed 50 um bump array | at most 2% | VDD 1.40% (9.8 mV), VSS 1.33% (9.3 mV); estimate | VDD 1.40%, VSS 1.33% at the same alignment; estimate | VDD 1.62% (11.3 mV), VSS 1.55% (10.8 mV) with the SRAM power scaled to the clock; estimate |
-| power, TT | reported | 46.0 mW, of which SRAMs 32.3 mW (estimate) | 46.1 mW (estimate) | 53.4 mW (estimate) |
-| cells | about 50,000 placed, at most 64,000 | 27,360 synthesized, 31,653 placed | 27,709 synthesized, 32,117 placed; 1,466 added, 1,002 removed, 0 moved | 28,094 synthesized, 33,281 routed (742 of them hold buffers of the repair stage) |
+| power, TT | reported | 46.0 mW, of which SRAMs 32.3 mW (estimate) | 46.1 mW (estimate) | 53.5 mW (estimate) |
+| cells | about 50,000 placed, at most 64,000 | 27,360 synthesized, 31,653 placed | 27,709 synthesized, 32,117 placed; 1,466 added, 1,002 removed, 0 moved | 28,094 synthesized, 32,344 routed, 767 of them spare cells and 1,142 hold buffers |
 | `CHANNELS` | 24 to 40 | 40 | same | same |
 | die outline | 2:1, frozen with the RTL, at most 17,253.4 um2 | 185.76 x 92.88 um = 17,253.4 um2 | same | same |
-| utilisation | 52% at the start | 53.3% placed, 55.3% routed | 55.7% routed | 53.9% placed |
-| SLVT share | at most 35% of cells | 4.6% | 5.5% | 7.5% |
+| utilisation | 52% at the start | 53.3% placed, 55.3% routed | 55.7% routed | 52.68% at the start (listed miss), 53.9% placed, 54.6% with the spares |
+| SLVT share | at most 35% of cells | 4.6% | 5.5% | 6.8% |
 | size-barred cells (`*xp*`) | none (the flow's bars) | 3,450 (listed) | 3,450 (listed) | 0 at every stage |
 | routing layers | signals on M1 to M6, M7 pads only | highest signal layer M6; 2,304 of 2,903 M7 tracks free | same | same |
 | router violations, DRC, LVS | 0, 0, clean | 0, 0 judged, clean (see open items) | same | same |
@@ -80,18 +86,18 @@ below it, the packet pins on the west and east edges. Release 1.2's is
 | STATUS counts after the closing strobe | within 8 cycles | 5 cycles (bench run `framing`) | same | same |
 | line and branch coverage | at least 90% | 100% lines, 99.5% branches | same | 100% lines, 99.5% branches |
 | mutants killed | all | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 on the patched copy | 30 of 30, control 20 of 20 on the grade's copy |
-| planted faults caught (sign-off's `faults`) | all | 13 of 13 | 19 of 19, 14 of them in the alarm logic | 12 of 12 |
-| scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops | 7 x 1,080 and 1 x 1,081 | 7 x 1,080 and 1 x 1,081 |
+| planted faults caught (sign-off's `faults`) | all | 14 of 14 | 19 of 19, 14 of them in the alarm logic | 14 of 14 |
+| scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops | 7 x 1,080 and 1 x 1,081 | 1 x 1,094 and 7 x 1,095, spare flip-flops included |
 | packet pins, west against east | same offsets | 35 of 35 pairs equal in edge, layer and extent; no other shape within half a spacing of either edge | same | same, and all 208 pins equal to release 1.2's |
-| abutment timing, four copies, 40 ps clock window | no miss | SS setup +561.1 / hold +243.4 ps, FF +746.0 / +97.0 ps | SS +563.9 / +242.4 ps, FF +747.4 / +96.7 ps | at 853.3 ps: SS +403.9 / +279.6 ps, FF +609.0 / +113.3 ps |
-| Liberty against the extracted layout | within 5 ps | port arcs 2.35 ps at worst (784 arcs a corner); clock pulse width 13.07 ps at SS (missed after three attempts, listed) | clock pulse width 13.06 ps at SS (listed) | port arcs 2.06 ps at worst; clock pulse width 13.06 ps at SS, 5.52 ps at TT (listed) |
-| shift models against the extracted layout, shift SDC | within 5 ps | no shift models (listed) | port arcs 2.36 ps at worst (820 arcs a corner); clock pulse width 13.06 ps at SS, 5.51 ps at TT, 2.65 ps at FF (listed) | port arcs 2.06 ps at worst (820 arcs a corner); clock pulse width 13.05 ps at SS, 5.52 ps at TT, 4.20 ps at FF (listed) |
+| abutment timing, four copies, 40 ps clock window | no miss | SS setup +561.1 / hold +243.4 ps, FF +746.0 / +97.0 ps | SS +563.9 / +242.4 ps, FF +747.4 / +96.7 ps | at 853.3 ps: SS +393.2 / +281.6 ps, FF +601.1 / +107.7 ps |
+| Liberty against the extracted layout | within 5 ps | port arcs 2.35 ps at worst (784 arcs a corner); clock pulse width 13.07 ps at SS (missed after three attempts, listed) | clock pulse width 13.06 ps at SS (listed) | port arcs 2.29 ps at worst; clock pulse width 13.05 ps at SS, 5.41 ps at TT (listed) |
+| shift models against the extracted layout, shift SDC | within 5 ps | no shift models (listed) | port arcs 2.36 ps at worst (820 arcs a corner); clock pulse width 13.06 ps at SS, 5.51 ps at TT, 2.65 ps at FF (listed) | port arcs 2.30 ps at worst (820 arcs a corner); clock pulse width 13.05 ps at SS, 5.41 ps at TT, 4.03 ps at FF (listed) |
 
 The Liberty models against the extracted layout, by corner
-(`make check-liberty` on the released layout in the release 2.0 run;
+(`make check-liberty` on the released layout in the release 2.1 run;
 `runs/liberty_models.rst`; the ECO's models give 13.06 ps at SS and
 5.50 ps at TT and 2.65 ps at FF for the clock pin, and their port arcs a worst of
-2.35 ps; the grade's 13.06, 5.52 and 4.20 ps and 2.06 ps):
+2.35 ps; the grade's of release 2.1 13.05, 5.41 and 4.02 ps and 2.29 ps):
 
 | Corner | Figures compared | Worst port arc | Worst clock pin figure |
 |---|---|---|---|
@@ -109,15 +115,49 @@ first thing to try for more margin is SLVT on that chain in the four lanes,
 since SLVT is 4.6% of the cells against a cap of 35%, and then to clock the
 launch and capture registers of that stage from one branch of the tree.
 In the 150 GBd grade the lanes bind too: its worst setup path at SS runs
-from `g_lane[3].u_lane.s1_q_ll[0]` to `s2_p[19]`, the power product
-(+32.7 ps at 853.3 ps), and its worst hold at FF is a scan link into
-`u_est.res_value[23]` (+11.8 ps).
+from `g_lane[0].u_lane.s1_t_prev[1]` to `s2_u[16]`, the tangential-error
+product (+25.3 ps at 853.3 ps), and its worst hold at FF is a scan link
+into `g_lane[3].u_acc.old_sum[55]` (+12.2 ps).
 
 Timing, power, IR drop and the record's figures are sign-off's
 (`runs/signoff.csv`). The clock rows are measured on the routed DEF with
 the extracted SS parasitics by `make check-clock-tree-routed`. The IR drop
 is sign-off's, with each rail fed at the bump alignment that gave its
 largest drop (`runs/power_grid_alignment.rst`).
+
+## Release 2.1: the grade as a tape-out base
+
+The grade before and after, release 2.0's figures from its release run and
+release 2.1's from the release run below (hold buffers from `make
+fast-hold-report`, counted by the pin that each finally drives):
+
+| Figure | Release 2.0 | Release 2.1 |
+|---|---|---|
+| hold buffers at scan inputs (SI) | 1,881 | 165 |
+| at flip-flop D / SRAM inputs / output ports | 201 / 261 / 35 | 181 / 275 / 33 |
+| into another hold buffer / logic into SRAM or D | 420 / 24 | 460 / 28 |
+| hold buffers in all, post-CTS / route / routed repair | 2,822 (1,289 / 820 / 713) | 1,142 (615 / 250 / 277) |
+| setup slack SS / TT / FF, func | +32.7 / +150.2 / +201.9 ps | +25.3 / +128.5 / +184.2 ps |
+| hold slack SS / TT / FF | +30.3 / +19.8 / +11.8 ps | +30.9 / +18.4 / +12.2 ps |
+| clock insertion, SS, every sink / skew | 211.4 to 240.4 ps / 29.0 ps | 213.9 to 237.1 ps / 23.2 ps |
+| starting utilization (synthesized netlist) | 52.68% | 52.68% (listed miss) |
+| placed utilization, without / with spares | 53.9% / none | 53.9% / 54.6% |
+| cells synthesized / routed | 28,094 / 33,281 | 28,094 / 32,344 |
+| cell area, routed | 5,822.7 um2 | 5,797.5 um2 |
+| power, TT | 53.4 mW | 53.5 mW |
+| wire length | 196.0 mm | 204.0 mm |
+
+The spare cells (`make fast-spares`, `make fast-check-spares`):
+
+| Figure | Value |
+|---|---|
+| group | 2 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, AOI22x1, OAI22x1, XOR2x1, TIEHIx1, TIELOx1, RVT; 6.372 um in one row, 1.720 um2 |
+| groups | 59, on a 14.4 um grid over the standard-cell area, fixed before global placement |
+| cells, area | 767 (118 flip-flops, 531 gates, 118 tie cells), 101.5 um2, 0.63% of the core |
+| groups in a 30 x 30 um window of the standard-cell area | at least 4 (14,973 windows) |
+| gate inputs | tied to the group's tie-high or tie-low net; gate outputs open |
+| flip-flops | SE on `scan_en`, SI and QN in the chains, D tied low, clocked from 67 ungated leaves |
+| groups within 20 um of a unit's cells, least / mean | lanes 2 to 3 / 4.5 to 6.0; banks 1 to 3 / 3.3 to 5.7; estimator 2 / 5.0; channels 2 / 5.4 |
 
 ## Documents
 
@@ -130,6 +170,7 @@ largest drop (`runs/power_grid_alignment.rst`).
 | `tests/README.rst` | the testbenches and their runs |
 | `eco/README.rst` | the alarm ECO: patches, bench runs, ECO stage, its plan and what it leaves open |
 | `fast/` and `runs/fast_grade.rst` | the 150 GBd grade: its constraints, flow settings, sign-off design description and make targets, and the record of its first placement and flow |
+| `runs/tape_out_base.rst` | the grade's tape-out base: the hold buffer measurement, scan order, hold margin and spare cells, and the runs that led to the layout |
 | `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each deciding run |
 | `tools/README.rst` | the design tools, their versions and which runs each step |
 
@@ -142,13 +183,14 @@ Closed, with the run that shows it:
 - Constraints for both modes, synthesis, floorplan, pins, power grid to M9,
   scan, clock tree with its SLVT trunk, routing on M1 to M6 and GDS.
 - Sign-off of every corner and mode under the release bars: SIGNOFF PASS in
-  the release 2.0 run for the three configurations, with sign-off's own
+  the release 2.1 run for the three configurations, with sign-off's own
   checks all passing.
 - IR drop within 2% on each rail at every alignment of the assumed bump
   array (`runs/power_grid_alignment.rst`), for the grade too, with its SRAM
   power scaled to its clock: worst 1.62% (VDD) and 1.55% (VSS) at the
-  alignments that bound release 1.2 (`make fast-ir-alignments`,
-  `runs/fast_grade.rst`).
+  alignments that bound release 1.2, in release 2.0 and again on the
+  layout of release 2.1 (`make fast-ir-alignments`, 24 min 32 s,
+  `runs/tape_out_base.rst`).
 - West and east edges: every packet pin meets its partner in layer and
   extent, and no other shape comes within half its layer's spacing of
   either edge (`make check-pins`, pin report in `runs/release_1_0.rst`); a
@@ -167,8 +209,8 @@ Closed, with the run that shows it:
   (`doc/images/placed.png`, `runs/placement_units.rst`), and the five worst
   setup and hold paths are named in the release 1.1 record.
 - The project's own checks and the bench, each seen to fail on a planted
-  fault (sign-off's `faults` in the release 2.0 run: 13 of 13 on the released
-  configuration, 19 of 19 on the ECO's, 12 of 12 on the grade's; `make tools-confined` was seen to
+  fault (sign-off's `faults` in the release 2.1 run: 14 of 14 on the released
+  configuration, 19 of 19 on the ECO's, 14 of 14 on the grade's; `make tools-confined` was seen to
   fail on commit 56b6afe, `tools/README.rst`); equivalence of the placed and routed netlists with
   the RTL (`runs/equivalence.rst`); RTL frozen at 18a50ed and locked.
 - The alarm ECO (release 1.2): the RTL, model and bench patches in `eco/`,
@@ -227,8 +269,25 @@ Closed, with the run that shows it:
   still rebuild byte for byte.
 - Make rules: every makefile is included so that a missing one stops make,
   a stage's stamp holds the settings in effect (thread count, the flow's
-  command, flow settings on the command line), and the simulators' thread
-  count is set once (`runs/fast_grade.rst`, section Make rules).
+  command, flow settings on the command line, and the environment's values
+  of the settings that the flow defaults itself), and the simulators'
+  thread count is set once (`runs/fast_grade.rst`, section Make rules;
+  `tools/README.rst`).
+- The grade as a tape-out base (release 2.1): the hold buffers of release
+  2.0 measured by the pin they drive, the stage that added them, the clock
+  skew across each scan link and at each SRAM (`make fast-hold-report`);
+  the chains ordered again after the clock tree (buffers at SI pins 1,881
+  to 165, goal at most 939); the pre-route hold margin kept at 10 ps from
+  the comparison of estimated and extracted hold slack; 59 spare groups
+  with tied inputs and open outputs, their flip-flops in the chains on
+  ungated leaves, held to the plan by `make fast-check-spares` (seen to
+  fail on a removed spare and on a loaded spare output) and shown in
+  `doc/images/fast_placed.png`; the floorplan check's starting utilization
+  (seen to fail on a core one grid step lower); the placed and routed
+  netlists proved equal to the RTL and the scan shift run through every
+  chain; review findings T1 to T5 with their covers
+  (`runs/tape_out_base.rst`, design plan section Tape-out base). The
+  grade's routed layout rebuilds byte for byte at 8 threads.
 
 Open, each with its reason:
 
@@ -240,8 +299,8 @@ Open, each with its reason:
   which OpenSTA keeps the last one read and the models the larger, and
   more than 400 ps of pulse width slack remain (`runs/liberty_models.rst`).
   The ECO's shift models miss by the same 13.06 ps and 5.51 ps, and the
-  150 GBd grade's functional and shift models by 13.06 ps and 5.52 ps
-  (13.05 ps at SS in shift), for the same cause (`runs/shift_models.rst`).
+  150 GBd grade's functional and shift models by 13.05 ps and 5.41 ps,
+  for the same cause (`runs/shift_models.rst`).
   `make check-liberty`, `make eco-check-liberty-shift` and the grade's
   `fast-check-liberty` and `fast-check-liberty-shift` fail on it, and it is
   listed in `signoff/pending`.
@@ -276,8 +335,8 @@ Open, each with its reason:
   of 10 ps. No flat timing of a chip top was run. The array's own figure is
   the FF hold of the port paths in the four-copy abutment run, +97.0 ps.
   The 150 GBd grade's repair stage pads hold to 10 ps on the router's
-  extraction, and sign-off reads +11.8 ps at FF on a scan link into
-  `u_est.res_value[23]`; its setup margin at SS is +32.7 ps.
+  extraction, and sign-off reads +12.2 ps at FF on a scan link into
+  `g_lane[3].u_acc.old_sum[55]`; its setup margin at SS is +25.3 ps.
 - The released layout's Liberty models cover the functional mode only, and
   only the ECO's views have shift models. No model holds power, their area is the cells' area, the three SPEF files hold the same
   parasitics because the kit's extraction rules have one corner, the LEF
@@ -313,11 +372,30 @@ Open, each with its reason:
   hold path (`make dont-use-harm`, `runs/dont_use_cells.rst`). Nothing fails
   a layout that holds them; the 150 GBd grade, built with
   `FLOORPLAN_DONT_USE` = 1, holds none.
+- The 150 GBd grade's synthesized netlist takes 52.68% of the released
+  core, 0.18 points beyond the floorplan check's band of 0.5 points around
+  the specification's starting utilization of 52%: synthesis at 853.3 ps
+  adds 48.5 um2 to the alarm ECO's netlist (52.38%), and the grade keeps
+  the released outline, on which the released netlist reads 52.09%. The
+  grade's floorplan check fails on it (listed in `signoff/pending`), and CI
+  runs the grade's other floorplan items.
+- The grade's spare groups reach fewer than four groups within 20 um from
+  653 of bank 3's 1,055 cells, in the channel between the east SRAMs, where
+  the 14.4 um grid fits one column of groups; a change there reaches groups
+  below the SRAM row. Sign-off's structure check reports no finding on the
+  spares, and an `[[allow]]` entry for them fails as a name that matches
+  no finding, so the grade's configuration lists them in a comment. The
+  reordered chains have 33.1 mm of wire between flip-flops against 25.0 mm;
+  shift power was not measured.
 - The 150 GBd grade's first placement met every unit, so it carries no RTL
   change, and the review's predicted deficits (G1, G3, G4) were not met by
-  a fix but found absent (`doc/design_review.rst`). Its repair stage added
-  742 hold buffers on the router's extraction, where sign-off's hold at FF
-  before it was not measured. Its layout constraints give the scan ports
+  a fix but found absent (`doc/design_review.rst`). Its repair stage adds
+  277 hold buffers on the router's extraction and keeps 25 ps of setup
+  while it does; sign-off's hold at FF before it was not measured. The
+  layout constraints' port-to-port path from `scan_en` to `scan_out` ends
+  the repair with 7.9 ps of hold and 1.4 ps of setup on the router's
+  extraction; the operating constraints hold it constant and shift gives it
+  2 ns. Its layout constraints give the scan ports
   345 ps against 394 ps in operation, so that the port-to-port scan-out
   path fits in one cycle; the operating constraints hold that path
   constant. Sign-off's `rtl` check on the grade notes 72 of 26,332 compare
@@ -355,6 +433,8 @@ Other targets:
 | `make eco-sources`, `eco`, `eco-views`, `eco-own-checks`, `eco-bench`, `equiv-eco-final` | the alarm ECO: patched copy, layout, views, own checks, bench, equivalence (`eco/README.rst`) |
 | `make fast-sources`, `fast`, `fast-place`, `fast-views`, `fast-own-checks`, `fast-equiv-place`, `fast-equiv-final`, `signoff-fast-whole` | the 150 GBd grade: patched copy, layout and views, one stage, own checks, equivalence, sign-off under the release bars (`fast/fast.mk`) |
 | `make unit-slack`, `unit-slack-routed` (`fast-unit-slack`, ...) | setup slack at SS by unit, on the placed layout with ideal clocks or the routed one with extracted parasitics |
+| `make hold-report`, `make fast-hold-report` | hold buffers by the pin they drive and the stage that added them, clock skew across scan links and at the SRAMs, and estimated against extracted hold slack |
+| `make fast-spares`, `make fast-check-spares` | the grade's spare cells with their places and nets and the groups within reach of each unit, and the check that holds them to the plan |
 | `make fast-picture` | the grade's placed layout by unit and its routed layout |
 | `make picture` | the pictures of the placed layout by unit, the routed layout and two abutted copies |
 | `make placement-units` | each unit's cells, position and distance to its pins and SRAMs, placed and routed |
