@@ -16,6 +16,9 @@ include eco/eco.mk
 # the 150 GBd grade
 include fast/fast.mk
 
+# broadcast writes on the grade's tape-out base
+include broadcast/broadcast.mk
+
 .DEFAULT_GOAL := all
 .PHONY: all synth synth-units floorplan place picture cts clock-report route final gds views clean
 

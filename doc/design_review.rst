@@ -248,3 +248,46 @@ release 2.1 measured each finding.
      - The spares are sized for up to 8 register bits and 40 gates inside one unit within about 20 um
      - 59 groups of two flip-flops and nine gates on a 14.4 um grid, at least four in every 30 x 30 um window of the standard-cell area, 101.5 um2. The channels between the SRAMs take one column of groups, so bank 3's cells in its channel reach fewer than four groups within 20 um (653 of 1,055); a change there reaches groups below the SRAM row
      - the spare check (``make fast-check-spares``) and the spare report with the groups within reach of each unit (``make fast-spares``)
+
+Broadcast writes on the tape-out base
+-------------------------------------
+
+The request for broadcast writes as a metal-only change of the grade's
+tape-out base (release 2.2) was reviewed before filing. The run record of
+the broadcast change and the release run of release 2.2 measured each
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - serious
+     - With the accept bit in CTRL bit 1, every enable toggle (a write of 0, then 1) would clear it, and the next broadcast write would pass that instance by while ``answered`` still read set from the others
+     - BROADCAST is a register of its own at 0x07, which only a write to 0x07 changes; CTRL keeps its released meaning and reset value
+     - the bench's enable toggle followed by a broadcast write (see ``broadcast/README.rst`` for the run); the four-state reset check's reads of every register after reset on the patched RTL, CTRL among them
+   * - B2
+     - serious
+     - Read-back at bits 1 and 16 would share the read multiplexer with every FACTOR and OSNR word, on the packet unit's tightest path (+54.9 ps routed in release 2.0), and an OR in x1 spares costs about 55 to 64 ps with no buffer allowed
+     - Read-back at bits 31 and 28, which only six registers use, and the slack read before the change
+     - the slack table before and after the change (``make broadcast-slack``; bit 31 from +210.4 to +110.2 ps, bit 28 from +230.8 to +153.6 ps at SS); sign-off's setup at SS and hold at FF on the change's layout
+   * - B3
+     - serious
+     - A change derived from a resynthesis by the cones that differ (the alarm ECO's method) carries most of two bit multiplexers, beyond the spares in reach, and removing the old cones fails ``placement`` and ``base_layers``
+     - The edit is written incrementally on the start netlist: every old cone stays, the new terms OR in at the changed D pins and reuse existing nets (24 gates and one flip-flop)
+     - the spare use table (run record of the broadcast change); sign-off's frozen check with ``placement`` and ``base_layers`` kept and its goals of no cell added, removed, moved or resized; the proof of the routed netlist against the patched RTL (``make broadcast-equiv-final``)
+   * - B4
+     - minor
+     - The spare gates, tie cells and tie nets carry the do-not-touch flag in the start database, which refuses a connect or disconnect on them
+     - The edit clears the flag on what it uses, lists it in its log and sets it again
+     - the edit's log (24 spare cells and 10 tie nets listed); the spare check held to the edit's assignment (``make broadcast-check-spares``)
+   * - B5
+     - minor
+     - The integration notes said that a packet cut by the reset of an instance upstream is not applied downstream, but the instances downstream take the words that passed before the cut
+     - The interface specification (section Reset) and the integration notes give the outcome word by word, for addressed and broadcast packets
+     - the chain bench's runs that reset one instance in mid-packet, with every instance's registers checked word by word (``make broadcast-chain``)

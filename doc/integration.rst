@@ -49,9 +49,14 @@ Reset
 -----
 
 ``rst_n`` is synchronous. Each instance may be reset alone. After its reset an
-instance discards packet words until the next header, so a packet that was
-cut by the reset of an instance upstream is not applied by the instances
-downstream of it. Packets pass through an instance in three cycles once its
+instance discards packet words until the next header. A packet that the reset
+of an instance cuts is still applied downstream up to the cut, word by word:
+the instances east of it take every word that the reset instance sampled up
+to the edge at which it first sampled ``rst_n`` low, and nothing after it
+(interface specification, section Reset). A master that resets an instance
+while a packet is in the array must therefore send that packet again, and
+reads the array's ``cfg_out_*`` to find the cut, which lacks its end word.
+Packets pass through an instance in three cycles once its
 reset has ended, so the array's pass-through from instance 0 to the last
 output is twelve cycles.
 

@@ -60,6 +60,20 @@ comes out three cycles after it was sampled. Packet words that were inside the s
 asserted are lost. After reset no packet is open, so words up to the next
 word with ``cfg_in_start`` are discarded (see Packets below).
 
+In an array, the reset of one instance cuts a packet that passes through it.
+Let R be the edge at which that instance first samples ``rst_n`` low. The
+packet words that it sampled at edge R or earlier leave its ``cfg_out_*``
+pins as usual, and those that it samples from edge R + 1 on are lost, so its
+east neighbour sees the packet end after the last word sampled at R, with no
+end word, followed by gaps. Each instance downstream takes that part as usual,
+addressed or broadcast: its writes take effect and its reads are answered,
+word by word, up to the cut. The packet then stays open there until the next
+header abandons it, so no later word of it is applied, since the reset
+instance discards the rest of the packet as words with no packet open.
+Instances upstream of the reset one take the whole packet. In the reset
+instance, writes of the cut packet that took effect before the reset are
+undone by it.
+
 A reset returns every register in the tables below to its reset value, clears
 the per-channel record of which state words are written, and closes every
 block, so the first strobe after reset only opens a block. The contents of
@@ -112,7 +126,7 @@ Header word:
 =======  ==========  ============================================================
 Bits     Field       Meaning
 =======  ==========  ============================================================
-31:28    id          target instance
+31:28    id          target instance, or 15 for a broadcast write
 27       answered    set by the instance that answers
 26:24    op          1 write, 2 read, any other value is not answered
 23:16    count       number of data words that the operation covers
@@ -131,6 +145,31 @@ register ``(address + k) mod 256`` while k is less than ``count``:
 Data words beyond ``count`` are forwarded unchanged and do nothing. A packet
 that ends before ``count`` data words ends the operation there. A packet for
 another ID, or with another ``op``, is forwarded unchanged.
+
+Broadcast writes
+~~~~~~~~~~~~~~~~
+
+Broadcast writes exist from release 2.2 on, in the 150 GBd grade's metal-only
+change. A header with ``id`` = 15 and ``op`` = 1 is taken by every instance
+whose BROADCAST.accept is 1, exactly as a write to its own ID: it sets
+``answered``, and each data word within ``count`` writes its register and is
+forwarded unchanged. An instance whose accept is 0 forwards the packet
+unchanged and writes nothing, so ``answered`` leaves the array set if at
+least one instance took the write. A header with ``id`` = 15 and any other
+``op`` (a read among them) passes every instance unchanged and unanswered.
+
+The straps 0 to 14 name instances. An instance strapped to 15 takes every
+read and write with ``id`` = 15 as addressed to it, whatever its accept bit,
+so it answers reads with ``id`` = 15 and takes broadcast writes even with
+accept 0. An array that uses broadcast writes must therefore not strap 15.
+
+In an array, instance p (0 for the west end) samples a word three cycles
+after instance p - 1. A broadcast data word sampled at the pins of instance 0
+at edge n therefore takes effect in instance p at edge n + 3p + 1, one cycle
+after it is sampled there, as for an addressed write.
+
+Layouts before release 2.2 treat ``id`` = 15 as an ordinary ID, leave address
+0x07 unmapped and read 0 in ID bits 31:28.
 
 A write takes effect at the edge at which its data word enters stage 2 (one
 cycle after it is sampled at the pins). A read returns the value that the
@@ -172,8 +211,10 @@ Address      Name             Acc.  Fields                                Reset
 0x03         MASK1            RW    [C-33:0] channel enables C-1:32       ones for every channel
 0x04         STATUS           RO    [15:0] complete blocks,               0
                                     [30:16] dropped blocks, [31] busy
-0x05         ID               RO    [3:0] inst_id, [15:8] C               straps, C
+0x05         ID               RO    [3:0] inst_id, [15:8] C,              straps, C, 1
+                                    [31:28] metal revision
 0x06         THRESHOLD        RW    [23:0] alarm threshold, U12.12        0
+0x07         BROADCAST        RW    [31] accept                           0x80000000 (accept 1)
 0x08         MEM_ADDR         RW    [7:0] word, [10:8] memory,            0
                                     [31] ready (read only)
 0x09         MEM_DATA0        RO    [31:0] bits 31:0 of the word          0
@@ -202,6 +243,17 @@ MASK0, MASK1
   strobe. The same four-cycle window applies. A bit cleared while the
   estimator works on that channel does not stop the estimate, but the record
   is still cleared, so the next estimate loads afresh.
+
+ID
+  The metal revision is 0 in every layout before release 2.2 and 1 from
+  release 2.2 on, so a master can tell whether an instance takes broadcast
+  writes.
+
+BROADCAST
+  While accept is 1 the instance takes broadcast writes (see Packets). A
+  reset sets it. It is written by an addressed write like any register, and
+  by a broadcast write while it is 1, so a broadcast write of 0 to BROADCAST
+  turns it off in every accepting instance. CTRL.enable does not change it.
 
 STATUS
   Complete blocks counts blocks that were stored, dropped blocks counts blocks

@@ -961,3 +961,119 @@ alarm ECO at 984.615 ps    8,416.9 um2     52.38%
 The grade's netlist misses the band by 0.18 points: it keeps the released
 outline, and synthesis at 853.333 ps adds 48.5 um2 to the alarm ECO's
 netlist. The miss is listed in ``signoff/pending``.
+
+Broadcast writes
+~~~~~~~~~~~~~~~~
+
+Release 2.2 adds broadcast writes to the grade (interface specification,
+section Broadcast writes) as a change in metal alone on the routed grade of
+release 2.1. No cell is added, removed, moved or resized. Its files are in
+``broadcast/`` and its build in ``build/broadcast`` (run record of the
+broadcast change).
+
+Function
+^^^^^^^^
+
+The packet unit gains the register BROADCAST at 0x07 with ``accept`` at bit
+31, reset 1, and reads the metal revision 1 in ID bits 31:28. A header with
+``id`` = 15 and ``op`` = 1 is taken as a write to the instance's own ID while
+accept is 1. In the RTL (a patch applied after the alarm's patch):
+
+- ``answer = answer_own | answer_broadcast``, where ``answer_broadcast`` is
+  the header with ``id`` = 15, ``op`` = 1 and accept 1;
+- ``write_broadcast`` (a data word written to 0x07) loads accept from bit 31;
+- the read multiplexer returns accept at bit 31 of 0x07 and 1 at bit 28 of 0x05.
+
+Read-back sits at bits 31 and 28 because only the status, mask, memory and
+alarm words use those bits, while bits 1 and 16 also carry every FACTOR and
+OSNR word on the packet unit's tightest read path (design review, finding
+B2).
+
+Method
+^^^^^^
+
+The change is written into the routed database by a netlist edit on the
+spares (``broadcast/eco_netlist.tcl``). Every existing cone stays. The new
+terms are built from spare gates and ORed in at the D pins that change, and
+they read existing nets of the start netlist where these already hold a
+needed term. Those nets were found by simulating the start netlist's logic
+with random register states and comparing each net with the term. The
+script holds each to the cell type that drives it, and the proof of the
+routed netlist against the patched RTL covers their function.
+
+====================  ========================================  ==============
+Existing net (role)   Function                                  Driver
+====================  ========================================  ==============
+header_write_n        not (header and op = 1)                   OR4
+start_n               not (not rst and header)                  INV
+count_high_zero       count bits 7:4 zero                       AND4
+count_low_zero        count bits 3:0 zero                       AND4
+address_high_n        not (address bits 7:4 zero)               INV
+read_n                not (not rst and do_read)                 INV
+address_low7          address bits 4:0 equal 7                  AND3
+write_n               not do_write                              OR2
+read_id_n             not (not rst and do_read and address 5)   OR4
+run                   not rst                                   INV
+====================  ========================================  ==============
+
+The stage 1 data registers give ``id`` bits 31:28 inverted at their QN
+pins, and the BROADCAST flip-flop gives accept inverted at its QN pin. With
+``take`` the broadcast term (not rst, header, ``op`` = 1, ``id`` = 15 and
+accept), the edit makes:
+
+========================  =============================================  ============================
+Register D                New value                                      Gates
+========================  =============================================  ============================
+stage 2 bit 27            old D or take                                  INV, NAND2 (and the term)
+write_active              old D or (take and count not zero)             NAND2, INV, AOI22, INV
+stage 2 bit 28            old D or (not rst, do_read, address 5)         INV, NAND2
+stage 2 bit 31            old D or (not rst, do_read, address 7, accept) NOR2, NAND2, INV, OAI22
+BROADCAST.accept          rst or (write to 0x07 ? bit 31 : accept)       NOR2, NAND2, INV, AOI22,
+                                                                         INV, NAND2
+========================  =============================================  ============================
+
+The term ``take`` itself takes four NOR2 and two NAND2. In all, the change
+uses 24 gates and one flip-flop:
+
+==========  ====  ==============  ===========
+Cell        Used  In the 59       Left
+                  groups
+==========  ====  ==============  ===========
+SDFHx1      1     118             117
+NAND2x1     8     118             110
+NOR2x1      6     118             112
+INVx1       7     118             111
+AOI22x1     2     59              57
+OAI22x1     1     59              58
+XOR2x1      0     59              59
+==========  ====  ==============  ===========
+
+Each gate takes the free spare of its type nearest to the register or gate
+that it joins, in the order of the script's table: six groups serve, 18, 19
+and 31 beside the address and write state registers, 30 beside the stage 1
+data registers, and 20 and 33 beside stage 2, at 2.2 to 12.7 um (spare use
+table in the run record). The BROADCAST flip-flop is spare_18_flop1, 7.8 um
+from the address register. It keeps its clock leaf, SE on ``scan_en`` and
+its place in its chain, and its QN now also feeds the new gates. The edit
+clears the do-not-touch flag of each spare and tie net that it changes, lists
+them in its log and sets the flag again.
+
+The 53 nets whose pins changed (18 existing nets that gain a load or lose a
+D pin, 24 new nets, the scan link that the flip-flop's QN drives and ten tie
+nets) lose their wires and are routed again on M2 to M6 in a session in which
+every other net is a special net with its own shapes, so the router routes
+around them and cannot move them. Their wires are then set into the edited
+DEF (``broadcast/eco_route.tcl``, ``broadcast/def_splice.py``). Every other
+net and section of the DEF is the start layout's, character for character.
+The change holds shapes on M1 to M6 and V1 to V5, so it costs those eleven
+masks. M7 to M9, the grid and the base layers are the start layout's.
+
+Timing
+^^^^^^
+
+Each old D path gains two gates (an inverter on the old D net and the OR
+gate), which cost 57 to 100 ps of setup at SS on the extracted wires. Before the change, every endpoint that it
+reaches had at least 181.6 ps of setup slack at SS and every net that gains
+a load at least 90.3 ps, so no bit had to move. After it, the worst of these
+reads 75.7 ps of setup at SS and 33.7 ps of hold at FF (run record of the
+broadcast change, with the table).

@@ -13,4 +13,23 @@ if {$removed != $::env(SCAN_CHAINS)} {
   error "expected $::env(SCAN_CHAINS) scan outputs, found $removed"
 }
 
+# spare flip-flops that a metal-only change took for RTL registers carry
+# those registers' names in this copy
+if {[info exists ::env(EQUIV_RENAME)] && $::env(EQUIV_RENAME) ne ""} {
+  set channel [open $::env(EQUIV_RENAME)]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line spare register
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL"} {
+      error "no spare $spare to name $register"
+    }
+    $inst rename $register
+    puts "proof copy: $spare named $register"
+  }
+  close $channel
+}
+
 write_verilog $::env(EQUIV_NETLIST)
