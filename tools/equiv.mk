@@ -30,19 +30,29 @@ $(EQUIV_REF): $(RTL_LIST) $(RTL_FILES) tools/equiv.mk
 	$(GATESYN) ref --top osnr_monitor $(addprefix --lib ,$(SYNTH_LIB_FILES)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/ref/findings.txt -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref/ref.log; exit 1)
 
+# a grade made by a metal-only change gives two more inputs: the register
+# names of spare flip-flops that now hold an RTL register (EQUIV_RENAME, one
+# pair a line), which the proof's copy of the netlist takes, since eqcheck
+# did not pair such a spare by its behaviour, and the start layout's own
+# synthesis stages as further hints (EQUIV_EXTRA_HINTS)
+EQUIV_RENAME ?=
+EQUIV_EXTRA_HINTS ?=
+EQUIV_HINTS := 'in/stages'$(if $(EQUIV_EXTRA_HINTS),$(comma) 'in/stages_start')
+
 # one job a layout stage: the netlist written from its database, scan outputs
 # removed from that copy, and scan_en held low so that every scan flip-flop
 # takes D; the stages of the synthesis run guide the search, and the findings
 # name x from reads past the end of arrays, hence golden_x: dont_care
 define equiv_job
 .PHONY: equiv-$(1)
-equiv-$(1): $(RESULTS)/$(2).odb $(EQUIV_REF) $(SYNTH_DIR)/synth.done flow/scripts/equiv_netlist.tcl
+equiv-$(1): $(RESULTS)/$(2).odb $(EQUIV_REF) $(SYNTH_DIR)/synth.done flow/scripts/equiv_netlist.tcl $(EQUIV_RENAME)
 	@rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
-	EQUIV_ODB=$(RESULTS)/$(2).odb EQUIV_NETLIST=$(EQUIV_DIR)/$(1)/in/net.v SCAN_CHAINS=8 \
+	EQUIV_ODB=$(RESULTS)/$(2).odb EQUIV_NETLIST=$(EQUIV_DIR)/$(1)/in/net.v SCAN_CHAINS=8 EQUIV_RENAME=$(EQUIV_RENAME) \
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/equiv_netlist.tcl > $(EQUIV_DIR)/$(1)/netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/$(1)/netlist.log; exit 1)
 	cp $(EQUIV_REF) $(EQUIV_DIR)/$(1)/in/ref.v
 	cp $(EQUIV_REF).boxes $(EQUIV_DIR)/$(1)/in/ref.v.boxes
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
+	$(if $(EQUIV_EXTRA_HINTS),cp -r $(EQUIV_EXTRA_HINTS) $(EQUIV_DIR)/$(1)/in/stages_start)
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -55,7 +65,7 @@ equiv-$(1): $(RESULTS)/$(2).odb $(EQUIV_REF) $(SYNTH_DIR)/synth.done flow/script
 	  "coarse_cells: true" \
 	  "clock: ['clk']" \
 	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
+	  "hints: [$(EQUIV_HINTS)]" \
 	  "threads: $(EQUIV_THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL_S)" \
 	  "report_json: 'report.json'" \

@@ -137,6 +137,9 @@ define write_def
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) flow/scripts/write_def.tcl > $(FLOW_DIR)/logs/$(1)_def.log 2>&1
 endef
 
+# a grade made by a change of an existing layout (ECO_LAYOUT = 1 in its
+# grade.mk) has its layout rules in tools/broadcast.mk instead
+ifeq ($(ECO_LAYOUT),)
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	@mkdir -p $(RESULTS) $(DEF_DIR) $(FLOW_DIR)/logs
 	cp -p $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -160,6 +163,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.md5 | $(RESULTS)/4_cts.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/final.md5 | $(RESULTS)/5_route.odb
 	$(FLOW_MAKE) do-finish
 	$(call write_def,6_final)
+endif
 
 # a grade's repair stage on the routed database (ROUTE_REPAIR = 1 in its
 # grade.mk), in the route stage's recipe after the flow's route: the route
@@ -182,8 +186,10 @@ define route_repair
 	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_route.odb
 endef
 
+ifeq ($(ECO_LAYOUT),)
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(FLOW_MAKE) do-gds
+endif
 
 # cells by unit, from a run that keeps the module borders but optimises over them
 UNIT_COUNT := $(SYNTH_DIR)/units.txt
