@@ -24,8 +24,9 @@ include broadcast/broadcast.mk
 
 # every result from the committed files: the released layout and its views,
 # then the alarm ECO's layout and views, which are the hand-off views of
-# release 1.2's grade, and the 150 GBd grade's layout and views
-all: gds views eco eco-views fast
+# release 1.2's grade, the 150 GBd grade's layout and views, and its broadcast
+# change's layout and views
+all: gds views eco eco-views fast broadcast
 
 synth: $(NETLIST)
 
@@ -134,16 +135,18 @@ bump-sources: final
 # continuous integration: the function checks of sign-off on the RTL and bench,
 # and on the alarm ECO's patched copy, the flow through placement, its
 # equivalence with the RTL, the early sign-off run and the floorplan check on
-# the placed design; then the same for the 150 GBd grade
+# the placed design; then the same for the 150 GBd grade, and the function
+# checks of its broadcast change
 SIGNOFF_CONFIG := signoff/osnr_monitor.toml
 ALARM_CONFIG := signoff/osnr_monitor_alarm.toml
 FAST_CONFIG := signoff/osnr_monitor_fast.toml
+BROADCAST_CONFIG := signoff/osnr_monitor_fast_broadcast.toml
 SIGNOFF_THREADS ?= 8
 CI_STEPS := ci-function ci-function-alarm place equiv-place ci-early check-floorplan \
-  ci-function-fast fast-place fast-equiv-place ci-early-fast ci-floorplan-fast
+  ci-function-fast fast-place fast-equiv-place ci-early-fast ci-floorplan-fast ci-function-broadcast
 
 .PHONY: ci ci-function ci-function-alarm ci-function-fast ci-early ci-early-fast ci-floorplan-fast signoff signoff-whole \
-  signoff-eco-whole signoff-fast-whole own-checks
+  signoff-eco-whole signoff-fast-whole signoff-broadcast-whole own-checks ci-function-broadcast
 
 # the project's own checks of what sign-off does not measure, on the built layout
 OWN_CHECKS := tools-confined check-floorplan check-pins check-slvt check-layers check-clock-tree-routed \
@@ -151,11 +154,13 @@ OWN_CHECKS := tools-confined check-floorplan check-pins check-slvt check-layers 
 
 # sign-off of the layouts rebuilt from the committed files: the released
 # layout's whole sign-off run and own checks, then the alarm ECO's, then the
-# 150 GBd grade's; each step's pass or failure is counted
+# 150 GBd grade's, then its broadcast change's; each step's pass or failure
+# is counted
 signoff:
-	@$(MAKE) --no-print-directory all eco-sources fast-sources || exit 1; \
+	@$(MAKE) --no-print-directory all eco-sources fast-sources broadcast-sources || exit 1; \
 	passed=0; failed=0; \
-	for step in signoff-whole $(OWN_CHECKS) signoff-eco-whole eco-own-checks signoff-fast-whole fast-own-checks; do \
+	for step in signoff-whole $(OWN_CHECKS) signoff-eco-whole eco-own-checks signoff-fast-whole fast-own-checks \
+	  signoff-broadcast-whole broadcast-equiv-final broadcast-own-checks; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
@@ -173,6 +178,10 @@ signoff-eco-whole: all eco-sources
 # the 150 GBd grade's configuration, under the release bars
 signoff-fast-whole: all fast-sources
 	signoff run $(FAST_CONFIG) --release --out build/signoff/fast -j $(SIGNOFF_THREADS)
+
+# the broadcast change's configuration, under the release bars
+signoff-broadcast-whole: all broadcast-sources
+	signoff run $(BROADCAST_CONFIG) --release --out build/signoff/broadcast -j $(SIGNOFF_THREADS)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -195,6 +204,10 @@ ci-early: place
 # lock, design, bench, coverage and mutants on the 150 GBd grade's copy
 ci-function-fast: fast-sources
 	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_fast -j $(SIGNOFF_THREADS)
+
+# lock, design, bench and mutants on the broadcast change's copy
+ci-function-broadcast: broadcast-sources
+	signoff run $(BROADCAST_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function_broadcast -j $(SIGNOFF_THREADS)
 
 # the grade's placed layout, early
 ci-early-fast: fast-place

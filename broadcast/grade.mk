@@ -29,3 +29,6 @@ SPARE_GROUPS := 59
 # synthesis stages guide the search as well
 EQUIV_RENAME := build/broadcast/db/proof_names.txt
 EQUIV_EXTRA_HINTS := build/fast/synth/stages
+
+# the spare check holds the spares that the edit used to its assignment
+SPARE_ASSIGNMENT := build/broadcast/db/1_edit.spares

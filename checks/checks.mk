@@ -48,14 +48,18 @@ check-layers:
 # count, and the report lists every spare and the groups within reach of each unit
 SPARES_DEF ?= $(ROUTED_DEF)
 SPARE_GROUPS ?=
+# a metal-only change's table of the spares it uses (gate, type, spare, group,
+# anchor, distance_um): those spares are held to their use, the rest to the plan
+SPARE_ASSIGNMENT ?=
 .PHONY: check-spares spares-report
 
 check-spares:
-	CHECK_DEF=$(SPARES_DEF) SPARE_GROUPS=$(SPARE_GROUPS) FLOW_SETTINGS="$(FLOW_SETTINGS)" $(CHECK_OPENROAD) checks/spares.tcl
+	CHECK_DEF=$(SPARES_DEF) SPARE_GROUPS=$(SPARE_GROUPS) SPARE_ASSIGNMENT=$(SPARE_ASSIGNMENT) FLOW_SETTINGS="$(FLOW_SETTINGS)" \
+	  $(CHECK_OPENROAD) checks/spares.tcl
 
 spares-report:
 	@mkdir -p $(BUILD)/spares
-	CHECK_DEF=$(SPARES_DEF) FLOW_SETTINGS="$(FLOW_SETTINGS)" SPARE_REPORT=$(BUILD)/spares/spares.txt \
+	CHECK_DEF=$(SPARES_DEF) FLOW_SETTINGS="$(FLOW_SETTINGS)" SPARE_REPORT=$(BUILD)/spares/spares.txt SPARE_ASSIGNMENT=$(SPARE_ASSIGNMENT) \
 	  $(CHECK_OPENROAD) checks/spares.tcl > $(BUILD)/spares/spares.log 2>&1 || { tail -5 $(BUILD)/spares/spares.log; exit 1; }
 	@grep -v "^\[" $(BUILD)/spares/spares.log | sed -n '/^groups within/,$$p'
 

@@ -34,6 +34,83 @@ if {[dict size $groups] == 0} {
 }
 set groups [lsort -stride 2 -index 0 $groups]
 
+# spares that a metal-only change uses, from its assignment table
+set kinds {
+  flop0 DFF flop1 DFF nand0 NAND2 nand1 NAND2 nor0 NOR2 nor1 NOR2 inv0 INV inv1 INV
+  aoi AOI22 oai OAI22 xor XOR2 tie_high TIEHI tie_low TIELO
+}
+set assignment_path [expr {[info exists ::env(SPARE_ASSIGNMENT)] ? $::env(SPARE_ASSIGNMENT) : ""}]
+set used [dict create]
+set assignment_problems {}
+if {$assignment_path ne ""} {
+  if {[catch {set channel [open [need_file $assignment_path]]; set text [read $channel]; close $channel} message]} {
+    check_abort "cannot read $assignment_path: $message"
+  }
+  set lines [split [string trimright $text "\n"] "\n"]
+  if {[lindex $lines 0] ne "gate\ttype\tspare\tgroup\tanchor\tdistance_um"} {
+    lappend assignment_problems "line 1 is not the header"
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line "\t"]
+    lassign $fields gate type spare group anchor distance
+    if {[llength $fields] != 6 || $gate eq "" || $anchor eq "" || ![string is double -strict $distance]} {
+      lappend assignment_problems "line $number unparsed"
+      continue
+    }
+    if {![regexp {^spare_(\d\d)_(\w+)$} $spare -> index role] || ![dict exists $groups $index $role]} {
+      lappend assignment_problems "line $number: $spare is not a spare"
+      continue
+    }
+    if {[dict exists $used $spare]} {
+      lappend assignment_problems "line $number: $spare named again"
+      continue
+    }
+    if {$type ne [dict get $kinds $role]} {
+      lappend assignment_problems "line $number: $spare is [dict get $kinds $role], not $type"
+    }
+    if {$group ne $index} {
+      lappend assignment_problems "line $number: $spare is in group $index, not $group"
+    }
+    dict set used $spare $gate
+  }
+  if {[dict size $used] == 0 && [llength $assignment_problems] == 0} {
+    lappend assignment_problems "no spare named"
+  }
+}
+
+# spares by type, used and left, and the groups with every spare free
+proc print_use {channel} {
+  foreach {role kind} $::kinds {
+    dict set total $kind 0
+    dict set taken $kind 0
+  }
+  set full {}
+  set partial {}
+  dict for {index members} $::groups {
+    set free 1
+    dict for {role inst} $members {
+      set kind [dict get $::kinds $role]
+      dict incr total $kind
+      if {[dict exists $::used [$inst getName]]} {
+        dict incr taken $kind
+        set free 0
+      }
+    }
+    if {$free && [dict size $members] == [llength $::roles] / 2} {
+      lappend full $index
+    } else {
+      lappend partial $index
+    }
+  }
+  puts $channel [format "  %-6s %6s %6s %6s" type total used left]
+  dict for {kind count} $total {
+    puts $channel [format "  %-6s %6d %6d %6d" $kind $count [dict get $taken $kind] [expr {$count - [dict get $taken $kind]}]]
+  }
+  puts $channel "  groups with a full set: [llength $full] of [dict size $::groups] (not full: [expr {[llength $partial] ? [join $partial {, }] : "none"}])"
+}
+
 # each group's box centre, in database units, and its area
 set centres {}
 set total_area 0.0
@@ -116,6 +193,21 @@ if {$report_path ne ""} {
   puts $channel [format "%5s %9s %9s %9s" group "x um" "y um" "area um2"]
   dict for {index point} $centre {
     puts $channel [format "%5s %9.3f %9.3f %9.3f" $index [um [lindex $point 0]] [um [lindex $point 1]] [dict get $group_area $index]]
+  }
+
+  if {$assignment_path ne ""} {
+    if {[llength $assignment_problems]} {
+      close $channel
+      check_abort "[file tail $assignment_path]: [join [lrange $assignment_problems 0 3] {; }]"
+    }
+    puts $channel ""
+    puts $channel "spares in use ([file tail $assignment_path])"
+    puts $channel [format "%-16s %-16s %s" instance gate "pin nets"]
+    dict for {name gate} $used {
+      puts $channel [format "%-16s %-16s %s" $name $gate [pin_nets [$block findInst $name]]]
+    }
+    puts $channel ""
+    print_use $channel
   }
 
   # groups within reach of every cell of each unit
@@ -390,12 +482,18 @@ if {$fewest eq ""} {
 set tie_problems {}
 set tied 0
 set tie_load_problems {}
+set logic_ties {}
+set left_out 0
 dict for {index members} $groups {
   foreach role [concat $gate_roles $flop_roles] {
     if {![dict exists $members $role]} {
       continue
     }
     set inst [dict get $members $role]
+    if {[dict exists $used [$inst getName]]} {
+      incr left_out
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -434,6 +532,10 @@ dict for {index members} $groups {
         set driven 1
         continue
       }
+      if {[dict exists $used spare_${index}_tie_$level] && ![string match spare_* [$inst getName]] && [$iterm isInputSignal]} {
+        dict set logic_ties spare_${index}_tie_$level 1
+        continue
+      }
       if {![regexp {^spare_(\d\d)_(\w+)$} [$inst getName] -> load_index load_role] || $load_index ne $index
           || $load_role in $tie_roles || ![$iterm isInputSignal] || ($load_role in $flop_roles && $pin_name ne "D")} {
         lappend tie_load_problems "spare_${index}_$level loads [$inst getName]/$pin_name"
@@ -445,9 +547,10 @@ dict for {index members} $groups {
   }
 }
 check "tied inputs" [expr {[llength $tie_problems] == 0}] \
-  [expr {[llength $tie_problems] ? "[llength $tie_problems] wrong: [join [lrange $tie_problems 0 3] {; }]" : "$tied gate inputs and flip-flop D pins on their own group's tie nets"}]
+  [expr {[llength $tie_problems] ? "[llength $tie_problems] wrong: [join [lrange $tie_problems 0 3] {; }]" : "$tied gate inputs and flip-flop D pins on their own group's tie nets[expr {$left_out ? ", $left_out spares in use left out" : ""}]"}]
+set tie_logic [dict size $logic_ties]
 check "tie loads" [expr {[llength $tie_load_problems] == 0}] \
-  [expr {[llength $tie_load_problems] ? "[llength $tie_load_problems] wrong: [join [lrange $tie_load_problems 0 3] {; }]" : "[expr {2 * [dict size $groups]}] tie nets load their own group's spare inputs alone"}]
+  [expr {[llength $tie_load_problems] ? "[llength $tie_load_problems] wrong: [join [lrange $tie_load_problems 0 3] {; }]" : "[expr {2 * [dict size $groups]}] tie nets load their own group's spare inputs alone[expr {$tie_logic ? " besides logic on $tie_logic of them, whose tie cells are in use" : ""}]"}]
 
 # open outputs
 set loaded {}
@@ -458,6 +561,9 @@ dict for {index members} $groups {
       continue
     }
     set inst [dict get $members $role]
+    if {[dict exists $used [$inst getName]]} {
+      continue
+    }
     set out [output_iterm $inst]
     set net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
@@ -615,6 +721,140 @@ check "spare scan enable" [expr {$flop_count > 0 && [llength $enable_problems] =
   [expr {[llength $enable_problems] ? "[llength $enable_problems] wrong: [join [lrange $enable_problems 0 3] {; }]" : "$flop_count spare SE pins driven from scan_en through buffers"}]
 check "spare clock" [expr {$flop_count > 0 && [llength $clock_problems] == 0}] \
   [expr {[llength $clock_problems] ? "[llength $clock_problems] wrong: [join [lrange $clock_problems 0 3] {; }]" : "$flop_count spare CLK pins on leaf buffers that clk reaches through buffers alone ([dict size $leaves] leaves)"}]
+
+proc is_tie_net {net} {
+  return [regexp {^spare_\d\d_(high|low)$} [$net getName]]
+}
+
+proc is_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# input pins and output ports on a net, past buffers and inverters when
+# through is set, other than the pins of skipped instances and the scan path
+proc net_loads {net skipped through} {
+  set count 0
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst getName] in $skipped} {
+        continue
+      }
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$through && [string match SDF* [$master getName]] && $pin eq "SI"} {
+        continue
+      }
+      if {$through && ([is_repeater $master] || ([string match scan_out_gate_* [$inst getName]] && $pin eq "A"))} {
+        set out [output_iterm $inst]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+        continue
+      }
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT" && !($through && [string match scan_out* [$bterm getName]])} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# spares in use: a gate drives a loaded net and has at most one input on a
+# tie net, its own group's; a flip-flop takes D from logic and drives logic
+# past its chain; a tie cell drives logic outside its group
+if {$assignment_path ne ""} {
+  check "spare assignment" [expr {[llength $assignment_problems] == 0}] \
+    [expr {[llength $assignment_problems] ? "[llength $assignment_problems] wrong in [file tail $assignment_path]: [join [lrange $assignment_problems 0 3] {; }]" \
+      : "[dict size $used] rows of [file tail $assignment_path], each a spare of its type and group"}]
+
+  set use_problems {}
+  dict for {name gate} $used {
+    regexp {^spare_(\d\d)_(\w+)$} $name -> index role
+    set inst [dict get $groups $index $role]
+    set out [output_iterm $inst]
+    set out_net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
+    if {$role in $tie_roles} {
+      set group_names [lmap {member cell} [dict get $groups $index] {$cell getName}]
+      if {$out_net eq "NULL" || [net_loads $out_net $group_names 0] == 0} {
+        lappend use_problems "$name ($gate) drives nothing outside group $index"
+      }
+      continue
+    }
+    if {$role in $flop_roles} {
+      set net [[$inst findITerm D] getNet]
+      if {$net eq "NULL"} {
+        lappend use_problems "$name ($gate) D open"
+      } elseif {[is_tie_net $net]} {
+        lappend use_problems "$name ($gate) D on [$net getName], a tie net"
+      } elseif {![is_driven $net]} {
+        lappend use_problems "$name ($gate) D on [$net getName], which nothing drives"
+      }
+      if {$out_net eq "NULL" || [net_loads $out_net {} 1] == 0} {
+        lappend use_problems "$name ($gate) QN drives nothing past its chain"
+      }
+      continue
+    }
+    if {$out_net eq "NULL" || [net_loads $out_net [list $name] 0] == 0} {
+      lappend use_problems "$name ($gate) output drives nothing"
+    }
+    set tied_pins {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend use_problems "$name ($gate) $pin open"
+      } elseif {[is_tie_net $net]} {
+        lappend tied_pins $pin
+        if {![string match spare_${index}_* [$net getName]]} {
+          lappend use_problems "$name ($gate) $pin on [$net getName], another group's tie net"
+        }
+      } elseif {![is_driven $net]} {
+        lappend use_problems "$name ($gate) $pin on [$net getName], which nothing drives"
+      }
+    }
+    if {[llength $tied_pins] > 1} {
+      lappend use_problems "$name ($gate) [join $tied_pins {, }] on tie nets"
+    }
+  }
+  set counts {}
+  dict for {name gate} $used {
+    regexp {^spare_\d\d_(\w+)$} $name -> role
+    dict incr counts [expr {$role in $flop_roles ? "flip-flop" : ($role in $tie_roles ? "tie cell" : "gate")}]
+  }
+  set figure [join [lmap {kind count} $counts {string cat "$count $kind[expr {$count == 1 ? "" : "s"}]"}] {, }]
+  if {[dict size $used] == 0} {
+    lappend use_problems "no spare named"
+  }
+  check "spares in use" [expr {[llength $use_problems] == 0}] \
+    [expr {[llength $use_problems] ? "[llength $use_problems] wrong: [join [lrange $use_problems 0 3] {; }][expr {[llength $use_problems] > 4 ? " and [expr {[llength $use_problems] - 4}] more" : ""}]" \
+      : "$figure in use, no gate with more than one input on a tie net or any on another group's"}]
+  print_use stdout
+}
 
 set areas [lsort -real [dict values $group_area]]
 puts [format "  spare area %.2f um2, %.2f to %.2f um2 a group" $total_area [lindex $areas 0] [lindex $areas end]]

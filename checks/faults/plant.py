@@ -253,6 +253,37 @@ def load_spare_output(text, spare="spare_00_nand0"):
     print(f"{spare} Y on {target}, the input of {buffer}")
     return rewrite_nets(text, edits)
 
+
+SPARE_INPUTS = {
+    "NAND2": ("A", "B"),
+    "NOR2": ("A", "B"),
+    "XOR2": ("A", "B"),
+    "INV": ("A",),
+    "AOI22": ("A1", "A2", "B1", "B2"),
+    "OAI22": ("A1", "A2", "B1", "B2"),
+}
+
+
+def tie_used_spare(text, assignment):
+    # the assignment's first gate has every input back on the tie net that
+    # the base gives its type, while its output still drives the change's net
+    with open(assignment) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle][1:]
+    kind, spare = next((row[1], row[2]) for row in rows if len(row) > 2 and row[1] in SPARE_INPUTS)
+    group = re.fullmatch(r"spare_(\d\d)_\w+", spare).group(1)
+    tie = f"spare_{group}_{'high' if kind in ('NAND2', 'OAI22') else 'low'}"
+    start, end = section(text, "NETS")
+    _, pins = connections(text[start:end])
+    edits = {}
+    for pin in SPARE_INPUTS[kind]:
+        net = pins[(spare, pin)]
+        if net != tie:
+            edits.setdefault(net, ([], []))[0].append((spare, pin))
+            edits.setdefault(tie, ([], []))[1].append((spare, pin))
+    print(f"{spare} ({kind}) {', '.join(pin for pin in SPARE_INPUTS[kind])} on {tie}")
+    return rewrite_nets(text, edits)
+
+
 def shrink_core(text, step=2160):
     """the rows of the core's top grid step removed, as if the outline were
     one step of 2.16 um lower"""
@@ -278,17 +309,27 @@ FAULTS = {
     "remove-spare": remove_spare,
     "load-spare-output": load_spare_output,
     "shrink-core": shrink_core,
+    "tie-used-spare": tie_used_spare,
+}
+
+# modes that read files besides the one they plant in
+ARGUMENTS = {
+    "tie-used-spare": ["ASSIGNMENT"],
 }
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
-        raise SystemExit(f"usage: plant.py {{{'|'.join(FAULTS)}}} FILE")
+    mode = sys.argv[1] if len(sys.argv) > 1 else ""
+    if mode not in FAULTS or len(sys.argv) != 3 + len(ARGUMENTS.get(mode, [])):
+        usage = f"usage: plant.py {{{'|'.join(FAULTS)}}} FILE"
+        for name, arguments in ARGUMENTS.items():
+            usage += f"\n       plant.py {name} FILE {' '.join(arguments)}"
+        raise SystemExit(usage)
     path = sys.argv[2]
     with open(path) as handle:
         original = handle.read()
-    planted = FAULTS[sys.argv[1]](original)
+    planted = FAULTS[mode](original, *sys.argv[3:])
     if planted == original:
-        raise SystemExit(f"{sys.argv[1]}: nothing changed in {path}")
+        raise SystemExit(f"{mode}: nothing changed in {path}")
     with open(path, "w") as handle:
         handle.write(planted)
-    print(f"planted {sys.argv[1]} in {path}")
+    print(f"planted {mode} in {path}")
