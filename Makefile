@@ -15,6 +15,7 @@ include eco/eco.mk
 
 # the 150 GBd grade
 include fast/fast.mk
+include fast/shift_power.mk
 
 # broadcast writes on the grade's tape-out base
 include broadcast/broadcast.mk

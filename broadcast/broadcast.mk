@@ -109,7 +109,9 @@ broadcast-own-checks: broadcast-sources
 	test $$failed -eq 0
 
 # the change's abstract and pin table against the grade's of release 2.1,
-# which a metal-only change inside the block leaves as they were
+# which a metal-only change inside the block leaves as they were; the
+# abstract's pins come in another order from a database read from DEF, so
+# its blocks are compared by name
 .PHONY: check-abstract-equal
 check-abstract-equal:
 	@mkdir -p $(CHECK_OUT)
@@ -118,7 +120,6 @@ check-abstract-equal:
 	    $(OPENROAD) -exit -no_init -no_splash -threads 4 flow/scripts/pin_table.tcl > $(CHECK_OUT)/pin_table_$$grade.log 2>&1 \
 	    || { tail -5 $(CHECK_OUT)/pin_table_$$grade.log; exit 1; }; \
 	done
-	@if cmp -s build/fast/views/osnr_monitor.lef build/broadcast/views/osnr_monitor.lef; then echo "abstract: equal to release 2.1's"; \
-	  else echo "FAIL abstract: differs from release 2.1's"; exit 1; fi
+	python3 flow/scripts/lef_compare.py build/fast/views/osnr_monitor.lef build/broadcast/views/osnr_monitor.lef
 	@if cmp -s $(CHECK_OUT)/pin_table_fast.rst $(CHECK_OUT)/pin_table_broadcast.rst; then echo "pin table: equal to release 2.1's"; \
 	  else echo "FAIL pin table: differs from release 2.1's"; diff $(CHECK_OUT)/pin_table_fast.rst $(CHECK_OUT)/pin_table_broadcast.rst | head; exit 1; fi

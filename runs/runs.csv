@@ -61,3 +61,6 @@ fast_t4,04110ee,final,25.3,0.0,12.2,,0,5797,routed repair's hold fixes kept to t
 fast_t5,7755605,final,25.3,0.0,12.2,,0,5797,tie cells named apart from their nets; whole sign-off 29 passed and faults 13 of 14 (the flipped-macro fault's command ran the starting utilisation item that the grade misses); SI hold buffers 165 of 1142; skew 23.2 ps; signoff --record --only renewed the grade's figures
 release_2_1,e667acf,final,25.3,0.0,12.2,,0,5797,make signoff on a clean checkout with the lock beside it and an empty HOME; SIGNOFF PASS under the release bars for the released layout (30 passed; faults 14 of 14) the alarm ECO (31 passed; faults 19 of 19) and the 150 GBd grade (30 passed; faults 14 of 14); own checks 10 of 12 and 9 of 12 and 9 of 13 (listed misses); all three routed DEFs byte for byte (released as release 2.0; grade ad88e5fb as the working build); 75 min 6 s at 8 threads; figures are the grade's
 fast_ir_alignments_2_1,7755605,final,,,,,,,sign-off ir alone on the tape-out base at the 12 alignments: worst VDD 1.62% at b and worst VSS 1.55% at d as in release 2.0; 24 min 32 s three at a time
+shift_power_2_0,e1e04c3,final,,,,,,,make fast-shift-power on release 2.0's routed grade rebuilt from a clone (DEF 140c9046): random shift at TT 10.585 mW (sequential 3.622 combinational 1.821 clock 1.797 macro 3.346); 0.503 toggles per flip-flop a shift; 24.9 mm between flip-flops with 2139 repeaters on the links and 25.74 pF; checker pattern 13.300 mW
+shift_power_2_1,e667acf,final,,,,,,,make fast-shift-power on the tape-out base (DEF ad88e5fb): random shift at TT 10.567 mW (sequential 3.698 combinational 1.699 clock 1.824 macro 3.346); 0.503 toggles per flip-flop a shift; 31.8 mm between flip-flops with 374 repeaters on the links and 25.98 pF; seed 2 10.576 mW; checker pattern 13.230 mW
+broadcast_2_2,2ae683b,final,75.7,,33.7,,0,,make broadcast on the grade's routed DEF ad88e5fb: 24 spare gates and one spare flip-flop, 53 nets rerouted on M2 to M6 with 0 router violations, 375.1 um of wire added, every other net byte for byte; slack at the changed endpoints and nets at least +75.7 ps setup SS and +33.7 ps hold FF on the views' extraction; routed netlist proved equal to the patched RTL; sign-off frozen 13 of 13

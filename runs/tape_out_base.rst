@@ -155,7 +155,9 @@ Not checked
 -----------
 
 The reordered chains' wire between flip-flops grew from 25.0 mm to
-33.1 mm; its effect on shift power was not measured. The spare groups'
+33.1 mm; its effect on shift power was not measured here, and was later
+estimated at TT as 10.585 mW for release 2.0's chains and 10.567 mW for
+these (run record of shift power). The spare groups'
 reach was reported and not judged: the channels between the SRAMs hold one
 column of groups, and 653 of bank 3's 1,055 cells have fewer than four
 groups within 20 um (``make fast-spares``).
