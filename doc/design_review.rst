@@ -270,7 +270,7 @@ finding.
      - serious
      - With the accept bit in CTRL bit 1, every enable toggle (a write of 0, then 1) would clear it, and the next broadcast write would pass that instance by while ``answered`` still read set from the others
      - BROADCAST is a register of its own at 0x07, which only a write to 0x07 changes; CTRL keeps its released meaning and reset value
-     - the bench's enable toggle followed by a broadcast write (see ``broadcast/README.rst`` for the run); the four-state reset check's reads of every register after reset on the patched RTL, CTRL among them
+     - the bench run ``framing`` (CTRL.enable written 0 then 1, then a broadcast write that must be taken, with BROADCAST read back unchanged) and the chain bench's last accept pattern, after an enable toggle in every instance; sign-off fault ``broadcast_accept_cleared_by_enable``; the four-state reset check's reads of every register after reset on the patched RTL, CTRL among them
    * - B2
      - serious
      - Read-back at bits 1 and 16 would share the read multiplexer with every FACTOR and OSNR word, on the packet unit's tightest path (+54.9 ps routed in release 2.0), and an OR in x1 spares costs about 55 to 64 ps with no buffer allowed
@@ -290,4 +290,4 @@ finding.
      - minor
      - The integration notes said that a packet cut by the reset of an instance upstream is not applied downstream, but the instances downstream take the words that passed before the cut
      - The interface specification (section Reset) and the integration notes give the outcome word by word, for addressed and broadcast packets
-     - the chain bench's runs that reset one instance in mid-packet, with every instance's registers checked word by word (``make broadcast-chain``)
+     - the chain bench's 28 cases that reset instance 1 in mid-packet, from one edge before the header reaches it to the end word, for writes to instances 2 and 3, a broadcast write and a read of instance 3, with the words out of instance 1 and at the east end and every instance's registers checked word by word (``make broadcast-chain``)

@@ -157,6 +157,9 @@ forwarded unchanged. An instance whose accept is 0 forwards the packet
 unchanged and writes nothing, so ``answered`` leaves the array set if at
 least one instance took the write. A header with ``id`` = 15 and any other
 ``op`` (a read among them) passes every instance unchanged and unanswered.
+An instance decides with the accept bit that it holds just before the edge
+at which the header enters stage 2, so a write to BROADCAST earlier in the
+stream, even in the word just before the header, applies to that header.
 
 The straps 0 to 14 name instances. An instance strapped to 15 takes every
 read and write with ``id`` = 15 as addressed to it, whatever its accept bit,
