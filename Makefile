@@ -161,7 +161,7 @@ signoff:
 	@$(MAKE) --no-print-directory all eco-sources fast-sources broadcast-sources || exit 1; \
 	passed=0; failed=0; \
 	for step in signoff-whole $(OWN_CHECKS) signoff-eco-whole eco-own-checks signoff-fast-whole fast-own-checks \
-	  signoff-broadcast-whole broadcast-equiv-final broadcast-own-checks; do \
+	  signoff-broadcast-whole broadcast-equiv-final broadcast-own-checks broadcast-slack; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \

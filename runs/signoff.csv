@@ -42,3 +42,17 @@ osnr_monitor_fast,setup_slack_ns,0.025281
 osnr_monitor_fast,synth_cells,28094
 osnr_monitor_fast,timed_endpoints,36046
 osnr_monitor_fast,wire_length_um,203999
+osnr_monitor_fast_broadcast,bench_passthrough_cycles,3
+osnr_monitor_fast_broadcast,bench_pilots_per_kcycle,4000
+osnr_monitor_fast_broadcast,cell_area_um2,5797.46
+osnr_monitor_fast_broadcast,core_area_um2,16068.3
+osnr_monitor_fast_broadcast,die_area_um2,17253.4
+osnr_monitor_fast_broadcast,excepted_endpoints,0
+osnr_monitor_fast_broadcast,exceptions,3
+osnr_monitor_fast_broadcast,hold_slack_ns,0.012231
+osnr_monitor_fast_broadcast,period_ns,0.853333
+osnr_monitor_fast_broadcast,power_mw,53.5309
+osnr_monitor_fast_broadcast,setup_slack_ns,0.023897
+osnr_monitor_fast_broadcast,synth_cells,28076
+osnr_monitor_fast_broadcast,timed_endpoints,36048
+osnr_monitor_fast_broadcast,wire_length_um,204374
