@@ -155,3 +155,36 @@ Frozen layout
 Sign-off's frozen check (``--only frozen``) against the start DEF keeps
 ports, pins, pin order, outline, placement, base layers and the clock tree,
 and V6 to M9: 13 of 13 items passed, with 53 nets rerouted.
+
+Sign-off and own checks
+-----------------------
+
+The whole sign-off run of ``signoff/osnr_monitor_fast_broadcast.toml``
+that recorded its figures (``--record``, working build of commit ce7a9d3)
+gave SIGNOFF PASS, 30 passed, with faults 12 of 12 and goals 8 of 8
+(``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` 0, ``nets_rerouted`` 53 of at most 53):
+
+::
+
+    setup/func/SS   0.023897 ns (at least 0), nef_channel[5] to u_chan.side_select[27]$_SDFF_PP0_/D
+    drop/VDD        1.6207 % (at most 2), 11.3 mV at g_lane[0].u_hist.u_ram (10.52, 69.888)
+    drop/VSS        1.5479 % (at most 2), 10.8 mV at g_lane[0].u_hist.u_ram (10.52, 69.504)
+    total           53.53 mW on the run test=workload, mode func, corner TT
+
+Hold at FF stays +12.2 ps, power 53.5 mW and IR drop 1.62% and 1.55% at
+the grade's worst bump alignments, as for the grade. The worst setup path
+at SS moved from the lanes' product (+25.3 ps in release 2.1) to a side-bus
+input, at +23.9 ps; the change does not touch that path's cells or nets.
+
+The change's own checks (``make broadcast-own-checks``) passed 12 of 15:
+tools confined, the floorplan and scan items on the routed layout, all 208
+pins against release 1.2's and against release 2.1's, the abstract and pin
+table against release 2.1's (the abstract's pins come in another order from
+a database read from DEF, so its blocks are compared by name, and a copy
+with one VDD rectangle moved by 10 nm failed), layers, SLVT share, clock
+tree, abutment at 853.3 ps, the four-state reset check on the patched RTL,
+the scan shift through all eight chains of the routed netlist, and the
+spares held to the edit's assignment. The Liberty comparisons of both modes
+(clock pulse width) and the views check (empty SRAMs in the GDS) fail as
+for the grade and are listed.

@@ -12,10 +12,11 @@ instances from west to east. The block is hardened on ASAP7 at 1.015625 GHz
 (853.3 ps), with five SRAM macros, and handed to chip integration with its
 views.
 
-This is **release 2.1**. The design comes in two grades with one
+This is **release 2.2**. The design comes in two grades with one
 function, the released block with the per-channel OSNR alarm of release 1.2
 (THRESHOLD at 0x06 and write-one-to-clear ALARM0 and ALARM1 at 0x0C and
-0x0D, `doc/interface.rst`, `eco/README.rst`):
+0x0D, `doc/interface.rst`, `eco/README.rst`), and the 150 GBd grade adds
+broadcast writes in release 2.2:
 
 - **release 1.2** at 1.015625 GHz (984.6 ps), the alarm ECO on the
   released layout of release 1.1; its hand-off views are
@@ -24,7 +25,21 @@ function, the released block with the per-channel OSNR alarm of release 1.2
   150 GBd (150 GBd / 64 x 2 / 4 pilots a cycle), a layout of its own with
   release 1.2's outline, pins, SRAM row, power grid and interface, so that
   a chip swaps it in for release 1.2 (`fast/`, integration notes section
-  The 150 GBd grade); its hand-off views are `build/fast/views`.
+  The 150 GBd grade). Release 2.2 changes it in metal alone: a header with
+  `id` = 15 and `op` = 1 is taken as a write by every instance whose
+  BROADCAST.accept (0x07, bit 31, reset 1) is set, and ID bits 31:28 read
+  the metal revision 1 (`broadcast/`, interface specification section
+  Broadcast writes); its hand-off views are `build/broadcast/views`, and
+  those of the grade without the change, release 2.1, are
+  `build/fast/views`.
+
+Release 2.2 builds broadcast writes from 24 spare gates and one spare
+flip-flop of the grade's routed layout of release 2.1, with no cell added,
+removed, moved or resized. Only the 53 nets whose pins changed are routed
+again, on M2 to M6, and every other net, the power grid and M7 to M9 are
+the start layout's byte for byte (design plan section Broadcast writes,
+`runs/broadcast_writes.rst`). The RTL, scripts and layouts of the earlier
+releases are unchanged and rebuild byte for byte.
 
 Release 2.1 rebuilds the grade as a base for tape-out and for the
 metal-only change that follows it (design plan section Tape-out base,
@@ -159,6 +174,28 @@ The spare cells (`make fast-spares`, `make fast-check-spares`):
 | flip-flops | SE on `scan_en`, SI and QN in the chains, D tied low, clocked from 67 ungated leaves |
 | groups within 20 um of a unit's cells, least / mean | lanes 2 to 3 / 4.5 to 6.0; banks 1 to 3 / 3.3 to 5.7; estimator 2 / 5.0; channels 2 / 5.4 |
 
+## Release 2.2: broadcast writes in metal alone
+
+The change on the grade's routed layout of release 2.1, from the release
+run below (spare use from the edit's table, routing from its report, slack
+from `make broadcast-slack` on the views' extraction, the rest from
+sign-off):
+
+| Figure | Value |
+|---|---|
+| cells used, by type | 8 NAND2x1, 6 NOR2x1, 7 INVx1, 2 AOI22x1, 1 OAI22x1 and 1 SDFHx1 (BROADCAST.accept), in groups 18, 19, 20, 30, 31 and 33, 2.2 to 12.7 um from the cells they join |
+| spares left | 117 SDFHx1, 110 NAND2, 112 NOR2, 111 INV, 57 AOI22, 58 OAI22, 59 XOR2; 53 of 59 groups full |
+| cells added, removed, moved, resized | 0, 0, 0, 0 (sign-off's goals) |
+| nets rerouted | 53 (18 existing, 24 new, a scan link, 10 tie nets); 375.1 um of wire added; 0 router violations |
+| layers changed | M1 to M6 and V1 to V5; V6 to M9, the base layers, the clock tree and the pins unchanged (sign-off's frozen check) |
+| setup at SS, changed endpoints, before / after | stage 2 bit 27 +181.6 / +124.4 ps, bit 28 +230.8 / +153.6 ps, bit 31 +210.4 / +110.2 ps, write state +256.3 / +187.5 ps |
+| worst through a net that gains a load, SS setup / FF hold, after | +75.7 ps (`not rst`) / +33.7 ps (stage 1 `id` bit 28) |
+| setup, func, SS / TT / FF | @SETUP@ |
+| hold SS / TT / FF | @HOLD@ |
+| power, TT | @POWER@ |
+| IR drop, worst alignments | @IR@ |
+| equivalence of the routed netlist with the patched RTL | proved (`make broadcast-equiv-final`) |
+
 ## Documents
 
 | Document | Contents |
@@ -171,6 +208,8 @@ The spare cells (`make fast-spares`, `make fast-check-spares`):
 | `eco/README.rst` | the alarm ECO: patches, bench runs, ECO stage, its plan and what it leaves open |
 | `fast/` and `runs/fast_grade.rst` | the 150 GBd grade: its constraints, flow settings, sign-off design description and make targets, and the record of its first placement and flow |
 | `runs/tape_out_base.rst` | the grade's tape-out base: the hold buffer measurement, scan order, hold margin and spare cells, and the runs that led to the layout |
+| `broadcast/` and `runs/broadcast_writes.rst` | broadcast writes: the RTL and test patches, the netlist edit on spares and the routing of the changed nets, the slack table, spare use and routing report |
+| `runs/shift_power.rst` | shift power of the grade at TT for the chains of release 2.0 and 2.1 |
 | `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each deciding run |
 | `tools/README.rst` | the design tools, their versions and which runs each step |
 
@@ -288,6 +327,25 @@ Closed, with the run that shows it:
   chain; review findings T1 to T5 with their covers
   (`runs/tape_out_base.rst`, design plan section Tape-out base). The
   grade's routed layout rebuilds byte for byte at 8 threads.
+- Broadcast writes as a metal-only change (release 2.2): the interface and
+  integration text, the outcome of a packet cut by the reset of an
+  instance in an array word by word (finding B5), the RTL patch and the
+  test patch written from the interface by another author (cases in the
+  runs `packets`, `framing` and `reset`, the chain bench's accept patterns,
+  write edges and 28 reset cuts), six faults that each fail the bench, 30
+  of 30 mutants on the patched copy, the four-state reset check on the
+  patched RTL; the slack read before the change; the netlist edit on
+  spares and the routing of the changed nets only, repeatable byte for
+  byte; the spare check held to the edit's assignment (seen to fail on a
+  used spare put back on its tie net); the abstract and pin table equal to
+  release 2.1's; the routed netlist proved equal to the patched RTL;
+  SIGNOFF PASS under the release bars with no cell added, removed, moved
+  or resized; review findings B1 to B5 with their covers
+  (`runs/broadcast_writes.rst`, design plan section Broadcast writes).
+- Shift power of the grade at TT from a shift run's activity: 10.585 mW
+  with release 2.0's chains and 10.567 mW with release 2.1's reordered
+  ones, whose links gain wire but lose 1,765 repeaters
+  (`make fast-shift-power`, `runs/shift_power.rst`).
 
 Open, each with its reason:
 
@@ -300,7 +358,8 @@ Open, each with its reason:
   more than 400 ps of pulse width slack remain (`runs/liberty_models.rst`).
   The ECO's shift models miss by the same 13.06 ps and 5.51 ps, and the
   150 GBd grade's functional and shift models by 13.05 ps and 5.41 ps,
-  for the same cause (`runs/shift_models.rst`).
+  and those of its broadcast change alike, for the same cause
+  (`runs/shift_models.rst`).
   `make check-liberty`, `make eco-check-liberty-shift` and the grade's
   `fast-check-liberty` and `fast-check-liberty-shift` fail on it, and it is
   listed in `signoff/pending`.
@@ -384,9 +443,7 @@ Open, each with its reason:
   the 14.4 um grid fits one column of groups; a change there reaches groups
   below the SRAM row. Sign-off's structure check reports no finding on the
   spares, and an `[[allow]]` entry for them fails as a name that matches
-  no finding, so the grade's configuration lists them in a comment. The
-  reordered chains have 33.1 mm of wire between flip-flops against 25.0 mm;
-  shift power was not measured.
+  no finding, so the grade's configuration lists them in a comment.
 - The 150 GBd grade's first placement met every unit, so it carries no RTL
   change, and the review's predicted deficits (G1, G3, G4) were not met by
   a fix but found absent (`doc/design_review.rst`). Its repair stage adds
@@ -402,6 +459,27 @@ Open, each with its reason:
   points on random cycles; the project's proofs of the grade's placed and
   routed netlists cover every point.
 
+- The broadcast change's new wires keep the LEF's spacing from the held
+  clock wires, which carry a non-default rule of double spacing: 44 pairs
+  of new and clock shapes on M3 to M5 sit closer than that rule. Sign-off
+  judges clock nets by the LEF's spacing and passes; routing the clock
+  wires as wider obstructions gave 7,855 violations. The change's worst
+  setup path at SS is a side-bus input at +23.9 ps, against the grade's
+  +25.3 ps on the lanes' product, on cells and nets that the change does
+  not touch.
+- The broadcast edit reads ten existing nets of the start netlist, found by
+  simulating its gates with random register states; the proof of the
+  routed netlist covers their function. The proof's copy of the netlist
+  gives the spare that holds BROADCAST.accept the register's name, since
+  the equivalence checker found no relation between the registers without
+  it (`tools/README.rst`).
+- The broadcast bench: the strap 15 case is in the chain bench only (the
+  sign-off bench's strap is 9); the mid-packet reset cuts reset instance 1
+  only and carry FACTOR writes, the only registers whose write edge the
+  side bus pins down; the chain bench's write edges are pinned for FACTOR
+  alone (`broadcast/README.rst`). The IR drop of the change was judged at
+  the grade's worst alignments only, not at all twelve.
+
 ## Running
 
 The test command is
@@ -416,16 +494,17 @@ equivalence of the placed netlist with the RTL, sign-off's early run on the
 placed layout, and the floorplan check; then the same for the 150 GBd
 grade (function checks with coverage on its copy, its flow through
 placement, the placed netlist's proof, its early run and floorplan check),
-and prints `ci: N passed, M failed`. It took 9 min 33 s (11 passed, 0
-failed) on a clean clone of commit 44d1387 with an empty HOME, beside the
-release run (`runs/release_2_0.rst`).
+then sign-off's function checks (lock, design, bench, mutants) on the
+broadcast change's copy, and prints `ci: N passed, M failed`. It took
+12 min 48 s (12 passed, 0 failed) on a clean clone of commit ce7a9d3 with
+an empty HOME, beside a whole sign-off run.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | every result from the committed files: the released layout's GDS and views, then the alarm ECO's, then the 150 GBd grade's |
-| `make signoff` | `make`, the whole sign-off run of the released layout under the release bars and every own check, then the same for the alarm ECO and for the 150 GBd grade; prints `signoff: N passed, M failed` |
+| `make` | every result from the committed files: the released layout's GDS and views, then the alarm ECO's, the 150 GBd grade's and its broadcast change's |
+| `make signoff` | `make`, the whole sign-off run of the released layout under the release bars and every own check, then the same for the alarm ECO, the 150 GBd grade and its broadcast change; prints `signoff: N passed, M failed` |
 | `make signoff-whole` / `make own-checks` | either half of that |
 | `make bench`, `make bench-4state`, `make chain` | the testbenches |
 | `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | one stage; each is redone when its inputs' content changes |
@@ -433,6 +512,8 @@ Other targets:
 | `make eco-sources`, `eco`, `eco-views`, `eco-own-checks`, `eco-bench`, `equiv-eco-final` | the alarm ECO: patched copy, layout, views, own checks, bench, equivalence (`eco/README.rst`) |
 | `make fast-sources`, `fast`, `fast-place`, `fast-views`, `fast-own-checks`, `fast-equiv-place`, `fast-equiv-final`, `signoff-fast-whole` | the 150 GBd grade: patched copy, layout and views, one stage, own checks, equivalence, sign-off under the release bars (`fast/fast.mk`) |
 | `make unit-slack`, `unit-slack-routed` (`fast-unit-slack`, ...) | setup slack at SS by unit, on the placed layout with ideal clocks or the routed one with extracted parasitics |
+| `make broadcast-sources`, `broadcast`, `broadcast-bench`, `broadcast-chain`, `broadcast-own-checks`, `broadcast-equiv-final`, `broadcast-slack`, `signoff-broadcast-whole` | the broadcast change: patched copy, layout and views, bench, chain bench, own checks, equivalence, slack table, sign-off under the release bars (`broadcast/README.rst`) |
+| `make fast-shift-power` | the grade's shift power at TT from a shift run's activity |
 | `make hold-report`, `make fast-hold-report` | hold buffers by the pin they drive and the stage that added them, clock skew across scan links and at the SRAMs, and estimated against extracted hold slack |
 | `make fast-spares`, `make fast-check-spares` | the grade's spare cells with their places and nets and the groups within reach of each unit, and the check that holds them to the plan |
 | `make fast-picture` | the grade's placed layout by unit and its routed layout |
