@@ -93,11 +93,24 @@ accept_keep       INV    spare_18_inv0   18     reg_addr[0]                     
 accept            NAND2  spare_19_nand0  19     reg_addr[0]                     12.7 um
 ================  =====  ==============  =====  ==============================  ========
 
-Every changed endpoint has its spares within 20 um. Around stage 1 (the
-``id`` bits, groups 29, 30, 16 and 17 within 20 um) the change uses three
-gates of group 30; around stage 2 (groups 33, 32, 20, 44, 19 and 34) it
-uses five gates of group 33 and an inverter of group 20, since group 33's
-two inverters were taken. Spares left: 117 flip-flops, 110 NAND2, 112 NOR2,
+Every gate lies within 20 um of the register it serves. The spares in
+reach, counted by type over the groups whose centre lies within 20 um of
+each region's register, against those that the change used there (regions
+overlap, so a group can count twice):
+
+=====================  ===============================  =====================  ===================================
+Region (register)      Groups within 20 um              In reach (each of      Used in those groups
+                                                        NAND2, NOR2, INV;
+                                                        AOI22, OAI22)
+=====================  ===============================  =====================  ===================================
+stage 1 (data bit 29)  16, 17, 29, 30, 41               10; 5                  1 NAND2, 2 NOR2
+write state            18, 19, 30, 31, 32, 42           12; 6                  6 NAND2, 6 NOR2, 4 INV, 2 AOI22,
+(write_active)                                                                 1 SDFHx1
+stage 2 (data bit 28)  19, 20, 21, 32, 33, 34, 44       14; 7                  3 NAND2, 3 INV, 1 OAI22
+=====================  ===============================  =====================  ===================================
+
+Beside stage 2, group 33 gives five gates and group 20 an inverter, since
+group 33's two inverters were taken. Spares left: 117 flip-flops, 110 NAND2, 112 NOR2,
 111 INV, 57 AOI22, 58 OAI22 and 59 XOR2. The edit's log lists the 24 spare
 cells and 10 tie nets whose do-not-touch flag it cleared and set again.
 
