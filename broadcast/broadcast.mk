@@ -35,14 +35,16 @@ BROADCAST_SIM = SIM_SOURCES=$(BROADCAST_SOURCES) SIM_DIR=$(BROADCAST_BUILD)/sim 
 broadcast-bench broadcast-bench-4state broadcast-chain: broadcast-sources
 	@$(MAKE) --no-print-directory $(patsubst broadcast-%,%,$@) $(BROADCAST_SIM)
 
-# the change's layout, its views and the stages before them
+# the change's layout, its views and the stages before them, and the
+# synthesis of the patched copy that sign-off and the proofs take as their
+# reference
 include broadcast/route.mk
 include tools/broadcast.mk
 
 .PHONY: broadcast
 broadcast: broadcast-sources
 	@$(FAST_MAKE) final
-	@$(MAKE) --no-print-directory GRADE=broadcast gds views
+	@$(MAKE) --no-print-directory GRADE=broadcast synth gds views
 
 # equivalence of the change's routed netlist with the patched RTL
 .PHONY: broadcast-equiv-final
