@@ -64,3 +64,4 @@ fast_ir_alignments_2_1,7755605,final,,,,,,,sign-off ir alone on the tape-out bas
 shift_power_2_0,e1e04c3,final,,,,,,,make fast-shift-power on release 2.0's routed grade rebuilt from a clone (DEF 140c9046): random shift at TT 10.585 mW (sequential 3.622 combinational 1.821 clock 1.797 macro 3.346); 0.503 toggles per flip-flop a shift; 24.9 mm between flip-flops with 2139 repeaters on the links and 25.74 pF; checker pattern 13.300 mW
 shift_power_2_1,e667acf,final,,,,,,,make fast-shift-power on the tape-out base (DEF ad88e5fb): random shift at TT 10.567 mW (sequential 3.698 combinational 1.699 clock 1.824 macro 3.346); 0.503 toggles per flip-flop a shift; 31.8 mm between flip-flops with 374 repeaters on the links and 25.98 pF; seed 2 10.576 mW; checker pattern 13.230 mW
 broadcast_2_2,2ae683b,final,75.7,,33.7,,0,,make broadcast on the grade's routed DEF ad88e5fb: 24 spare gates and one spare flip-flop, 53 nets rerouted on M2 to M6 with 0 router violations, 375.1 um of wire added, every other net byte for byte; slack at the changed endpoints and nets at least +75.7 ps setup SS and +33.7 ps hold FF on the views' extraction; routed netlist proved equal to the patched RTL; sign-off frozen 13 of 13
+release_2_2,f264a23,final,23.9,0.0,12.2,,0,5797,make signoff on a clean checkout of a6e0cb1 (released layout and alarm ECO and grade; 87 min 7 s) and make signoff's first and broadcast steps on a clean checkout of f264a23 (38 min 41 s) with the lock beside and an empty HOME; SIGNOFF PASS under the release bars for all four configurations (30 / 31 / 30 / 31 passed; faults 14 / 19 / 14 / 12); own checks 10 of 12 and 9 of 12 and 9 of 13 and 12 of 15 (listed misses); routed DEFs byte for byte (428f320d / b80f8a7b / ad88e5fb as 2.1; broadcast 207ddeae as the working build); figures are the broadcast change's

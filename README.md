@@ -53,20 +53,25 @@ layout of release 2.0 is replaced, since no chip holds it, and rebuilds
 from its release commit e1e04c3. The released layout of release 1.1 and
 the alarm ECO of release 1.2 still rebuild byte for byte.
 
-The figures below come from the release run of release 2.1 (`make
-signoff` on a clean checkout of commit e667acf with an empty build
-folder, an empty HOME and the locked files beside it, 8 threads,
-75 min 6 s; `runs/release_2_1.rst`). It gave SIGNOFF PASS under the
-release bars for the released layout (30 passed, faults 14 of 14), the
-alarm ECO (31 passed, faults 19 of 19) and the 150 GBd grade (30 passed,
-faults 14 of 14), and 10 of 12 own checks on the released layout, 9 of 12
-on the ECO and 9 of 13 on the grade, the misses listed below. All three
-routed DEFs rebuilt byte for byte: the released layouts' have the MD5 sums
-of release 2.0 (428f320df224c6bab4252f164994b80a and
-b80f8a7b2e76bfe71479544e17dddb35), so their figures are those of release
-1.2 (commit 6deb205) and of the released layout of release 1.1 (commit
-4687641), and the grade's (ad88e5fb62bc7f98844f04a89674c518) is that of
-its working build, the start database of the next change.
+The figures below come from the release run of release 2.2
+(`runs/release_2_2.rst`): `make signoff` on a clean checkout of commit
+a6e0cb1 for the released layout, the alarm ECO and the grade, and, since
+that commit's build left out the synthesis that the change's sign-off
+reads, the change's steps of `make signoff` on a clean checkout of commit
+f264a23, which adds it; each with an empty build folder, an empty HOME and
+the locked files beside it, 8 threads, 87 and 39 minutes, partly side by
+side. It gave SIGNOFF PASS under the release bars for the released layout
+(30 passed, faults 14 of 14), the alarm ECO (31 passed, faults 19 of 19),
+the 150 GBd grade (30 passed, faults 14 of 14) and its broadcast change (31
+passed, faults 12 of 12), and 10 of 12 own checks on the released layout, 9
+of 12 on the ECO, 9 of 13 on the grade and 12 of 15 on the change, the
+misses listed below. Every routed DEF rebuilt byte for byte: the released
+layout 428f320df224c6bab4252f164994b80a and the alarm ECO
+b80f8a7b2e76bfe71479544e17dddb35 as in release 2.1, so their figures are
+those of release 1.2 (commit 6deb205) and of the released layout of
+release 1.1 (commit 4687641); the grade ad88e5fb62bc7f98844f04a89674c518 as
+in release 2.1, whose figures it keeps; and the change
+207ddeae84eee11b97680605a29144ba as its working build.
 
 <img src="doc/images/fast_routed.png" alt="routed layout of the 150 GBd grade" width="520">
 
@@ -109,7 +114,7 @@ release 1.2's routed layout is `doc/images/routed.png`.
 | shift models against the extracted layout, shift SDC | within 5 ps | no shift models (listed) | port arcs 2.36 ps at worst (820 arcs a corner); clock pulse width 13.06 ps at SS, 5.51 ps at TT, 2.65 ps at FF (listed) | port arcs 2.30 ps at worst (820 arcs a corner); clock pulse width 13.05 ps at SS, 5.41 ps at TT, 4.03 ps at FF (listed) |
 
 The Liberty models against the extracted layout, by corner
-(`make check-liberty` on the released layout in the release 2.1 run;
+(`make check-liberty` on the released layout in the release 2.1 run, the same layout in 2.2;
 `runs/liberty_models.rst`; the ECO's models give 13.06 ps at SS and
 5.50 ps at TT and 2.65 ps at FF for the clock pin, and their port arcs a worst of
 2.35 ps; the grade's of release 2.1 13.05, 5.41 and 4.02 ps and 2.29 ps):
@@ -190,11 +195,13 @@ sign-off):
 | layers changed | M1 to M6 and V1 to V5; V6 to M9, the base layers, the clock tree and the pins unchanged (sign-off's frozen check) |
 | setup at SS, changed endpoints, before / after | stage 2 bit 27 +181.6 / +124.4 ps, bit 28 +230.8 / +153.6 ps, bit 31 +210.4 / +110.2 ps, write state +256.3 / +187.5 ps |
 | worst through a net that gains a load, SS setup / FF hold, after | +75.7 ps (`not rst`) / +33.7 ps (stage 1 `id` bit 28) |
-| setup, func, SS / TT / FF | @SETUP@ |
-| hold SS / TT / FF | @HOLD@ |
-| power, TT | @POWER@ |
-| IR drop, worst alignments | @IR@ |
+| setup, func, SS / TT / FF | +23.9 / +128.9 / +184.5 ps (grade +25.3 / +128.5 / +184.2 ps); shift +2.55 ns at SS |
+| hold SS / TT / FF | +30.9 / +18.4 / +12.2 ps (as the grade) |
+| power, TT | 53.5 mW (estimate, as the grade) |
+| IR drop, the grade's worst alignments | VDD 1.62%, VSS 1.55% (estimate, as the grade) |
 | equivalence of the routed netlist with the patched RTL | proved (`make broadcast-equiv-final`) |
+| sign-off under the release bars | SIGNOFF PASS, 31 passed, faults 12 of 12, goals 8 of 8, frozen 13 of 13 |
+| own checks | 12 of 15 (the Liberty and views misses that every layout has) |
 
 ## Documents
 
@@ -222,7 +229,7 @@ Closed, with the run that shows it:
 - Constraints for both modes, synthesis, floorplan, pins, power grid to M9,
   scan, clock tree with its SLVT trunk, routing on M1 to M6 and GDS.
 - Sign-off of every corner and mode under the release bars: SIGNOFF PASS in
-  the release 2.1 run for the three configurations, with sign-off's own
+  the release 2.2 run for the four configurations, with sign-off's own
   checks all passing.
 - IR drop within 2% on each rail at every alignment of the assumed bump
   array (`runs/power_grid_alignment.rst`), for the grade too, with its SRAM
@@ -248,8 +255,9 @@ Closed, with the run that shows it:
   (`doc/images/placed.png`, `runs/placement_units.rst`), and the five worst
   setup and hold paths are named in the release 1.1 record.
 - The project's own checks and the bench, each seen to fail on a planted
-  fault (sign-off's `faults` in the release 2.1 run: 14 of 14 on the released
-  configuration, 19 of 19 on the ECO's, 14 of 14 on the grade's; `make tools-confined` was seen to
+  fault (sign-off's `faults` in the release 2.2 run: 14 of 14 on the released
+  configuration, 19 of 19 on the ECO's, 14 of 14 on the grade's, 12 of 12
+  on the broadcast change's; `make tools-confined` was seen to
   fail on commit 56b6afe, `tools/README.rst`); equivalence of the placed and routed netlists with
   the RTL (`runs/equivalence.rst`); RTL frozen at 18a50ed and locked.
 - The alarm ECO (release 1.2): the RTL, model and bench patches in `eco/`,
