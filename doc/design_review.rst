@@ -291,3 +291,42 @@ finding.
      - The integration notes said that a packet cut by the reset of an instance upstream is not applied downstream, but the instances downstream take the words that passed before the cut
      - The interface specification (section Reset) and the integration notes give the outcome word by word, for addressed and broadcast packets
      - the chain bench's 28 cases that reset instance 1 in mid-packet, from one edge before the header reaches it to the end word, for writes to instances 2 and 3, a broadcast write and a read of instance 3, with the words out of instance 1 and at the east end and every instance's registers checked word by word (``make broadcast-chain``)
+
+Second spin of the grade (release 3.0)
+--------------------------------------
+
+The plan's section on the grade's second spin, which folds broadcast writes
+into the RTL and gates the clocks that do no work, was reviewed against the
+requirements, the plan, the lane, estimator and SRAM wrapper RTL, the SRAM
+models and their Liberty, and a per-instance power table of the grade's
+release layout. The release run of release 3.0 measured each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - Gating each lane's ``t_prev`` on the channel's write (with reset) misses the clear that the lane makes in every cycle in which ``framed`` is 0. With CTRL.enable cleared while ``t_prev[1]`` holds +37, the gated register keeps +37, and the next pilot of channel 4 after enable and the strobe reads u = 37 t instead of 0. A one-cycle ``rst_n`` pulse fails alike, since ``rst`` is gone by the clearing edge
+     - The enable of a gated register is the OR of every condition under which its always block assigns it, clears included (``!framed`` or the channel's write for ``t_prev``), with an RTL assertion that the ungated next state equals the register whenever the gate is off
+     - the bench runs ``framing`` and ``reset`` of release 2.2's bench, unchanged, on the spin's copy; the assertion of each gated group; sign-off fault ``low_power_t_prev_gate_without_unframed``
+   * - P2
+     - serious
+     - Gating the estimator's registers while no channel is in flight holds ``res_we`` at 1 after the last result of a pass, for about 2,500 cycles: STATUS.busy reads 1 between passes, and the alarm's set term stays asserted for channel 39, so a THRESHOLD raised above its result sets ALARM1 bit 7 with no new estimate
+     - The result registers are gated on ``busy``, which includes ``res_we``; pipeline registers read only while a channel is in flight take a validity enable, with an assertion at each read
+     - the bench's busy and alarm checks, unchanged, on the spin's copy; the assertions; sign-off fault ``low_power_result_gate_without_res_we``
+   * - P3
+     - minor
+     - The state SRAM is accessed at four steps per channel (signal and noise, read and write), 160 accesses in 2,560 cycles or 6.25%, not two; the saving moves by about 0.1 mW
+     - Four accesses per channel, about 6% of cycles, in the power estimate
+     - sign-off's macro power before and after (run record of the power recovery)
+   * - P4
+     - minor
+     - Capture runs with ``scan_en`` at 0, so a newly gated register captures only when its functional enable is on, and faults in its D cone are caught only by patterns that also open the gate
+     - Shift clocks every flip-flop through the gates' test enable; capture follows the functional enables, as behind the channel gates
+     - the scan shift simulation through every chain of the spin's routed netlist (``make low-power-check-scan``)

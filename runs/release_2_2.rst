@@ -119,6 +119,18 @@ CI
 same CI steps and sources as the release commits) with an empty HOME: 12
 passed, 0 failed, in 12 min 48 s, beside a whole sign-off run.
 
+Single-checkout repeat
+----------------------
+
+The release was later repeated by one ``make signoff`` on a clean checkout
+of commit d92cf88, the record commit, with an empty build folder, an empty
+HOME, the locked files beside it and 8 threads, which took 98 min 6 s. It
+gave SIGNOFF PASS for all four configurations (30, 31, 30 and 31 passed),
+16 steps passed and 5 failed, the failures being the listed own-check
+misses above, figures equal to the README's, and the four routed DEFs with
+the MD5 sums of the table above. That run's figures are taken from its
+summary; its logs are not part of this record.
+
 Not run
 -------
 
