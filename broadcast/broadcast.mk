@@ -39,6 +39,7 @@ broadcast-bench broadcast-bench-4state broadcast-chain: broadcast-sources
 # synthesis of the patched copy that sign-off and the proofs take as their
 # reference
 include broadcast/route.mk
+include broadcast/coupling.mk
 include tools/broadcast.mk
 
 .PHONY: broadcast

@@ -191,6 +191,8 @@ def main():
     parser.add_argument("--router-log", required=True, help="log of the routing session")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--top-layer", required=True, help="highest routing layer of the changed nets")
+    parser.add_argument("--clock-spacing", action="store_true",
+                        help="fail on new shapes closer to clock shapes than the clock's non-default spacing")
     parser.add_argument("--out", required=True, help="routed DEF, written only when every check passes")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -226,6 +228,11 @@ def main():
             fail(f"the router log has no count of {key}")
         elif summary[key]:
             fail(f"{summary[key]} {key}")
+    pairs = "pairs of new and clock shapes closer than the clock's non-default spacing"
+    if pairs not in summary:
+        fail("the router log has no count of pairs closer than the clock's spacing")
+    elif arguments.clock_spacing and summary[pairs]:
+        fail(f"{summary[pairs]} {pairs}")
     if "eco route: done" not in log.split("\n"):
         fail("the routing session did not finish")
 

@@ -87,8 +87,17 @@ foreach net [dict values $changed] {
 # Every other net becomes special, its wire copied shape by shape into a
 # special wire, because the router moves the regular wires of any net to
 # make way, fixed ones and dont_touch nets included.
+#
+# The router spaces new wires from special wires by the LEF's rule alone.
+# To keep the clock's non-default spacing, the clock nets that carry the
+# rule stay regular nets with their routed wires, which the router keeps
+# the rule against and, being routed already, leaves in place. It still
+# exempts their pieces at pins and on the wide trunk rule as tapers, so the
+# pair count below remains the check.
+set clock_spacing [expr {[info exists ::env(ROUTE_CLOCK_SPACING)] && $::env(ROUTE_CLOCK_SPACING)}]
 set held 0
 set held_shapes 0
+set held_clocks 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
     continue
@@ -99,6 +108,11 @@ foreach net [$block getNets] {
       error "eco route: [$net getName] has no wire and is not in the list of changed nets"
     }
     $net setSpecial
+    continue
+  }
+  if {$clock_spacing && [$net getNonDefaultRule] ne "NULL"} {
+    set held_before([$net getName]) [lsort [net_shapes $net]]
+    incr held_clocks
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -120,6 +134,9 @@ foreach net [$block getNets] {
 set instances [llength [$block getInsts]]
 puts "eco route: [dict size $changed] changed nets, $removed listed nets not in the edited layout,\
   $held held nets, $held_shapes held shapes"
+if {$clock_spacing} {
+  puts "eco route: $held_clocks clock nets held as routed wires with their non-default rule"
+}
 report_time "held nets"
 
 # global route as in the flow's route stage
@@ -199,12 +216,14 @@ foreach net [dict values $changed] {
     lassign $box layer x1 y1 x2 y2
     for {set i [expr {$x1 / $grid_step}]} {$i <= $x2 / $grid_step} {incr i} {
       for {set j [expr {$y1 / $grid_step}]} {$j <= $y2 / $grid_step} {incr j} {
-        lappend new_boxes($layer,$i,$j) $box
+        lappend new_boxes($layer,$i,$j) [list {*}$box [$net getName]]
       }
     }
   }
 }
 set close_pairs 0
+set pair_report [open $work/clock_pairs.rpt w]
+puts $pair_report "clock net\tnew net\tlayer\tdistance\tspacing\tx\ty"
 foreach name [array names held_before] {
   set rule [[$block findNet $name] getNonDefaultRule]
   if {$rule eq "NULL"} {
@@ -226,21 +245,26 @@ foreach name [array names held_before] {
       }
     }
     foreach new_box [lsort -unique $nearby] {
-      lassign $new_box new_layer u1 v1 u2 v2
+      lassign $new_box new_layer u1 v1 u2 v2 new_net
       set dx [expr {max(0, $u1 - $x2, $x1 - $u2)}]
       set dy [expr {max(0, $v1 - $y2, $y1 - $v2)}]
       if {$dx * $dx + $dy * $dy < $spacing * $spacing} {
         incr close_pairs
+        puts $pair_report [format "%s\t%s\t%s\t%.1f\t%d\t%.3f\t%.3f" $name $new_net [$layer getName] \
+          [expr {sqrt($dx * $dx + $dy * $dy)}] $spacing \
+          [expr {($u1 + $u2) / 2.0 / [$block getDefUnits]}] [expr {($v1 + $v2) / 2.0 / [$block getDefUnits]}]]
       }
     }
   }
 }
+close $pair_report
 puts "eco route: $close_pairs pairs of new and clock shapes closer than the clock's non-default spacing"
 report_time "clock spacing"
 
-if {$violations || $antennas || [llength $moved] || [llength $open] || $added_cells} {
+if {$violations || $antennas || [llength $moved] || [llength $open] || $added_cells || ($clock_spacing && $close_pairs)} {
   write_def $work/failed.def
-  error "eco route: failed, held nets changed: [lrange $moved 0 9], nets without wire: [lrange $open 0 9]"
+  error "eco route: failed, held nets changed: [lrange $moved 0 9], nets without wire: [lrange $open 0 9],\
+    pairs closer than the clock's spacing: $close_pairs"
 }
 write_def $::env(ROUTE_DEF)
 puts "eco route: done"

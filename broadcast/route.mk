@@ -14,11 +14,17 @@ BROADCAST_SIGNAL_LAYERS := M2-M6
 BROADCAST_CLOCK_LAYERS := M4-M6
 BROADCAST_LAYER_ADJUSTMENT := 0.25
 BROADCAST_ROUTE_THREADS := 4
+
+# 1 keeps the new wires at the clock's non-default spacing and fails the
+# stage on any closer pair; release 2.2 was routed with 0
+BROADCAST_CLOCK_SPACING := 0
+
 BROADCAST_ROUTE_LEFS = $(PICTURE_LEFS)
 BROADCAST_ROUTE_ENV = ROUTE_LEFS="$(BROADCAST_ROUTE_LEFS)" ROUTE_INPUT_DEF=$(BROADCAST_DB)/1_edit.def \
   ROUTE_NETS=$(BROADCAST_DB)/1_edit.nets ROUTE_SIGNAL_LAYERS=$(BROADCAST_SIGNAL_LAYERS) \
   ROUTE_CLOCK_LAYERS=$(BROADCAST_CLOCK_LAYERS) ROUTE_LAYER_ADJUSTMENT=$(BROADCAST_LAYER_ADJUSTMENT) \
-  ROUTE_WORK=$(BROADCAST_ROUTE_WORK) ROUTE_DEF=$(BROADCAST_SESSION_DEF)
+  ROUTE_WORK=$(BROADCAST_ROUTE_WORK) ROUTE_DEF=$(BROADCAST_SESSION_DEF) \
+  ROUTE_CLOCK_SPACING=$(BROADCAST_CLOCK_SPACING)
 
 .PHONY: broadcast-route
 broadcast-route: $(BROADCAST_DB)/2_route.def
@@ -40,6 +46,7 @@ $(BROADCAST_DB)/2_route.def: $(BROADCAST_SESSION_DEF) broadcast/def_splice.py
 	python3 broadcast/def_splice.py --start $(BROADCAST_START_DEF) --edit $(BROADCAST_DB)/1_edit.def \
 	  --nets $(BROADCAST_DB)/1_edit.nets --routed $(BROADCAST_SESSION_DEF) --router-log $(BROADCAST_ROUTE_WORK)/route.log \
 	  --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --top-layer $(lastword $(subst -, ,$(BROADCAST_SIGNAL_LAYERS))) \
+	  $(if $(filter-out 0,$(BROADCAST_CLOCK_SPACING)),--clock-spacing) \
 	  --out $@ --report $(BROADCAST_DB)/2_route.txt || (cat $(BROADCAST_DB)/2_route.txt; exit 1)
 	cat $(BROADCAST_DB)/2_route.txt
 
