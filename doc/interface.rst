@@ -43,6 +43,12 @@ layout, and there each chain's last flip-flop reaches its ``scan_out`` pin
 through an AND with ``scan_en``, so the pins stay 0 in functional operation
 and carry the chains in shift. The straps ``inst_id`` must not change while ``rst_n`` is high.
 
+Release 3.0, the grade's second spin, gates the clocks of its SRAMs and of
+registers that hold in most cycles inside the block. Nothing at the ports
+changes, and every port, register, packet and timing rule of this document
+holds for it cycle for cycle as for release 2.2. In shift (``scan_en`` at
+1) every gate is open, so each chain shifts as before.
+
 Reset
 -----
 
@@ -150,7 +156,7 @@ Broadcast writes
 ~~~~~~~~~~~~~~~~
 
 Broadcast writes exist from release 2.2 on, in the 150 GBd grade's metal-only
-change. A header with ``id`` = 15 and ``op`` = 1 is taken by every instance
+change and in the grade's second spin of release 3.0, whose RTL holds them. A header with ``id`` = 15 and ``op`` = 1 is taken by every instance
 whose BROADCAST.accept is 1, exactly as a write to its own ID: it sets
 ``answered``, and each data word within ``count`` writes its register and is
 forwarded unchanged. An instance whose accept is 0 forwards the packet
@@ -250,7 +256,8 @@ MASK0, MASK1
 ID
   The metal revision is 0 in every layout before release 2.2 and 1 from
   release 2.2 on, so a master can tell whether an instance takes broadcast
-  writes.
+  writes. Release 3.0 reads 1, as release 2.2 does, since its function is
+  release 2.2's.
 
 BROADCAST
   While accept is 1 the instance takes broadcast writes (see Packets). A
