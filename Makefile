@@ -20,14 +20,20 @@ include fast/shift_power.mk
 # broadcast writes on the grade's tape-out base
 include broadcast/broadcast.mk
 
+# the grade's second spin, with the clocks gated where they do no work
+include low_power/low_power.mk
+include low_power/power.mk
+include low_power/layout.mk
+include low_power/checks.mk
+
 .DEFAULT_GOAL := all
 .PHONY: all synth synth-units floorplan place picture cts clock-report route final gds views clean
 
 # every result from the committed files: the released layout and its views,
 # then the alarm ECO's layout and views, which are the hand-off views of
 # release 1.2's grade, the 150 GBd grade's layout and views, and its broadcast
-# change's layout and views
-all: gds views eco eco-views fast broadcast
+# change's layout and views, and the grade's second spin
+all: gds views eco eco-views fast broadcast low-power
 
 synth: $(NETLIST)
 
@@ -144,10 +150,12 @@ FAST_CONFIG := signoff/osnr_monitor_fast.toml
 BROADCAST_CONFIG := signoff/osnr_monitor_fast_broadcast.toml
 SIGNOFF_THREADS ?= 8
 CI_STEPS := ci-function ci-function-alarm place equiv-place ci-early check-floorplan \
-  ci-function-fast fast-place fast-equiv-place ci-early-fast ci-floorplan-fast ci-function-broadcast
+  ci-function-fast fast-place fast-equiv-place ci-early-fast ci-floorplan-fast ci-function-broadcast \
+  ci-function-low-power low-power-place low-power-equiv-place ci-early-low-power ci-floorplan-low-power
 
 .PHONY: ci ci-function ci-function-alarm ci-function-fast ci-early ci-early-fast ci-floorplan-fast signoff signoff-whole \
-  signoff-eco-whole signoff-fast-whole signoff-broadcast-whole own-checks ci-function-broadcast
+  signoff-eco-whole signoff-fast-whole signoff-broadcast-whole own-checks ci-function-broadcast \
+  signoff-low-power-whole ci-function-low-power ci-early-low-power ci-floorplan-low-power
 
 # the project's own checks of what sign-off does not measure, on the built layout
 OWN_CHECKS := tools-confined check-floorplan check-pins check-slvt check-layers check-clock-tree-routed \
@@ -158,10 +166,12 @@ OWN_CHECKS := tools-confined check-floorplan check-pins check-slvt check-layers 
 # 150 GBd grade's, then its broadcast change's; each step's pass or failure
 # is counted
 signoff:
-	@$(MAKE) --no-print-directory all eco-sources fast-sources broadcast-sources || exit 1; \
+	@$(MAKE) --no-print-directory all eco-sources fast-sources broadcast-sources low-power-sources || exit 1; \
 	passed=0; failed=0; \
 	for step in signoff-whole $(OWN_CHECKS) signoff-eco-whole eco-own-checks signoff-fast-whole fast-own-checks \
-	  signoff-broadcast-whole broadcast-equiv-final broadcast-own-checks broadcast-slack; do \
+	  signoff-broadcast-whole broadcast-equiv-final broadcast-own-checks broadcast-slack broadcast-power-table \
+	  signoff-low-power-whole low-power-equiv-place low-power-equiv-final low-power-own-checks low-power-ir-alignments \
+	  low-power-power-table; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
@@ -183,6 +193,10 @@ signoff-fast-whole: all fast-sources
 # the broadcast change's configuration, under the release bars
 signoff-broadcast-whole: all broadcast-sources
 	signoff run $(BROADCAST_CONFIG) --release --out build/signoff/broadcast -j $(SIGNOFF_THREADS)
+
+# the grade's second spin's configuration, under the release bars
+signoff-low-power-whole: all low-power-sources
+	signoff run $(LOW_POWER_CONFIG) --release --out build/signoff/low_power -j $(SIGNOFF_THREADS)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -211,6 +225,19 @@ ci-function-broadcast: broadcast-sources
 	signoff run $(BROADCAST_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function_broadcast -j $(SIGNOFF_THREADS)
 
 # the grade's placed layout, early
+# lock, design, bench, coverage and mutants on the spin's copy
+ci-function-low-power: low-power-sources
+	signoff run $(LOW_POWER_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_low_power -j $(SIGNOFF_THREADS)
+
+# the spin's placed layout, early
+ci-early-low-power: low-power-place
+	signoff run $(LOW_POWER_CONFIG) --early build/low_power/flow/def/3_place.def --out build/signoff/ci_early_low_power -j $(SIGNOFF_THREADS)
+
+# the spin's floorplan and scan items and its starting utilization on its
+# placed layout
+ci-floorplan-low-power: low-power-sources
+	@$(MAKE) --no-print-directory low-power-check-floorplan
+
 ci-early-fast: fast-place
 	signoff run $(FAST_CONFIG) --early build/fast/flow/def/3_place.def --out build/signoff/ci_early_fast -j $(SIGNOFF_THREADS)
 

@@ -136,6 +136,22 @@ proc is_repeater {master} {
   return [expr {$inputs == 1 && $outputs == 1 && ![$master isBlock]}]
 }
 
+# cells that invert, for the polarity of scan enables and chains: INV* unless
+# CHECK_INVERTERS names the patterns, as a grade whose repair puts clock
+# inverters (CKINVDC*) on data nets does
+proc is_inverter {master_name} {
+  set patterns {INV*}
+  if {[info exists ::env(CHECK_INVERTERS)] && $::env(CHECK_INVERTERS) ne ""} {
+    set patterns $::env(CHECK_INVERTERS)
+  }
+  foreach pattern $patterns {
+    if {[string match $pattern $master_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {

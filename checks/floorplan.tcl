@@ -454,7 +454,7 @@ if {"scan" in $groups} {
         # the chain's end passes an AND with scan_en on its way to scan_out
         set out [output_iterm $inst]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-          set step [string match INV* [$master getName]]
+          set step [is_inverter [$master getName]]
           lappend reached {*}[scan_loads [$out getNet] [expr {$inversions + $step}]]
         }
       }
@@ -563,7 +563,7 @@ if {"scan" in $groups} {
         set net NULL
         break
       }
-      incr inverted [string match INV* [[$driver getMaster] getName]]
+      incr inverted [is_inverter [[$driver getMaster] getName]]
       foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal]} {
           set net [$iterm getNet]

@@ -680,7 +680,7 @@ proc trace_back {net} {
     if {$first eq ""} {
       set first $driver
     }
-    incr inversions [string match INV* [$master getName]]
+    incr inversions [is_inverter [$master getName]]
     set net NULL
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal]} {
