@@ -3,6 +3,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/low_power_sim.mk
 
 # the layout checks read the DEF of each stage
 PLACED_DEF := $(DEF_DIR)/3_place.def
@@ -25,6 +26,7 @@ include low_power/low_power.mk
 include low_power/power.mk
 include low_power/layout.mk
 include low_power/checks.mk
+include low_power/mutants.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth synth-units floorplan place picture cts clock-report route final gds views clean
@@ -140,17 +142,19 @@ bump-sources: final
 	python3 flow/scripts/set_sources.py $(BUMP_CONFIG) $(BUILD)/ir/sources.toml $(BUMP_CONFIG)
 
 # continuous integration: the function checks of sign-off on the RTL and bench,
-# and on the alarm ECO's patched copy, the flow through placement, its
-# equivalence with the RTL, the early sign-off run and the floorplan check on
-# the placed design; then the same for the 150 GBd grade, and the function
-# checks of its broadcast change
+# the flow through placement, its equivalence with the RTL, the early
+# sign-off run and the floorplan check on the placed design; then the same
+# for the 150 GBd grade and for its second spin. The function checks of the
+# alarm ECO and the broadcast change, whose patches and benches are frozen
+# with their layouts, run in make signoff's whole runs of their
+# configurations, which keep CI near 20 minutes
 SIGNOFF_CONFIG := signoff/osnr_monitor.toml
 ALARM_CONFIG := signoff/osnr_monitor_alarm.toml
 FAST_CONFIG := signoff/osnr_monitor_fast.toml
 BROADCAST_CONFIG := signoff/osnr_monitor_fast_broadcast.toml
 SIGNOFF_THREADS ?= 8
-CI_STEPS := ci-function ci-function-alarm place equiv-place ci-early check-floorplan \
-  ci-function-fast fast-place fast-equiv-place ci-early-fast ci-floorplan-fast ci-function-broadcast \
+CI_STEPS := ci-function place equiv-place ci-early check-floorplan \
+  ci-function-fast fast-place fast-equiv-place ci-early-fast ci-floorplan-fast \
   ci-function-low-power low-power-place low-power-equiv-place ci-early-low-power ci-floorplan-low-power
 
 .PHONY: ci ci-function ci-function-alarm ci-function-fast ci-early ci-early-fast ci-floorplan-fast signoff signoff-whole \
@@ -171,7 +175,7 @@ signoff:
 	for step in signoff-whole $(OWN_CHECKS) signoff-eco-whole eco-own-checks signoff-fast-whole fast-own-checks \
 	  signoff-broadcast-whole broadcast-equiv-final broadcast-own-checks broadcast-slack broadcast-power-table \
 	  signoff-low-power-whole low-power-equiv-place low-power-equiv-final low-power-own-checks low-power-ir-alignments \
-	  low-power-power-table; do \
+	  low-power-power-table low-power-mask-bench low-power-survivors; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
