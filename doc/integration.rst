@@ -310,3 +310,26 @@ and the views' interface stay as they are. The spare flip-flops lie in the
 scan chains, which hold 118 more flip-flops than in release 2.0 (1,094 and
 1,095 a chain against 1,080 and 1,081), and the tester must shift chains
 of that length. ``make fast-spares`` lists every spare with its place and nets.
+
+The grade's second spin
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is a new base-layer spin of the grade with release 2.2's
+function, broadcast writes included, and clock gates where the clock does
+no work. It drops in for release 2.2 as the grade dropped in for release
+1.2: the chip swaps the netlist, SPEF, Liberty (both modes), SDC and GDS of
+``build/broadcast/views`` for those of ``build/low_power/views`` and keeps
+everything else. Nothing changes at the ports. The outline, every pin, the
+SRAM row, the power grid, the M7 tracks and the port budgets in time are
+release 1.2's (the spin's own checks compare all 208 pins with release
+1.2's and 2.2's, and its abstract LEF and pin table with release 2.2's),
+and the ID register reads revision 1, as release 2.2 does.
+
+The SRAM clocks are gated inside the block on each macro's chip enable, as
+are 2,070 flip-flops that hold in most cycles. The chip sees this only in
+the block's power, 35.0 mW at TT on the workload against 53.5 mW (run
+record of the power recovery), and in its IR drop. In shift every gate is
+open, and the chains hold 1,095 flip-flops each, as in release 2.1. Between
+abutted instances the budgets hold with the margins of the spin's abutment
+check at 853.333 ps on its own views: setup +404.8 ps and hold +293.8 ps at
+SS, +607.5 ps and +116.0 ps at FF.

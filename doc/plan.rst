@@ -1021,16 +1021,16 @@ pins, and the BROADCAST flip-flop gives accept inverted at its QN pin. With
 ``take`` the broadcast term (not rst, header, ``op`` = 1, ``id`` = 15 and
 accept), the edit makes:
 
-========================  =============================================  ============================
-Register D                New value                                      Gates
-========================  =============================================  ============================
-stage 2 bit 27            old D or take                                  INV, NAND2 (and the term)
-write_active              old D or (take and count not zero)             NAND2, INV, AOI22, INV
-stage 2 bit 28            old D or (not rst, do_read, address 5)         INV, NAND2
-stage 2 bit 31            old D or (not rst, do_read, address 7, accept) NOR2, NAND2, INV, OAI22
-BROADCAST.accept          rst or (write to 0x07 ? bit 31 : accept)       NOR2, NAND2, INV, AOI22,
-                                                                         INV, NAND2
-========================  =============================================  ============================
+========================  ===============================================  ============================
+Register D                New value                                        Gates
+========================  ===============================================  ============================
+stage 2 bit 27            old D or take                                    INV, NAND2 (and the term)
+write_active              old D or (take and count not zero)               NAND2, INV, AOI22, INV
+stage 2 bit 28            old D or (not rst, do_read, address 5)           INV, NAND2
+stage 2 bit 31            old D or (not rst, do_read, address 7, accept)   NOR2, NAND2, INV, OAI22
+BROADCAST.accept          rst or (write to 0x07 ? bit 31 : accept)         NOR2, NAND2, INV, AOI22,
+                                                                           INV, NAND2
+========================  ===============================================  ============================
 
 The term ``take`` itself takes four NOR2 and two NAND2. In all, the change
 uses 24 gates and one flip-flop:
@@ -1077,3 +1077,148 @@ reaches had at least 181.6 ps of setup slack at SS and every net that gains
 a load at least 90.3 ps, so no bit had to move. After it, the worst of these
 reads 75.7 ps of setup at SS and 33.7 ps of hold at FF (run record of the
 broadcast change, with the table).
+
+Second spin: power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is the next base-layer spin of the grade. Its RTL holds the
+broadcast writes of release 2.2, and it gates the clocks that do no work.
+Function is release 2.2's exactly, cycle for cycle, with ID bits 31:28 reading
+revision 1, and the outline, pins, SRAM row, power grid, M7 tracks and port
+budgets are release 1.2's, so the spin drops in for release 2.2. It is a new
+layout from synthesis in ``build/low_power`` under the grade's flow and
+settings (spares, scan order after the clock tree and the routed repair
+included). Its files are in ``low_power/`` and its sign-off configuration is
+``osnr_monitor_fast_low_power``, the grade's limits with a goal of at most
+36.5 mW at TT on the workload (run record of the power recovery).
+
+Sources
+^^^^^^^
+
+The sources are the frozen RTL with the alarm patch, the broadcast patch and
+the power patch (``low_power/01-rtl-power.patch``), in that order. The bench
+is release 2.2's, with no test changed. Every new gate is an
+``osnr_clock_gate`` whose test enable is ``scan_en``, so shift clocks every
+flip-flop. Capture runs with ``scan_en`` at 0 and follows the functional
+enables, as behind the channel gates, so faults in a gated register's D cone
+are caught only by patterns that also open its gate (design review, P4).
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+Sign-off gives release 2.2 53.53 mW at TT on the workload at 853.3 ps. Of
+it, 20.79 mW are the specification's SRAM figures, which sign-off adds as
+constants, and 32.74 mW are the cells' own. The SRAM models take 16.40 mW of
+these, 15.76 mW of it at clock edges whatever their chip enable, and the
+flip-flops on the free clock 7.05 mW with 2.30 mW in their leaf buffers.
+The registers on the free clock were ranked by their power and by the share
+of the workload's cycles in which they change (``make power-table``), and
+that list decided what is gated.
+
+Gated groups
+^^^^^^^^^^^^
+
+An exact enable is the OR of every condition under which the register's
+always block assigns it, clears and resets included, so that the gated
+register holds exactly when the ungated one would. An assertion beside each
+group checks that the ungated next state equals the register whenever the
+gate is off. The estimator's stages have no valid signal of their own, and
+each reads its inputs at one step of a channel, so each stage is gated on
+the step at which its input becomes final (a validity enable), with an
+assertion at each read that the register equals an ungated copy kept for
+simulation only. The result registers take an exact enable that contains
+``res_we``, so ``res_we`` falls one edge after the last result of a pass
+(design review, P2).
+
+==========================================  ===========  =====  ==============================================  ========
+Registers                                   Flip-flops   Gates  Enable                                          Kind
+==========================================  ===========  =====  ==============================================  ========
+SRAM clocks, four history and the state     5 macros     5      the wrapper's ``ram_ce`` (includes not rst)     exact
+``t_prev[k]``, each lane                    480          40     ``!framed || (s1_valid && s1_pos == k)``        exact
+bank ``mask_line``                          160          4      reset, or any stage differing from its input    exact
+bank ``pending``                            40           4      reset, not enabled, block close or write        exact
+bank ``mask_held``                          40           4      strobe, or a held bit whose mask is cleared     exact
+bank slot and base registers, ``est_ok``    129          4      reset or block close                            exact
+channel ``side_select``                     40           1      reset, ``nef_valid`` or any bit set             exact
+configuration registers and counts          151          6      reset or the register's write or count          exact
+indirect read state and ``mem_data``        82           3      reset, address write, grant or capture          exact
+estimator moments, state, operands, means   196          8      the step that loads them, with reset            exact
+estimator ``written``                       40           1      reset, not enabled, mask or the state write     exact
+divider ``remainder`` and ``quotient``      49           2      divider load or step                            exact
+``res_we``, ``res_ch``, ``res_value``       31           1      reset, not enabled, result step or res_we       exact
+estimator stages, rows to product           632          25     the step at which the stage's input is final    validity
+==========================================  ===========  =====  ==============================================  ========
+
+The gates hold 2,070 flip-flops and the five SRAMs, each gate at most 40
+flip-flops. The lane pipeline, the bank's adder stage and ``old_sum``, which
+change in 40 to 50% of cycles, and the packet stages, which carry the
+pass-through, stay on the free clock.
+
+Size
+^^^^
+
+The enable multiplexers that the gates replace give area back. By class of
+cell, the synthesized netlists compare as follows:
+
+======================  ===========  ===========
+Cells                   Release 2.2  Release 3.0
+======================  ===========  ===========
+flip-flops              8,642        8,642
+clock gates             160          268
+inverters               4,867        4,172
+AND-OR, OR-AND          7,229        6,749
+AND, OR, NAND, NOR      4,527        4,284
+XOR, XNOR               565          614
+full adders, majority   2,077        1,914
+other                   14           14
+all                     28,081       26,657
+======================  ===========  ===========
+
+The starting utilization is 52.09% (8,370.1 of 16,068.3 um2), within the
+specification's 52% and 0.5 points, where the grade read 52.68%.
+
+Clock tree
+^^^^^^^^^^
+
+Each SRAM wrapper puts its gate in front of the macro's clock pin, so the
+SRAM clock pins sit one cell deeper. The tree builder gives each SRAM gate
+a leaf tree of one or two buffers, as it does behind the channel gates, and
+balances the gates against the free flip-flops. A gate checks its enable at
+its own clock pin, which arrives 53 to 102 ps before the registers behind
+it. Every new enable path has positive setup slack at SS against that edge
+on the clock tree stage (``make low-power-enable-slack``), the worst being
+``side_select``'s gate at +69.2 ps from ``nef_valid``.
+
+Power before and after
+^^^^^^^^^^^^^^^^^^^^^^
+
+The SRAM gates open in about 1% of cycles for the history SRAMs and about 6%
+for the state SRAM (four accesses per channel, design review P3), which is
+expected to save about 15.5 mW. That saving rests on the SRAM model's clock
+power, which a compiled SRAM that gates its own clock on its enable would
+mostly not spend, so it is an estimate and is given apart from the logic's.
+A gated flip-flop still draws about 0.2 µW and each gate about 0.5 µW, so
+gating 1,000 flip-flops that hold saves about 1.8 mW.
+
+Sign-off's figures at TT on the workload, release 2.2's from its release
+run and the spin's from the run of its working build that the release run
+rebuilt (run record of the power recovery, with the tables by class and
+unit):
+
+=================================  ===========  ===========
+Figure (mW)                        Release 2.2  Release 3.0
+=================================  ===========  ===========
+power                              53.53        34.99
+SRAM constants                     20.79        20.79
+SRAM models (estimate)             16.40        0.93
+clock                              3.81         3.31
+sequential                         8.40         5.87
+combinational                      4.13         4.09
+=================================  ===========  ===========
+
+The SRAM gates give 15.47 mW, as estimated, and the logic 3.07 mW, of
+which the flip-flops give 2.53 mW. The clock tree gives only 0.49 mW,
+because balancing 108 more gates against the free flip-flops took the
+tree's own buffers from 84 to 322 while the leaf buffers of free
+flip-flops fell from 2.30 to 1.06 mW.
+

@@ -1,14 +1,20 @@
-Power of release 2.2 by class and unit
-======================================
+Power recovery of the grade's second spin
+=========================================
 
 Release 3.0 recovers the power that the 150 GBd grade spends on clocks that
-do no work, and each saving is judged against release 2.2's layout. This
-record splits sign-off's power of that layout at TT on the workload by
-class of cell and by unit, and ranks the registers on the free clock that
-change in few cycles, as candidates for clock gates.
+do no work: it gates the five SRAM clocks on their chip enables and 2,070
+flip-flops that hold in most cycles behind 108 new gates, in a new layout
+from synthesis with release 2.2's function. This record first splits
+sign-off's power of release 2.2's layout at TT on the workload by class of
+cell and by unit, and ranks the registers on the free clock that change in
+few cycles, which decided what was gated. It then gives the spin's layout
+and its power against release 2.2's.
+
+Release 2.2 measured
+--------------------
 
 What was read
--------------
+~~~~~~~~~~~~~
 
 The figures come from a whole sign-off run of release 2.2's layout (the
 broadcast change, SIGNOFF PASS, 53.53 mW): its per-instance power table,
@@ -54,7 +60,7 @@ columns equal ``sequential_power_mw``, ``clock_power_mw`` and
 ``combinational_power_mw`` exactly.
 
 Power by class
---------------
+~~~~~~~~~~~~~~
 
 Sign-off gives 53.53 mW. Of it, 20.79 mW are the SRAM constants (4.62 mW
 for each of the four ``fakeram_256x64`` and 2.31 mW for the
@@ -92,7 +98,7 @@ Of the 8,641 functional flip-flops, the 3,921 on the free clock draw
 sums, factors and results draw 1.19 mW (0.25 uW each).
 
 Power by unit
--------------
+~~~~~~~~~~~~~
 
 The SRAM column holds each model's power in the table, without the
 constant that sign-off adds:
@@ -125,7 +131,7 @@ total                77,783  8.401       3.806  4.134  16.400  32.741  100.0%
 ===================  ======  ==========  =====  =====  ======  ======  ======
 
 Free registers that change rarely
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each register on the free clock (clock pin at the full rate in the
 activity) is grouped by its RTL name, with the bit index and the synthesis
@@ -241,7 +247,7 @@ registers, the packet stages and the divider, which change in 6% to 50% of
 cycles, and small control registers under 0.005 mW.
 
 Checks
-------
+~~~~~~
 
 The script fails when an instance cannot be classified or a sum is off by
 more than 0.1%. On this run it printed:
@@ -284,18 +290,165 @@ inputs:
     sum of the instance rows against power_mw less the SRAM constants: 32.7409 mW against 32.7909 mW, 0.1525% (FAIL)
     power table: FAIL sums off by more than 0.1%: sum of the instance rows against power_mw less the SRAM constants; sum of the class table; sum of the unit table
 
+The spin
+--------
+
+What was gated
+~~~~~~~~~~~~~~
+
+The ranking above decided the gated groups (design plan, section Second
+spin, with the table of groups and enables). All 34 groups with an exact
+enable above 0.01 mW and the estimator's 11 stages are gated, and so are
+``mask_line``, ``mask_held`` and ``side_select``, which are assigned in
+every cycle but change only when their input does, by an enable that opens
+on a change. The valid bits, ``enable_line``, ``enable_q`` and ``strap_id``
+stay on the free clock. The estimator's stages are gated on the step of a
+channel at which their input becomes final rather than on ``busy``, which is
+high in about 60% of cycles. The result registers take an exact enable that
+contains ``res_we`` (design review, P2). In all, 108 new gates hold 2,070
+flip-flops and the five SRAMs.
+
+Release 2.2's bench passes on the spin's copy unchanged: 12 of 12 runs, the
+chain bench and the four-state runs, with 4,000 pilots per kilocycle and a
+pass-through of 3 cycles (12 across four instances). The three faults of the
+gates each fail it: ``t_prev`` gated on its write alone (P1) at the
+assertion ``t_prev_held`` in the run ``packets``, the result registers
+without ``res_we`` (P2) at ``result_held`` in the run ``workload``, and an
+SRAM gate without the indirect read request by 4,638 mismatches of the words
+read through MEM_DATA.
+
+A first power patch wrote the gated words of ``t_prev`` and of the
+estimator's multiplier rows as words of one array, each on its own gated
+clock. Simulation, synthesis and the proofs took it, but sign-off's RTL read
+made each array a memory with write ports on several clocks, which it could
+not map (``rtl`` check: "these cells are in no Liberty file and no
+[[macro]]: $mem_v2"). Each gated word is now a register of its own in its
+generate block, and the check passes.
+
+Layout
+~~~~~~
+
+The spin is built by the grade's flow and settings, unchanged, from its
+own synthesis. The figures below are those of the working build of commit
+cefacc1 and of its sign-off run, whose routed DEF
+(fab1a8b42b39ba4640ec50067dd9dd08) the release run rebuilt.
+
+::
+
+    pass  starting utilisation: 26657 cells and SRAMs of the synthesized netlist 8370.1 um2 in a core of 16068.3 um2, 52.09% (52% within 0.5 points)
+    enable slack: 268 gates, 0 below zero, 0 without a timed enable, table in build/low_power/enable_slack/gates.tsv
+    PASS clock_tree: 4 items; SS, 6_final.def, extracted parasitics of osnr_monitor_SS.spef, insertion 221.7 to 249.0 ps, skew 27.3 ps
+
+Every new gate's enable has setup slack at SS against the gate's own clock
+pin on the clock tree stage (``make low-power-enable-slack``); the worst are
+the history SRAM of lane 3 at +99.2 ps, from the estimator's channel
+register, and ``side_select``'s gate at +106.8 ps, from ``nef_valid``. The
+tree builder gives each SRAM gate a leaf tree of one or two buffers, and the
+SRAM clock pins arrive at 220.8 to 236.3 ps at SS, within the flip-flops'
+range. Hold at the SRAM inputs at FF after the tree is at least +22.5 ps
+(``make low-power-hold-report``). The router reports no violation, and the
+layout holds 1,269 hold buffers (1,142 in release 2.1).
+
+======================================  =====================  =====================
+Figure                                  Release 2.2            Release 3.0
+======================================  =====================  =====================
+cells synthesized                       28,076                 26,652
+starting utilization                    52.68%                 52.09%
+cells placed and routed                 32,344                 31,389
+cell area, routed                       5,797.5 um2            5,745.4 um2
+wire length                             204.4 mm               211.2 mm
+clock gates                             160                    268
+clock buffers                           755                    1,099
+setup, func, SS / TT / FF               +23.9 / +128.9 /       +28.6 / +124.6 /
+                                        +184.5 ps              +168.7 ps
+hold, SS / TT / FF                      +30.9 / +18.4 /        +30.9 / +19.0 /
+                                        +12.2 ps               +12.5 ps
+setup, shift, SS                        +2.55 ns               +2.55 ns
+insertion at SS, every sink / skew      213.9 to 237.1 ps /    221.7 to 249.0 ps /
+                                        23.2 ps (grade)        27.3 ps
+SLVT share                              6.8% (grade)           9.1%
+IR drop, sign-off's feed points         1.62%                  1.03%
+======================================  =====================  =====================
+
+Power after
+~~~~~~~~~~~
+
+Sign-off gives the spin 34.99 mW at TT on the workload at 853.3 ps, against
+the goal of 36.5 mW and release 2.2's 53.53 mW. ``make power-table`` on the
+spin's run splits it as follows; the SRAM saving rests on the SRAM model's
+clock power, which a compiled SRAM that gates its own clock on its enable
+would mostly not spend, so it is an estimate and stands apart from the
+logic's:
+
+========================================  ===========  ===========  ==========
+Sign-off figure (mW)                      Release 2.2  Release 3.0  Change
+========================================  ===========  ===========  ==========
+power, TT                                 53.53        34.99        -18.54
+SRAM constants of the specification       20.79        20.79        0
+SRAM models (estimate)                    16.40        0.93         -15.47
+logic: clock                              3.81         3.31         -0.49
+logic: sequential                         8.40         5.87         -2.53
+logic: combinational                      4.13         4.09         -0.05
+logic in all                              16.34        13.27        -3.07
+internal / switching / leakage            26.63 /      8.65 /       
+                                          5.39 / 0.71  4.83 / 0.73
+========================================  ===========  ===========  ==========
+
+By class of cell:
+
+====================================  ===============  ===============
+Class                                 Release 2.2      Release 3.0
+                                      cells, mW        cells, mW
+====================================  ===============  ===============
+SRAM models                           5, 16.400        5, 0.932
+flip-flops behind a clock gate        4,720, 1.185     6,790, 1.464
+flip-flops on the free clock          3,921, 7.049     1,852, 4.235
+clock trunk buffers                   4, 0.075         4, 0.075
+clock tree buffers                    84, 0.912        322, 1.526
+clock leaf buffers, gated flip-flops  472, 0.426       583, 0.488
+clock leaf buffers, free flip-flops   195, 2.297       190, 1.063
+clock gates                           160, 0.095       268, 0.160
+logic                                 20,879, 3.762    19,344, 3.690
+hold buffers                          1,142, 0.371     1,269, 0.397
+spare cells                           767, 0.168       767, 0.167
+total                                 32,349, 32.741   31,394, 14.197
+====================================  ===============  ===============
+
+By unit (cells' own power, SRAM models included):
+
+==================  ============  ============
+Unit (mW)           Release 2.2   Release 3.0
+==================  ============  ============
+each lane           1.23 to 1.24  1.14 to 1.15
+each bank           1.30 to 1.35  1.17 to 1.21
+each history SRAM   3.33 to 3.37  0.21 to 0.26
+state SRAM          3.28          0.28
+estimator           1.41          0.21
+packet unit         0.57          0.27
+channel registers   0.38          0.32
+clock tree          3.28          2.67
+spares              0.17          0.17
+==================  ============  ============
+
+The 2,070 newly gated flip-flops take the free flip-flops from 7.05 to
+4.24 mW. The tree spends part of that back: balancing 108 more gates
+against the free flip-flops took the tree's buffers from 84 to 322 (0.91 to
+1.53 mW), while the leaf buffers of free flip-flops fell from 2.30 to
+1.06 mW. The logic saves 3.07 mW in all, 1.9 times the 1.6 mW that the goal
+needed beyond the SRAM gates. The estimator, whose registers hold between
+the steps of a channel and between passes, falls from 1.41 to 0.21 mW.
+
 Not checked
 -----------
 
-- The enables were read from the RTL and were not simulated. The validity
-  enable ``busy`` of the estimator's stages rests on that reading and
-  needs the assertions that the plan's section on the second spin
-  describes.
-- The savings are estimates from the formula above. Neither the enable
-  logic that gating adds nor the tree built again was measured, and the
-  activity leaves glitches out.
-- The SRAM models' 16.40 mW rest on the typical model's energy at every
-  clock edge, so they are estimates.
+- The SRAM models' power rests on the typical model's energy at every
+  clock edge, so the SRAM saving of 15.47 mW is an estimate; a compiled
+  SRAM that gates its own clock would give a smaller one.
+- The activity leaves glitches out, and the savings in the ranking are
+  estimates from the formula above; the spin's own figures are sign-off's.
 - Cells without a unit in their name are assigned by their loads, which
   puts shared logic (a read multiplexer, a buffered reset) in the unit that
   takes most of it.
+- The power of the spin was measured at the IR check's feed points of the
+  grade's worst alignment and at the twelve alignments by ``make
+  low-power-ir-alignments`` in the release run; no chip top was timed.

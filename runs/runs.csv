@@ -65,3 +65,7 @@ shift_power_2_0,e1e04c3,final,,,,,,,make fast-shift-power on release 2.0's route
 shift_power_2_1,e667acf,final,,,,,,,make fast-shift-power on the tape-out base (DEF ad88e5fb): random shift at TT 10.567 mW (sequential 3.698 combinational 1.699 clock 1.824 macro 3.346); 0.503 toggles per flip-flop a shift; 31.8 mm between flip-flops with 374 repeaters on the links and 25.98 pF; seed 2 10.576 mW; checker pattern 13.230 mW
 broadcast_2_2,2ae683b,final,75.7,,33.7,,0,,make broadcast on the grade's routed DEF ad88e5fb: 24 spare gates and one spare flip-flop, 53 nets rerouted on M2 to M6 with 0 router violations, 375.1 um of wire added, every other net byte for byte; slack at the changed endpoints and nets at least +75.7 ps setup SS and +33.7 ps hold FF on the views' extraction; routed netlist proved equal to the patched RTL; sign-off frozen 13 of 13
 release_2_2,f264a23,final,23.9,0.0,12.2,,0,5797,make signoff on a clean checkout of a6e0cb1 (released layout and alarm ECO and grade; 87 min 7 s) and make signoff's first and broadcast steps on a clean checkout of f264a23 (38 min 41 s) with the lock beside and an empty HOME; SIGNOFF PASS under the release bars for all four configurations (30 / 31 / 30 / 31 passed; faults 14 / 19 / 14 / 12); own checks 10 of 12 and 9 of 12 and 9 of 13 and 12 of 15 (listed misses); routed DEFs byte for byte (428f320d / b80f8a7b / ad88e5fb as 2.1; broadcast 207ddeae as the working build); figures are the broadcast change's
+low_power_v1,dcaebf7,final,,,,,0,,uncommitted first power patch with the SRAM and t_prev gates only (45 new gates): starting utilization 52.25%; sign-off power 37.45 mW at TT (goal 36.5 missed); IR 1.03% VDD
+low_power_v5,92a2521,final,30.3,0.0,11.7,,0,,spin with 108 new gates (2070 flip-flops and 5 SRAMs): starting utilization 52.09%; sign-off power 34.71 mW; own checks 11 of 14 (listed misses); rtl check could not map the gated words of t_prev and the estimator rows as memories
+low_power_record,cefacc1,final,28.6,0.0,12.5,,0,5745,whole sign-off run of the spin's working build (DEF fab1a8b4): 29 passed and record (no rows yet); power 34.99 mW (clock 3.31 sequential 5.87 combinational 4.09 macro 21.72); faults 17 of 17; mutants 28 of 30 and 20 of 20; enable slack of every new gate at least +99.2 ps at SS; hold at SRAM inputs FF +22.5 ps
+broadcast_spacing,9027873,route,,,,,0,,broadcast routing stage with BROADCAST_CLOCK_SPACING=1 on release 2.2's edit: 0 pairs closer than the clock's spacing, 0 router violations, 376.5 um of wire added, repeatable at 4 threads (MD5 6cb691c1); coupling of the released layout moves no register clock by more than 0.913 ps at SS

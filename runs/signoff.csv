@@ -56,3 +56,17 @@ osnr_monitor_fast_broadcast,setup_slack_ns,0.023897
 osnr_monitor_fast_broadcast,synth_cells,28076
 osnr_monitor_fast_broadcast,timed_endpoints,36048
 osnr_monitor_fast_broadcast,wire_length_um,204374
+osnr_monitor_fast_low_power,bench_passthrough_cycles,3
+osnr_monitor_fast_low_power,bench_pilots_per_kcycle,4000
+osnr_monitor_fast_low_power,cell_area_um2,5745.35
+osnr_monitor_fast_low_power,core_area_um2,16068.3
+osnr_monitor_fast_low_power,die_area_um2,17253.4
+osnr_monitor_fast_low_power,excepted_endpoints,0
+osnr_monitor_fast_low_power,exceptions,3
+osnr_monitor_fast_low_power,hold_slack_ns,0.012475
+osnr_monitor_fast_low_power,period_ns,0.853333
+osnr_monitor_fast_low_power,power_mw,34.9874
+osnr_monitor_fast_low_power,setup_slack_ns,0.028566
+osnr_monitor_fast_low_power,synth_cells,26652
+osnr_monitor_fast_low_power,timed_endpoints,36374
+osnr_monitor_fast_low_power,wire_length_um,211175
