@@ -1187,7 +1187,8 @@ balances the gates against the free flip-flops. A gate checks its enable at
 its own clock pin, which arrives 53 to 102 ps before the registers behind
 it. Every new enable path has positive setup slack at SS against that edge
 on the clock tree stage (``make low-power-enable-slack``), the worst being
-``side_select``'s gate at +69.2 ps from ``nef_valid``.
+the gate of lane 3's history SRAM at +99.2 ps, from the estimator's channel
+register.
 
 Power before and after
 ^^^^^^^^^^^^^^^^^^^^^^

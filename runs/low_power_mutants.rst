@@ -114,6 +114,18 @@ survivor with the reasoning above. The equivalence checker refused the lane's
 SystemVerilog source as its golden design (a package comes before the
 module), and a netlist of the lane was not tried with it.
 
+Sign-off's later runs
+---------------------
+
+The numbers above are those of a sign-off run on an earlier power patch,
+before each gated word of ``t_prev`` and of the estimator's rows became a
+register of its own. On the committed patch, the whole sign-off run of the
+working build (commit cefacc1) drew the same two mask changes as numbers
+10 and 25, both survivors of the locked bench, and the ``t_prev`` change of
+lane 2 as number 99 (``osnr_lane.sv:154``), which sign-off's mutant check
+classed as equivalent. The mask bench catches the two survivors by their
+description, whatever their number.
+
 Not run or not checked
 ----------------------
 

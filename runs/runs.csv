@@ -69,3 +69,4 @@ low_power_v1,dcaebf7,final,,,,,0,,uncommitted first power patch with the SRAM an
 low_power_v5,92a2521,final,30.3,0.0,11.7,,0,,spin with 108 new gates (2070 flip-flops and 5 SRAMs): starting utilization 52.09%; sign-off power 34.71 mW; own checks 11 of 14 (listed misses); rtl check could not map the gated words of t_prev and the estimator rows as memories
 low_power_record,cefacc1,final,28.6,0.0,12.5,,0,5745,whole sign-off run of the spin's working build (DEF fab1a8b4): 29 passed and record (no rows yet); power 34.99 mW (clock 3.31 sequential 5.87 combinational 4.09 macro 21.72); faults 17 of 17; mutants 28 of 30 and 20 of 20; enable slack of every new gate at least +99.2 ps at SS; hold at SRAM inputs FF +22.5 ps
 broadcast_spacing,9027873,route,,,,,0,,broadcast routing stage with BROADCAST_CLOCK_SPACING=1 on release 2.2's edit: 0 pairs closer than the clock's spacing, 0 router violations, 376.5 um of wire added, repeatable at 4 threads (MD5 6cb691c1); coupling of the released layout moves no register clock by more than 0.913 ps at SS
+release_3_0,96a9b47,final,28.6,0.0,12.5,,0,5745,make signoff on a clean checkout of 96a9b47 with the lock beside and an empty HOME (178 min 40 s): SIGNOFF PASS under the release bars for all five configurations (30 / 31 / 30 / 31 / 30 passed; faults 14 / 19 / 14 / 12 / 17); 24 steps passed and 6 failed (listed own-check misses); routed DEFs byte for byte (428f320d / b80f8a7b / ad88e5fb / 207ddeae); spin fab1a8b4 as the working build; figures are the spin's; power 34.99 mW

@@ -12,106 +12,99 @@ instances from west to east. The block is hardened on ASAP7 at 1.015625 GHz
 (853.3 ps), with five SRAM macros, and handed to chip integration with its
 views.
 
-This is **release 2.2**. The design comes in two grades with one
+This is **release 3.0**. The design comes in two grades with one
 function, the released block with the per-channel OSNR alarm of release 1.2
 (THRESHOLD at 0x06 and write-one-to-clear ALARM0 and ALARM1 at 0x0C and
 0x0D, `doc/interface.rst`, `eco/README.rst`), and the 150 GBd grade adds
-broadcast writes in release 2.2:
+broadcast writes from release 2.2 on:
 
 - **release 1.2** at 1.015625 GHz (984.6 ps), the alarm ECO on the
   released layout of release 1.1; its hand-off views are
   `build/eco/views`;
 - the **150 GBd grade** at 1.171875 GHz (853.3 ps at SS), for carriers of
-  150 GBd (150 GBd / 64 x 2 / 4 pilots a cycle), a layout of its own with
-  release 1.2's outline, pins, SRAM row, power grid and interface, so that
-  a chip swaps it in for release 1.2 (`fast/`, integration notes section
-  The 150 GBd grade). Release 2.2 changes it in metal alone: a header with
-  `id` = 15 and `op` = 1 is taken as a write by every instance whose
-  BROADCAST.accept (0x07, bit 31, reset 1) is set, and ID bits 31:28 read
-  the metal revision 1 (`broadcast/`, interface specification section
-  Broadcast writes); its hand-off views are `build/broadcast/views`, and
-  those of the grade without the change, release 2.1, are
+  150 GBd (150 GBd / 64 x 2 / 4 pilots a cycle), with release 1.2's
+  outline, pins, SRAM row, power grid and interface, so that a chip swaps
+  it in for release 1.2 (`fast/`, integration notes section The 150 GBd
+  grade). Release 2.2 changed its layout of release 2.1 in metal alone: a
+  header with `id` = 15 and `op` = 1 is taken as a write by every instance
+  whose BROADCAST.accept (0x07, bit 31, reset 1) is set, and ID bits 31:28
+  read the metal revision 1 (`broadcast/`, interface specification section
+  Broadcast writes). **Release 3.0** is the grade's second spin, a new
+  layout from synthesis with release 2.2's function in its RTL and the
+  clocks gated where they do no work (`low_power/`, design plan section
+  Second spin); its hand-off views are `build/low_power/views`, and those
+  of release 2.2 and 2.1 are `build/broadcast/views` and
   `build/fast/views`.
 
-Release 2.2 builds broadcast writes from 24 spare gates and one spare
-flip-flop of the grade's routed layout of release 2.1, with no cell added,
-removed, moved or resized. Only the 53 nets whose pins changed are routed
-again, on M2 to M6, and every other net, the power grid and M7 to M9 are
-the start layout's byte for byte (design plan section Broadcast writes,
-`runs/broadcast_writes.rst`). The RTL, scripts and layouts of the earlier
-releases are unchanged and rebuild byte for byte.
+Release 3.0 gates the five SRAM clocks on their chip enables and 2,070
+flip-flops that hold in most cycles behind 108 new clock gates, chosen by
+ranking sign-off's per-instance power of release 2.2 by class, unit and
+change activity (`make power-table`, `runs/power_recovery.rst`). Its power
+at TT on the workload falls from 53.5 to 35.0 mW, against the goal of
+36.5 mW: 15.5 mW from the SRAM models' clock power (an estimate that rests
+on the SRAM model) and 3.1 mW from the logic. Function is release 2.2's
+exactly, under release 2.2's bench unchanged, and the boundary, pins, SRAM
+row, power grid, M7 tracks and port budgets are release 1.2's, so the spin
+drops in for release 2.2. The RTL, scripts and routed DEFs of the four
+earlier layouts are unchanged and rebuild byte for byte.
 
-Release 2.1 rebuilds the grade as a base for tape-out and for the
-metal-only change that follows it (design plan section Tape-out base,
-`runs/tape_out_base.rst`). Its scan chains are ordered again after the
-clock tree, by clock leaf and from later to earlier arrival, which takes
-the hold buffers at scan inputs from 1,881 to 165 and all hold buffers
-from 2,822 to 1,142. Its routed repair keeps its setup margin while it
-fixes hold. 59 groups of spare cells stand in the base layers. The RTL,
-the boundary and the grade's locked limits are unchanged. The grade's
-layout of release 2.0 is replaced, since no chip holds it, and rebuilds
-from its release commit e1e04c3. The released layout of release 1.1 and
-the alarm ECO of release 1.2 still rebuild byte for byte.
+The figures below come from the release run of release 3.0
+(`runs/release_3_0.rst`): one `make signoff` on a clean checkout of commit
+96a9b47 with an empty build folder, an empty HOME and the locked files
+beside it, 8 threads, 178 min 40 s. It gave SIGNOFF PASS under the release
+bars for the released layout (30 passed, faults 14 of 14), the alarm ECO
+(31 passed, faults 19 of 19), the 150 GBd grade (30 passed, faults 14 of
+14), its broadcast change (31 passed, faults 12 of 12) and its second spin
+(30 passed, faults 17 of 17, goals 4 of 4 with power 34.99 mW), and 24 of
+its 30 steps passed, the six failures being the listed own-check misses
+(Liberty pulse width and the empty SRAM cells of the GDS in every layout,
+and the grade's starting utilization). Every earlier routed DEF rebuilt
+byte for byte: the released layout 428f320df224c6bab4252f164994b80a, the
+alarm ECO b80f8a7b2e76bfe71479544e17dddb35 and the grade
+ad88e5fb62bc7f98844f04a89674c518, whose figures are those of their own
+release runs, and the broadcast change 207ddeae84eee11b97680605a29144ba;
+the spin's is fab1a8b42b39ba4640ec50067dd9dd08.
 
-The figures below come from the release run of release 2.2
-(`runs/release_2_2.rst`): `make signoff` on a clean checkout of commit
-a6e0cb1 for the released layout, the alarm ECO and the grade, and, since
-that commit's build left out the synthesis that the change's sign-off
-reads, the change's steps of `make signoff` on a clean checkout of commit
-f264a23, which adds it; each with an empty build folder, an empty HOME and
-the locked files beside it, 8 threads, 87 and 39 minutes, partly side by
-side. It gave SIGNOFF PASS under the release bars for the released layout
-(30 passed, faults 14 of 14), the alarm ECO (31 passed, faults 19 of 19),
-the 150 GBd grade (30 passed, faults 14 of 14) and its broadcast change (31
-passed, faults 12 of 12), and 10 of 12 own checks on the released layout, 9
-of 12 on the ECO, 9 of 13 on the grade and 12 of 15 on the change, the
-misses listed below. Every routed DEF rebuilt byte for byte: the released
-layout 428f320df224c6bab4252f164994b80a and the alarm ECO
-b80f8a7b2e76bfe71479544e17dddb35 as in release 2.1, so their figures are
-those of release 1.2 (commit 6deb205) and of the released layout of
-release 1.1 (commit 4687641); the grade ad88e5fb62bc7f98844f04a89674c518 as
-in release 2.1, whose figures it keeps; and the change
-207ddeae84eee11b97680605a29144ba as its working build.
+<img src="doc/images/low_power_routed.png" alt="routed layout of the grade's second spin" width="520">
 
-<img src="doc/images/fast_routed.png" alt="routed layout of the 150 GBd grade" width="520">
-
-The routed layout of the 150 GBd grade (185.76 x 92.88 um, as release
-1.2's, `make fast-picture`): the SRAM row on the north edge, the four lanes
-below it, the packet pins on the west and east edges. Its placed layout by
-unit, with each spare group marked, is `doc/images/fast_placed.png`, and
-release 1.2's routed layout is `doc/images/routed.png`.
+The routed layout of the grade's second spin (185.76 x 92.88 um, as release
+1.2's, `make low-power-picture`): the SRAM row on the north edge, the four
+lanes below it, the packet pins on the west and east edges. Its placed
+layout by unit is `doc/images/low_power_placed.png`; the grade's of release
+2.1 are `doc/images/fast_placed.png` and `fast_routed.png`, and release
+1.2's routed layout is `doc/images/routed.png`.
 
 ## Results
 
-| Item | Target (specification) | Released layout (release 1.1, rebuilt in 2.1) | Alarm ECO (release 1.2, rebuilt in 2.1) | 150 GBd grade (release 2.1) |
-|---|---|---|---|---|
-| clock, SS | 984.6 ps; 853.3 ps for the grade | setup slack +28.2 ps func, +2.60 ns shift; TNS 0 | +27.9 ps func, +2.53 ns shift; TNS 0 | +25.3 ps func at 853.3 ps, +2.56 ns shift; TNS 0 |
-| setup slack, TT / FF | at least 0 | +126.7 / +169.2 ps | +127.6 / +170.2 ps | +128.5 / +184.2 ps |
-| hold slack, SS / TT / FF | at least 0 | +30.1 / +19.7 / +9.7 ps | +30.7 / +19.7 / +8.7 ps | +30.9 / +18.4 / +12.2 ps |
-| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.8 to 241.2 ps (routed, extracted) | 225.1 to 242.8 ps | 213.9 to 237.1 ps |
-| clock skew, same | at most 80 ps | 16.5 ps (same); sign-off 15.7 ps over registers | 17.6 ps; sign-off 16.6 ps | 23.2 ps |
-| port registers' clock window | reported | 226.8 to 236.3 ps, spread 9.4 ps (same); sign-off port skew 5.0 ps | sign-off port skew 5.2 ps | 216.3 to 229.2 ps, spread 12.9 ps; sign-off port skew 8.9 ps |
-| IR drop, each rail, worst alignment of the assumed 50 um bump array | at most 2% | VDD 1.40% (9.8 mV), VSS 1.33% (9.3 mV); estimate | VDD 1.40%, VSS 1.33% at the same alignment; estimate | VDD 1.62% (11.3 mV), VSS 1.55% (10.8 mV) with the SRAM power scaled to the clock; estimate |
-| power, TT | reported | 46.0 mW, of which SRAMs 32.3 mW (estimate) | 46.1 mW (estimate) | 53.5 mW (estimate) |
-| cells | about 50,000 placed, at most 64,000 | 27,360 synthesized, 31,653 placed | 27,709 synthesized, 32,117 placed; 1,466 added, 1,002 removed, 0 moved | 28,094 synthesized, 32,344 routed, 767 of them spare cells and 1,142 hold buffers |
-| `CHANNELS` | 24 to 40 | 40 | same | same |
-| die outline | 2:1, frozen with the RTL, at most 17,253.4 um2 | 185.76 x 92.88 um = 17,253.4 um2 | same | same |
-| utilisation | 52% at the start | 53.3% placed, 55.3% routed | 55.7% routed | 52.68% at the start (listed miss), 53.9% placed, 54.6% with the spares |
-| SLVT share | at most 35% of cells | 4.6% | 5.5% | 6.8% |
-| size-barred cells (`*xp*`) | none (the flow's bars) | 3,450 (listed) | 3,450 (listed) | 0 at every stage |
-| routing layers | signals on M1 to M6, M7 pads only | highest signal layer M6; 2,304 of 2,903 M7 tracks free | same | same |
-| router violations, DRC, LVS | 0, 0, clean | 0, 0 judged, clean (see open items) | same | same |
-| pass-through | three cycles | 3 cycles, 12 across four instances | same | same |
-| pilots per kilocycle | at least 4,000 | 4,000 | same | same |
-| STATUS counts after the closing strobe | within 8 cycles | 5 cycles (bench run `framing`) | same | same |
-| line and branch coverage | at least 90% | 100% lines, 99.5% branches | same | 100% lines, 99.5% branches |
-| mutants killed | all | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 on the patched copy | 30 of 30, control 20 of 20 on the grade's copy |
-| planted faults caught (sign-off's `faults`) | all | 14 of 14 | 19 of 19, 14 of them in the alarm logic | 14 of 14 |
-| scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops | 7 x 1,080 and 1 x 1,081 | 1 x 1,094 and 7 x 1,095, spare flip-flops included |
-| packet pins, west against east | same offsets | 35 of 35 pairs equal in edge, layer and extent; no other shape within half a spacing of either edge | same | same, and all 208 pins equal to release 1.2's |
-| abutment timing, four copies, 40 ps clock window | no miss | SS setup +561.1 / hold +243.4 ps, FF +746.0 / +97.0 ps | SS +563.9 / +242.4 ps, FF +747.4 / +96.7 ps | at 853.3 ps: SS +393.2 / +281.6 ps, FF +601.1 / +107.7 ps |
-| Liberty against the extracted layout | within 5 ps | port arcs 2.35 ps at worst (784 arcs a corner); clock pulse width 13.07 ps at SS (missed after three attempts, listed) | clock pulse width 13.06 ps at SS (listed) | port arcs 2.29 ps at worst; clock pulse width 13.05 ps at SS, 5.41 ps at TT (listed) |
-| shift models against the extracted layout, shift SDC | within 5 ps | no shift models (listed) | port arcs 2.36 ps at worst (820 arcs a corner); clock pulse width 13.06 ps at SS, 5.51 ps at TT, 2.65 ps at FF (listed) | port arcs 2.30 ps at worst (820 arcs a corner); clock pulse width 13.05 ps at SS, 5.41 ps at TT, 4.03 ps at FF (listed) |
+| Item | Target (specification) | Released layout (release 1.1, rebuilt in 2.1) | Alarm ECO (release 1.2, rebuilt in 2.1) | 150 GBd grade (release 2.1) | Second spin (release 3.0) |
+|---|---|---|---|---|---|
+| clock, SS | 984.6 ps; 853.3 ps for the grade | setup slack +28.2 ps func, +2.60 ns shift; TNS 0 | +27.9 ps func, +2.53 ns shift; TNS 0 | +25.3 ps func at 853.3 ps, +2.56 ns shift; TNS 0 | +28.6 ps func at 853.3 ps, +2.55 ns shift; TNS 0 |
+| setup slack, TT / FF | at least 0 | +126.7 / +169.2 ps | +127.6 / +170.2 ps | +128.5 / +184.2 ps | +124.6 / +168.7 ps |
+| hold slack, SS / TT / FF | at least 0 | +30.1 / +19.7 / +9.7 ps | +30.7 / +19.7 / +8.7 ps | +30.9 / +18.4 / +12.2 ps | +30.9 / +19.0 / +12.5 ps |
+| clock insertion delay, SS, every sink with SRAM clock pins | at most 350 ps | 224.8 to 241.2 ps (routed, extracted) | 225.1 to 242.8 ps | 213.9 to 237.1 ps | 221.7 to 249.0 ps, the SRAM clock pins behind their gates at 220.8 to 236.3 ps |
+| clock skew, same | at most 80 ps | 16.5 ps (same); sign-off 15.7 ps over registers | 17.6 ps; sign-off 16.6 ps | 23.2 ps | 27.3 ps; sign-off 26.7 ps |
+| port registers' clock window | reported | 226.8 to 236.3 ps, spread 9.4 ps (same); sign-off port skew 5.0 ps | sign-off port skew 5.2 ps | 216.3 to 229.2 ps, spread 12.9 ps; sign-off port skew 8.9 ps | sign-off port skew 10.6 ps |
+| IR drop, each rail, worst alignment of the assumed 50 um bump array | at most 2% | VDD 1.40% (9.8 mV), VSS 1.33% (9.3 mV); estimate | VDD 1.40%, VSS 1.33% at the same alignment; estimate | VDD 1.62% (11.3 mV), VSS 1.55% (10.8 mV) with the SRAM power scaled to the clock; estimate | VDD 1.03% (7.2 mV) at alignment b, VSS 0.99% (6.9 mV) at alignment d, worst of twelve; estimate |
+| power, TT | reported | 46.0 mW, of which SRAMs 32.3 mW (estimate) | 46.1 mW (estimate) | 53.5 mW (estimate) | 35.0 mW, of which SRAMs 21.7 mW (estimate); goal at most 36.5 mW |
+| cells | about 50,000 placed, at most 64,000 | 27,360 synthesized, 31,653 placed | 27,709 synthesized, 32,117 placed; 1,466 added, 1,002 removed, 0 moved | 28,094 synthesized, 32,344 routed, 767 of them spare cells and 1,142 hold buffers | 26,652 synthesized, 31,389 routed, 767 of them spare cells and 1,269 hold buffers |
+| `CHANNELS` | 24 to 40 | 40 | same | same | same |
+| die outline | 2:1, frozen with the RTL, at most 17,253.4 um2 | 185.76 x 92.88 um = 17,253.4 um2 | same | same | same |
+| utilisation | 52% at the start | 53.3% placed, 55.3% routed | 55.7% routed | 52.68% at the start (listed miss), 53.9% placed, 54.6% with the spares | 52.09% at the start, 53.2% placed, 53.8% with the spares |
+| SLVT share | at most 35% of cells | 4.6% | 5.5% | 6.8% | 9.1% |
+| size-barred cells (`*xp*`) | none (the flow's bars) | 3,450 (listed) | 3,450 (listed) | 0 at every stage | 0 |
+| routing layers | signals on M1 to M6, M7 pads only | highest signal layer M6; 2,304 of 2,903 M7 tracks free | same | same | same |
+| router violations, DRC, LVS | 0, 0, clean | 0, 0 judged, clean (see open items) | same | same | same |
+| pass-through | three cycles | 3 cycles, 12 across four instances | same | same | same |
+| pilots per kilocycle | at least 4,000 | 4,000 | same | same | same |
+| STATUS counts after the closing strobe | within 8 cycles | 5 cycles (bench run `framing`) | same | same | same |
+| line and branch coverage | at least 90% | 100% lines, 99.5% branches | same | 100% lines, 99.5% branches | 100% lines, 99.6% branches |
+| mutants killed | all | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 on the patched copy | 30 of 30, control 20 of 20 on the grade's copy | 28 of 30, control 20 of 20 on the spin's copy; the two survivors caught by the mask bench |
+| planted faults caught (sign-off's `faults`) | all | 14 of 14 | 19 of 19, 14 of them in the alarm logic | 14 of 14 | 17 of 17 |
+| scan | 8 chains within one flip-flop | 7 x 1,072 and 1 x 1,073 flip-flops | 7 x 1,080 and 1 x 1,081 | 1 x 1,094 and 7 x 1,095, spare flip-flops included | 8 x 1,095, spare flip-flops included |
+| packet pins, west against east | same offsets | 35 of 35 pairs equal in edge, layer and extent; no other shape within half a spacing of either edge | same | same, and all 208 pins equal to release 1.2's | same, and all 208 pins equal to release 1.2's and 2.2's |
+| abutment timing, four copies, 40 ps clock window | no miss | SS setup +561.1 / hold +243.4 ps, FF +746.0 / +97.0 ps | SS +563.9 / +242.4 ps, FF +747.4 / +96.7 ps | at 853.3 ps: SS +393.2 / +281.6 ps, FF +601.1 / +107.7 ps | at 853.3 ps: SS +404.8 / +293.8 ps, FF +607.5 / +116.0 ps |
+| Liberty against the extracted layout | within 5 ps | port arcs 2.35 ps at worst (784 arcs a corner); clock pulse width 13.07 ps at SS (missed after three attempts, listed) | clock pulse width 13.06 ps at SS (listed) | port arcs 2.29 ps at worst; clock pulse width 13.05 ps at SS, 5.41 ps at TT (listed) | port arcs 2.09 ps at worst; clock pulse width 12.94 ps at SS (listed), 4.90 ps at TT |
+| shift models against the extracted layout, shift SDC | within 5 ps | no shift models (listed) | port arcs 2.36 ps at worst (820 arcs a corner); clock pulse width 13.06 ps at SS, 5.51 ps at TT, 2.65 ps at FF (listed) | port arcs 2.30 ps at worst (820 arcs a corner); clock pulse width 13.05 ps at SS, 5.41 ps at TT, 4.03 ps at FF (listed) | port arcs 2.08 ps at worst (820 arcs a corner); clock pulse width 12.95 ps at SS (listed), 4.91 ps at TT, 3.42 ps at FF |
 
 The Liberty models against the extracted layout, by corner
 (`make check-liberty` on the released layout in the release 2.1 run, the same layout in 2.2;
@@ -203,11 +196,40 @@ sign-off):
 | sign-off under the release bars | SIGNOFF PASS, 31 passed, faults 12 of 12, goals 8 of 8, frozen 13 of 13 |
 | own checks | 12 of 15 (the Liberty and views misses that every layout has) |
 
+## Release 3.0: the grade's second spin
+
+The spin against release 2.2, from the release run below (power by class
+and unit from `make power-table` on each sign-off run, the rest from
+sign-off and the own checks):
+
+| Figure | Release 2.2 | Release 3.0 |
+|---|---|---|
+| power, TT, workload at 853.3 ps (goal at most 36.5 mW) | 53.53 mW | 34.99 mW |
+| SRAM figures of the specification (constants) | 20.79 mW | 20.79 mW |
+| SRAM models, clock power at every edge (estimate) | 16.40 mW | 0.93 mW |
+| logic: clock / sequential / combinational | 3.81 / 8.40 / 4.13 mW | 3.31 / 5.87 / 4.09 mW |
+| flip-flops on the free clock / behind a gate | 3,921 (7.05 mW) / 4,720 (1.19 mW) | 1,852 (4.24 mW) / 6,790 (1.46 mW) |
+| clock gates / clock buffers | 160 / 755 | 268 / 1,099 |
+| estimator / packet unit / each history SRAM | 1.41 / 0.57 / 3.33 to 3.37 mW | 0.21 / 0.27 / 0.21 to 0.26 mW |
+| cells synthesized / starting utilization | 28,076 / 52.68% | 26,652 / 52.09% |
+| every new gate's enable, setup at SS at the gate's clock pin | none | +99.2 ps at worst (`make low-power-enable-slack`) |
+| hold at the SRAM inputs, FF | | +22.5 ps at worst (`make low-power-hold-report`) |
+| IR drop, worst of the twelve alignments | 1.62% (VDD), 1.55% (VSS) | 1.03% (VDD), 0.99% (VSS) |
+| sign-off under the release bars | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 30 passed, goals 4 of 4, faults 17 of 17 |
+| own checks | 12 of 15 | 11 of 14 (the Liberty and views misses that every layout has) |
+
+The SRAM saving rests on the SRAM model, which spends its clock power at
+every edge whatever its chip enable; a compiled SRAM that gates its own
+clock would give less, so that saving is an estimate and is kept apart
+from the logic's 3.07 mW. The tree spends part of the logic's saving back:
+balancing 108 more gates took its own buffers from 84 to 322, while the
+leaf buffers of the free flip-flops fell from 2.30 to 1.06 mW.
+
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | the specification: sizes, units, arithmetic, memories, clocking, floorplan, budgets, and the 150 GBd grade |
+| `doc/plan.rst` | the specification: sizes, units, arithmetic, memories, clocking, floorplan, budgets, the 150 GBd grade, its broadcast change and its second spin |
 | `doc/interface.rst` | ports, registers, packet format, reset timing, conflicts |
 | `doc/integration.rst` | array, boundary timing, pins and edges, reset, supply, the views |
 | `doc/design_review.rst` | the review table: each finding, its fix and the test or run that covers it |
@@ -217,6 +239,9 @@ sign-off):
 | `runs/tape_out_base.rst` | the grade's tape-out base: the hold buffer measurement, scan order, hold margin and spare cells, and the runs that led to the layout |
 | `broadcast/` and `runs/broadcast_writes.rst` | broadcast writes: the RTL and test patches, the netlist edit on spares and the routing of the changed nets, the slack table, spare use and routing report |
 | `runs/shift_power.rst` | shift power of the grade at TT for the chains of release 2.0 and 2.1 |
+| `runs/broadcast_clock_spacing.rst` | the broadcast change's coupling to the clock nets, the side-bus path's move, and the routing option that keeps the clock's spacing |
+| `low_power/` and `runs/power_recovery.rst` | the grade's second spin: the power patch, its sign-off design description and make targets, release 2.2's power by class and unit with the ranking that chose the gated registers, and the spin's layout and power |
+| `runs/low_power_mutants.rst` | the spin's surviving mutants and the mask bench that catches two of them |
 | `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each deciding run |
 | `tools/README.rst` | the design tools, their versions and which runs each step |
 
@@ -229,7 +254,7 @@ Closed, with the run that shows it:
 - Constraints for both modes, synthesis, floorplan, pins, power grid to M9,
   scan, clock tree with its SLVT trunk, routing on M1 to M6 and GDS.
 - Sign-off of every corner and mode under the release bars: SIGNOFF PASS in
-  the release 2.2 run for the four configurations, with sign-off's own
+  the release 3.0 run for the five configurations, with sign-off's own
   checks all passing.
 - IR drop within 2% on each rail at every alignment of the assumed bump
   array (`runs/power_grid_alignment.rst`), for the grade too, with its SRAM
@@ -255,9 +280,9 @@ Closed, with the run that shows it:
   (`doc/images/placed.png`, `runs/placement_units.rst`), and the five worst
   setup and hold paths are named in the release 1.1 record.
 - The project's own checks and the bench, each seen to fail on a planted
-  fault (sign-off's `faults` in the release 2.2 run: 14 of 14 on the released
+  fault (sign-off's `faults` in the release 3.0 run: 14 of 14 on the released
   configuration, 19 of 19 on the ECO's, 14 of 14 on the grade's, 12 of 12
-  on the broadcast change's; `make tools-confined` was seen to
+  on the broadcast change's, 17 of 17 on the spin's; `make tools-confined` was seen to
   fail on commit 56b6afe, `tools/README.rst`); equivalence of the placed and routed netlists with
   the RTL (`runs/equivalence.rst`); RTL frozen at 18a50ed and locked.
 - The alarm ECO (release 1.2): the RTL, model and bench patches in `eco/`,
@@ -354,6 +379,30 @@ Closed, with the run that shows it:
   with release 2.0's chains and 10.567 mW with release 2.1's reordered
   ones, whose links gain wire but lose 1,765 repeaters
   (`make fast-shift-power`, `runs/shift_power.rst`).
+- The grade's second spin (release 3.0): release 2.2's power measured by
+  class and unit from sign-off's per-instance table (`make power-table`,
+  seen to fail on five altered inputs) and its rarely changing registers
+  ranked; the power patch after the alarm and broadcast patches with 108
+  gates whose test enable is `scan_en`, each gated group with its
+  assertion; release 2.2's bench unchanged on the spin's copy (12 runs,
+  chain bench, four-state runs) and the four-state reset check; three
+  faults of the gates (review findings P1 and P2, an SRAM gate without the
+  indirect read) failing the bench; the starting utilization in the band
+  (52.09%); every new enable read at its gate's clock pin; the clock tree
+  with the SRAM gates within the insertion and skew limits; the placed and
+  routed netlists proved equal to the RTL; SIGNOFF PASS under the release
+  bars with the power goal met (34.99 mW against 36.5); review findings P1
+  to P4 with their covers (`runs/power_recovery.rst`, design plan section
+  Second spin, `doc/design_review.rst`).
+- The broadcast change's clock coupling: its new wires add 5.3 fF of
+  coupling to 15 clock nets and move no register's clock by more than
+  0.913 ps at SS, so release 2.2's routed DEF stays as released; the
+  side-bus path's move from +25.3 to +23.9 ps comes from the port budgets'
+  reference register, which the coupling changed among 24 registers within
+  0.05 ps of the mean arrival. The routing stage keeps the clock's
+  non-default spacing with `BROADCAST_CLOCK_SPACING` = 1 (0 close pairs,
+  0 router violations, repeatable at 4 threads), off for the released
+  layout (`make broadcast-clock-coupling`, `runs/broadcast_clock_spacing.rst`).
 
 Open, each with its reason:
 
@@ -366,7 +415,8 @@ Open, each with its reason:
   more than 400 ps of pulse width slack remain (`runs/liberty_models.rst`).
   The ECO's shift models miss by the same 13.06 ps and 5.51 ps, and the
   150 GBd grade's functional and shift models by 13.05 ps and 5.41 ps,
-  and those of its broadcast change alike, for the same cause
+  and those of its broadcast change alike, and the second spin's by
+  12.94 ps (12.95 ps in shift) at SS, for the same cause
   (`runs/shift_models.rst`).
   `make check-liberty`, `make eco-check-liberty-shift` and the grade's
   `fast-check-liberty` and `fast-check-liberty-shift` fail on it, and it is
@@ -399,7 +449,7 @@ Open, each with its reason:
   released layout, at a pilot input
   (`pilot_i[24]` into its lane's pin register), and the four worst hold
   paths after it are scan links at 9.9 to 10.2 ps, near the repair margin
-  of 10 ps. No flat timing of a chip top was run. The array's own figure is
+  of 10 ps; the second spin has +12.5 ps. No flat timing of a chip top was run. The array's own figure is
   the FF hold of the port paths in the four-copy abutment run, +97.0 ps.
   The 150 GBd grade's repair stage pads hold to 10 ps on the router's
   extraction, and sign-off reads +12.2 ps at FF on a scan link into
@@ -467,14 +517,33 @@ Open, each with its reason:
   points on random cycles; the project's proofs of the grade's placed and
   routed netlists cover every point.
 
-- The broadcast change's new wires keep the LEF's spacing from the held
-  clock wires, which carry a non-default rule of double spacing: 44 pairs
-  of new and clock shapes on M3 to M5 sit closer than that rule. Sign-off
-  judges clock nets by the LEF's spacing and passes; routing the clock
-  wires as wider obstructions gave 7,855 violations. The change's worst
-  setup path at SS is a side-bus input at +23.9 ps, against the grade's
-  +25.3 ps on the lanes' product, on cells and nets that the change does
-  not touch.
+- Release 2.2's routed layout keeps its 44 pairs of new and clock shapes
+  closer than the clock's non-default spacing (18 nm against 36 nm, or
+  24 against 48 nm, on M2 to M5), since their coupling moves no clock by
+  more than 1 ps; the routing option that keeps the spacing was run on
+  release 2.2's edit only, and no views or sign-off run were made of that
+  layout (`runs/broadcast_clock_spacing.rst`).
+- The spin's mutants: sign-off draws 30 and 20, and 28 and 20 were killed
+  by release 2.2's locked bench. The two survivors (a mask bit held in the
+  enable of a bank's `mask_line` gate and in that of its `mask_held` gate)
+  are caught by the spin's own mask bench (`make low-power-mask-bench`,
+  `make low-power-survivors`), which sign-off's mutant check does not run.
+  A third mutant (`framed` held at 1 in one `t_prev` gate's enable)
+  survived an earlier run; it is without effect by reasoning, sign-off's
+  mutant check classes it as equivalent in the later runs, and the
+  project's own proof of it (`make low-power-lane-proof`) ended undecided
+  after 20 minutes (`runs/low_power_mutants.rst`).
+- The spin's routed repair, under the layout constraints, ends the
+  port-to-port path from `scan_en` to `scan_out` at -0.4 ps of hold on the
+  router's extraction (the grade +7.9 ps); the operating constraints hold
+  that path constant or give it 2 ns in shift, and sign-off's hold at FF is
+  +12.5 ps. The spin's layout holds 1,269 hold buffers against the grade's
+  1,142.
+- The spin's scan enable checks count clock inverters (`CKINV*`) as
+  inverting, which the placement repair put on the `scan_en` tree in some
+  of the spin's builds; the other layouts' checks keep counting `INV*`
+  only, which their layouts need (`CHECK_INVERTERS` in
+  `low_power/grade.mk`).
 - The broadcast edit reads ten existing nets of the start netlist, found by
   simulating its gates with random register states; the proof of the
   routed netlist covers their function. The proof's copy of the netlist
@@ -496,23 +565,25 @@ The test command is
 
 which `.ci/run` calls on a clean checkout after installing what it needs.
 It runs sign-off's function checks (lock, design, bench, coverage, mutants)
-on the released design and (lock, design, bench, mutants) on the alarm
-ECO's patched copy, synthesis and the flow through placement, the
+on the released design, synthesis and the flow through placement, the
 equivalence of the placed netlist with the RTL, sign-off's early run on the
 placed layout, and the floorplan check; then the same for the 150 GBd
-grade (function checks with coverage on its copy, its flow through
-placement, the placed netlist's proof, its early run and floorplan check),
-then sign-off's function checks (lock, design, bench, mutants) on the
-broadcast change's copy, and prints `ci: N passed, M failed`. It took
-12 min 48 s (12 passed, 0 failed) on a clean clone of commit ce7a9d3 with
-an empty HOME, beside a whole sign-off run.
+grade and for its second spin (function checks with coverage on each
+patched copy, the flow through placement, the placed netlist's proof, the
+early run and the floorplan check), and prints `ci: N passed, M failed`.
+The function checks of the alarm ECO and the broadcast change, whose
+patches, benches and layouts are frozen, moved to `make signoff`, whose
+whole runs of their configurations run the same bench and mutant checks
+under the release bars; this keeps CI near 20 minutes. It took 19 min 10 s
+(15 passed, 0 failed) on a clean clone of commit 96a9b47 with an empty
+HOME, beside the release run of release 3.0.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | every result from the committed files: the released layout's GDS and views, then the alarm ECO's, the 150 GBd grade's and its broadcast change's |
-| `make signoff` | `make`, the whole sign-off run of the released layout under the release bars and every own check, then the same for the alarm ECO, the 150 GBd grade and its broadcast change; prints `signoff: N passed, M failed` |
+| `make` | every result from the committed files: the released layout's GDS and views, then the alarm ECO's, the 150 GBd grade's, its broadcast change's and its second spin's |
+| `make signoff` | `make`, the whole sign-off run of the released layout under the release bars and every own check, then the same for the alarm ECO, the 150 GBd grade, its broadcast change and its second spin; prints `signoff: N passed, M failed` |
 | `make signoff-whole` / `make own-checks` | either half of that |
 | `make bench`, `make bench-4state`, `make chain` | the testbenches |
 | `make synth`, `place`, `cts`, `route`, `final`, `gds`, `views` | one stage; each is redone when its inputs' content changes |
@@ -521,6 +592,10 @@ Other targets:
 | `make fast-sources`, `fast`, `fast-place`, `fast-views`, `fast-own-checks`, `fast-equiv-place`, `fast-equiv-final`, `signoff-fast-whole` | the 150 GBd grade: patched copy, layout and views, one stage, own checks, equivalence, sign-off under the release bars (`fast/fast.mk`) |
 | `make unit-slack`, `unit-slack-routed` (`fast-unit-slack`, ...) | setup slack at SS by unit, on the placed layout with ideal clocks or the routed one with extracted parasitics |
 | `make broadcast-sources`, `broadcast`, `broadcast-bench`, `broadcast-chain`, `broadcast-own-checks`, `broadcast-equiv-final`, `broadcast-slack`, `signoff-broadcast-whole` | the broadcast change: patched copy, layout and views, bench, chain bench, own checks, equivalence, slack table, sign-off under the release bars (`broadcast/README.rst`) |
+| `make low-power-sources`, `low-power`, `low-power-place`, `low-power-bench`, `low-power-chain`, `low-power-own-checks`, `low-power-equiv-place`, `low-power-equiv-final`, `low-power-ir-alignments`, `signoff-low-power-whole` | the grade's second spin: patched copy, layout and views, one stage, bench, chain bench, own checks, equivalence, IR drop at the twelve bump alignments, sign-off under the release bars (`low_power/`) |
+| `make power-table` (`broadcast-power-table`, `low-power-power-table`) | sign-off's cell power of a layout by class and unit, and the rarely changing registers on the free clock |
+| `make low-power-enable-slack`, `low-power-mask-bench`, `low-power-survivors`, `low-power-lane-proof` | the spin's enable slack at each gate's clock pin, its mask bench and the mutants it must catch, and the proof attempt of the third mutant |
+| `make broadcast-clock-coupling` | the broadcast change's coupling to the clock nets and the clock arrival at every register before and after |
 | `make fast-shift-power` | the grade's shift power at TT from a shift run's activity |
 | `make hold-report`, `make fast-hold-report` | hold buffers by the pin they drive and the stage that added them, clock skew across scan links and at the SRAMs, and estimated against extracted hold slack |
 | `make fast-spares`, `make fast-check-spares` | the grade's spare cells with their places and nets and the groups within reach of each unit, and the check that holds them to the plan |
