@@ -125,7 +125,8 @@ cycles after it is sampled on ``cfg_in_*`` (sampled at edge n, it is sampled
 by the east neighbour at edge n + 3), with the same start and end flags. Gaps
 are kept, so the output stream is the input stream delayed by three cycles,
 apart from the changes listed here. The pass-through is three cycles in every
-instance and in every mode of operation.
+instance and in functional operation (``scan_en`` at 0), whatever the
+registers hold.
 
 Header word:
 
@@ -241,17 +242,21 @@ CTRL.enable
   While it is 0 the lanes ignore pilots, every open block is closed without
   being counted, pending history writes are dropped, the estimator stops, and
   the record of written state words is cleared. OSNR results keep their values.
-  The first strobe after it is set only opens a block. A pilot is taken as
-  enabled or not within four cycles of the write taking effect, and which way
-  is free within that window.
+  The first strobe after it is set only opens a block. A pilot sampled at the
+  edge at which the write takes effect or at one of the three edges after it,
+  a window of four cycles, is taken either way, which is free; earlier pilots
+  are taken with the old value and later ones with the new. Clearing it stops
+  the estimator: no result is written after the edge that follows the write
+  taking effect, and busy reads 0 from that edge. A write of the value that
+  CTRL.enable or a MASK bit already holds changes nothing.
 
 MASK0, MASK1
-  A channel whose bit is 0 is not estimated and its record of written state is
-  cleared, so its next estimate loads the state afresh. A channel's block is
+  While a channel's bit is 0 its record of written state is cleared, so its
+  next estimate loads the state afresh. A channel's block is
   estimated only if its bit was 1 from the opening strobe to the closing
-  strobe. The same four-cycle window applies. A bit cleared while the
-  estimator works on that channel does not stop the estimate, but the record
-  is still cleared, so the next estimate loads afresh.
+  strobe. The same four-cycle window applies. A bit cleared after the closing
+  strobe does not stop that block's estimate of the channel, and the record
+  is still cleared.
 
 ID
   The metal revision is 0 in every layout before release 2.2 and 1 from
@@ -270,7 +275,11 @@ STATUS
   that a strobe closed incomplete. Both saturate. A block that the enable
   closes is in neither count. A count changes within eight cycles of the
   strobe that closes the block being sampled. Busy is 1 from the start of a
-  pass until its last result is written. A complete block whose history writes
+  pass until the estimator has passed channel C - 1. It steps over each
+  channel that it does not estimate in one cycle, so busy falls at the edge
+  of the last result, or up to C - 2 cycles later when the channels above
+  that result's channel are masked, and a pass that estimates no channel
+  shows busy for C cycles. A complete block whose history writes
   are still pending when the enable is cleared stays counted, and the writes
   that had not been made are dropped.
 
@@ -291,10 +300,11 @@ MEM_ADDR, MEM_DATA0, MEM_DATA1
 FACTOR[ch]
   Written by packets and by the side bus. A side-bus word and a packet data
   word that are sampled at the pins at the same edge and name the same
-  channel store the side-bus value. The estimator reads FACTOR[ch] when it
-  reaches channel ch in its pass. A factor written during a pass is used for
-  that block if the estimator has not reached the channel yet, which is free,
-  so a test changes factors only between passes.
+  channel store the side-bus value. The estimator reads FACTOR[ch] and
+  BANDWIDTH when it reaches channel ch in its pass. A factor or K written
+  during a pass is used for that block if the estimator has not reached the
+  channel yet, which is free, so a test changes factors and K only between
+  passes.
 
 OSNR[ch]
   Written by the estimator once per complete block for each enabled channel.

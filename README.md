@@ -403,6 +403,19 @@ Closed, with the run that shows it:
   non-default spacing with `BROADCAST_CLOCK_SPACING` = 1 (0 close pairs,
   0 router violations, repeatable at 4 threads), off for the released
   layout (`make broadcast-clock-coupling`, `runs/broadcast_clock_spacing.rst`).
+- The interface specification states, for every release, what the design
+  does where it was wrong or silent (sections Registers and Packets):
+  STATUS.busy stays 1 while the estimator steps over masked channels up to
+  channel C - 1, so it falls up to C - 2 cycles after the last result; a
+  MASK bit cleared after the closing strobe does not stop that block's
+  estimate; the four-cycle window of CTRL.enable and MASK writes; a write of
+  the value a bit already holds changes nothing; clearing CTRL.enable stops
+  results and busy one edge after the write takes effect; the estimator
+  reads BANDWIDTH with FACTOR[ch]; and the three-cycle pass-through holds in
+  functional operation. These were read against the RTL; the change is to
+  documents alone, no run was made for it, and the figures
+  above stand for the RTL and layouts of commit 96a9b47, which it leaves
+  unchanged.
 
 Open, each with its reason:
 
