@@ -245,6 +245,13 @@ leaf buffers of the free flip-flops fell from 2.30 to 1.06 mW.
 | `runs/` | the table of runs (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each deciding run |
 | `tools/README.rst` | the design tools, their versions and which runs each step |
 
+The sign-off limits in `signoff/` are the specification's, one file for each
+configuration. `signoff/osnr_monitor_fast_parity.limits.toml` holds the
+specification's limits for a parity-protected configuration of the grade's
+second spin (34-bit SRAMs, an outline of its own, 853.3 ps, a power goal of
+40.5 mW). No configuration and no layout use it yet; it is in the repository
+because sign-off's lock check compares every locked file.
+
 ## What is closed and what is open
 
 Closed, with the run that shows it:
